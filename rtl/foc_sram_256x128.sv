@@ -1,0 +1,20 @@
+// One 256 x 128 single-port SRAM macro.
+module foc_sram_256x128 (
+    input  logic         clk,
+    input  logic         enable,         // read or write this cycle
+    input  logic         write_enable,
+    input  logic [7:0]   address,
+    input  logic [127:0] write_data,
+    output logic [127:0] read_data       // valid the cycle after a read
+);
+
+    fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
