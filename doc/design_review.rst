@@ -1,0 +1,173 @@
+Design review
+=============
+
+The block plan was reviewed before design work by engineers who had no part in it and worked
+concrete cases through it. A second review of the plan followed, again by reading only. Every
+fault that could be shown with a failing case is listed here with the fix that the specification
+now carries and the test or run that covers it. Runs named ``bench:NAME`` are runs of the
+top-level testbench (``tb/foc_tb.sv``, ``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``out_tready`` low for 20 to 40 cycles in mid-symbol stops the reader after a word while the
+       pipeline keeps moving, so a subcarrier is cancelled without its upper neighbour and about
+       two outputs per iteration differ at every hold.
+     - serious
+     - Every stage from the lane select to the FIFO write advances on one enable, which also
+       drives the stages' clock gate.
+     - ``bench:stalls``, bit-exact against the model with random holds and input stalls.
+   * - R2
+     - A 32-entry FIFO after a 100-cycle hold keeps about 12 entries queued while one enters and
+       one leaves each cycle, so the rest of the symbol sees 28 to 31 cycles of latency.
+     - serious
+     - The reader issues a word only while subcarriers in flight plus queued are at most C - 4,
+       and the FIFO has C entries. C is derived from the stage count in the specification.
+     - Latency test (``tests/latency``) after holds of 1 to 100 cycles, worst lane.
+   * - R3
+     - Lanes 1 to 3 leave the word register one to three cycles after lane 0, so the worst
+       latency is three cycles longer than lane 0's.
+     - minor
+     - The latency table counts the worst lane.
+     - Latency test reports the worst lane.
+   * - R4
+     - With only the DMRS index and UE in ``ls_tuser`` the store cannot be addressed by antenna
+       and PRB unless all 2,184 estimates are sent, and unallocated PRBs would then accumulate
+       noise into some UE.
+     - serious
+     - Only allocated PRBs are sent, in the same order for both DMRS symbols. The store is
+       addressed by arrival count, and differing counts reject the slot's update with an error.
+     - ``bench:estimator`` with sparse allocations and a count mismatch.
+   * - R5
+     - For adjacent allocations of UEs 3, 7 and 9, the first subcarrier of UE 7 needs UE 3's
+       leakage term, while the plan took the next allocation's.
+     - minor
+     - The first subcarrier of an allocation uses the previous allocation's edge term and the
+       last subcarrier the next allocation's.
+     - ``bench:desc_limits`` and ``bench:workload`` with adjacent allocations, against the model.
+   * - R6
+     - An output register that only registers ``out_tready`` either repeats a beat or halves the
+       rate.
+     - minor
+     - ``out_tready`` drives the output register's load enable through one gate.
+     - Placed timing of ``out_tready``; ``bench:stalls`` toggles ``out_tready`` every cycle.
+   * - R7
+     - A toggle handshake with a reset on one side invents or repeats an access, and a read
+       pending across a core reset never completes.
+     - serious
+     - Four-phase handshake idle at zeros, each reset synchronized into the other domain, both
+       halves held idle while either side is in reset, a pending access ends with error.
+     - ``bench:reset_core``, ``bench:reset_ring``, ``bench:reset_both``: each reset in each cycle
+       of a transfer, both together, and an access in the first cycle after each reset.
+   * - R8
+     - Read data exists about four ring cycles after the address byte, but the node forwards
+       every byte through one register and the ring has no back-pressure.
+     - serious
+     - Split reads: the read stores result and status in the node, and a read-back packet
+       carries them out.
+     - ``bench:ring`` with the core busy and the table contended.
+   * - R9
+     - A core reset during the second DMRS symbol leaves partial sums in the table, and flops
+       behind a clock gate whose enable is low never see the synchronous reset.
+     - serious
+     - A sequencer clears all 128 entries after a core reset, ahead of ``ls_tready`` and ring
+       table access. The synchronized reset is ORed into every clock gate's enable.
+     - ``bench:reset_core`` (reset in mid-DMRS, then a full slot); four-state reset simulation
+       (``tests/reset_x``).
+   * - R10
+     - Without a write mask, a ring write to a UE's offset during that UE's accumulation run is
+       acknowledged and then overwritten by the run's write-back.
+     - minor
+     - A ring access to the table waits while the estimator holds any entry.
+     - ``bench:ring``: ring write during an LS run, then read back.
+   * - R11
+     - The sizing rule will likely choose ``ITERATIONS`` = 1, and then the 52% outline leaves no
+       south row band for the clock trunk's repeaters.
+     - serious
+     - Trunk repeaters sit in the pair channels and the reader band, at most 40 um apart.
+     - Floorplan run at the chosen ``ITERATIONS`` with the repeater-site check; clock tree run
+       with the insertion and skew script.
+   * - R12
+     - A double-width trunk on M6 or M7 is 0.064 um, which the width table and the deck forbid.
+     - minor
+     - Trunk at 0.16 um with double spacing.
+     - DRC of the routed block.
+   * - R13
+     - LS estimates and descriptors leave 425 ps to the first flop, not 515 ps, and an 80 ps skew
+       limit does not keep port registers within 45 ps of the mean clock arrival.
+     - minor
+     - Budgets corrected. Port-register clock arrival within 45 ps of the mean is a clock tree
+       target.
+     - signoff timing, port skew item; the insertion and skew script.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the reader stopped by the credit rule just after a symbol boundary, the drain rule
+       keeps the common enable on for the old symbol's tail, which separates the first
+       subcarriers of the new symbol from their upper neighbours.
+     - serious
+     - The stages advance without a new subcarrier only while every subcarrier they hold belongs
+       to a symbol whose last subcarrier has entered. A bubble between symbols is harmless
+       because the coefficients across a symbol edge are zero.
+     - ``bench:stalls`` with holds at every offset around the symbol boundary.
+   * - S2
+     - The estimator rewrites the offset table whenever the second DMRS symbol ends, so a slot
+       can switch offsets in mid-slot (a 0.11 rad phase step for a 0.002 change at symbol 8), and
+       the output depends on the arrival order of two independent streams.
+     - serious
+     - The generator latches the offsets of all allocations once per slot, before symbol 0's
+       coefficients. The latch and the slot-end pass exclude each other; when both would start
+       in one cycle the slot-end pass goes first.
+     - ``bench:estimator`` and ``bench:workload``: updates ordered against slot starts as the
+       vectors state, bit-exact.
+   * - S3
+     - The DMRS spacing came from the current descriptor, which may already belong to the next
+       slot when a late slot-end arrives (spacing 5 used for 9 gives 1.8 times the offset).
+     - serious
+     - ``ls_tuser`` carries the DMRS symbol spacing in four more bits, and the slot-end update
+       uses the value that arrived with the estimates.
+     - ``bench:estimator`` with a spacing change between slots.
+   * - S4
+     - The loop filter's error was undefined: raw estimates with the measured offset as error
+       grow without bound, and compensated estimates with measured minus tracked settle at half
+       the true offset.
+     - serious
+     - The estimates are taken from this block's compensated output, so they carry the residual
+       offset, and the error is the measured residual. The loop settles at the true offset.
+     - ``bench:estimator`` closed loop on a set offset; model check of the loop.
+   * - S5
+     - After a count mismatch the accumulators were not cleared, so the bad sums entered a UE's
+       next slot.
+     - serious
+     - A rejected slot still runs the slot-end pass over every UE that accumulated, clears its
+       accumulator and leaves its tracked offset unchanged.
+     - ``bench:estimator``: a good slot after a rejected one, bit-exact.
+   * - S6
+     - A core reset clears the core's read-data register while the ring side, not yet aware of
+       the reset, still sees acknowledge and stores zero with status done.
+     - serious
+     - The core's read-data register has no reset, sits outside the reset-forced clock gates and
+       is loaded only when an access completes.
+     - ``bench:reset_core``: core reset swept over every cycle of a read transfer; no read may
+       report a false value as done.

@@ -1,0 +1,397 @@
+Interface of foc
+================
+
+The block takes FFT bins of eight receive antennas in FFT order, per-PRB LS channel estimates of
+the slot's two DMRS symbols and one descriptor per slot, and returns every subcarrier in frequency
+order with each user's carrier frequency offset removed and the leakage between neighbouring
+subcarriers cancelled. Registers are reached over a daisy-chained byte ring on its own clock.
+This document gives what is seen at the ports and registers, in enough detail to verify the block
+from outside. The arithmetic is in the specification.
+
+Ports
+-----
+
+All streams are AXI4-Stream in the ``core_clk`` domain: a beat transfers on a rising edge where
+``tvalid`` and ``tready`` are both high. Data are two's complement, I in the upper half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 12 55
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - south-west
+     - Core clock, 1105.92 MHz (period 904.22 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south-west
+     - Core reset, active low, asserted asynchronously, released synchronously inside
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - Ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - Ring reset, active low
+   * - ``bin_tdata``
+     - in
+     - 32
+     - west
+     - FFT bin, I [31:16], Q [15:0]
+   * - ``bin_tuser``
+     - in
+     - 8
+     - west
+     - [2:0] antenna, [6:3] symbol in slot, [7] first antenna-symbol of a slot
+   * - ``bin_tlast``
+     - in
+     - 1
+     - west
+     - Last bin of an antenna-symbol
+   * - ``bin_tvalid``, ``bin_tready``
+     - in, out
+     - 1
+     - west
+     - Handshake
+   * - ``ls_tdata``
+     - in
+     - 32
+     - west
+     - LS estimate of one PRB and antenna, I [31:16], Q [15:0]
+   * - ``ls_tuser``
+     - in
+     - 12
+     - west
+     - [6:0] UE, [7] DMRS symbol (0 first, 1 second), [11:8] DMRS symbol spacing in symbols
+   * - ``ls_tlast``
+     - in
+     - 1
+     - west
+     - Last estimate of one DMRS symbol
+   * - ``ls_tvalid``, ``ls_tready``
+     - in, out
+     - 1
+     - west
+     - Handshake
+   * - ``desc_tdata``
+     - in
+     - 64
+     - north
+     - One allocation of a slot descriptor
+   * - ``desc_tlast``
+     - in
+     - 1
+     - north
+     - Last beat of a slot descriptor
+   * - ``desc_tvalid``, ``desc_tready``
+     - in, out
+     - 1
+     - north
+     - Handshake
+   * - ``out_tdata``
+     - out
+     - 32
+     - east
+     - Cancelled subcarrier, I [31:16], Q [15:0]
+   * - ``out_tuser``
+     - out
+     - 8
+     - east
+     - ``bin_tuser`` of the antenna-symbol the subcarrier belongs to
+   * - ``out_tlast``
+     - out
+     - 1
+     - east
+     - Subcarrier 3275 of an antenna-symbol
+   * - ``out_tvalid``, ``out_tready``
+     - out, in
+     - 1
+     - east
+     - Handshake
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - north
+     - Ring bytes from the previous node, ``ring_clk`` domain
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - north
+     - Ring bytes to the next node, ``ring_clk`` domain
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable; also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - Test mode: reset synchronizers bypassed
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - south
+     - Scan chains 0 to 7; chain 7 holds the ``ring_clk`` flops
+
+Every output is driven straight from a flop. Each input goes to its first flop through at most one
+gate. The timing budgets at the pins (external delay against the mean clock arrival at the
+registers) are 362 ps for ``bin_*``, 452 ps for ``ls_*`` and ``desc_*``, 407 ps for ``out_*``
+and 4.0 ns for the ring, in both directions and with 0 ns as the minimum.
+
+Bins
+----
+
+An antenna-symbol is 3,276 bins in FFT order: bin b = 0 is DC (subcarrier 1638), the positive
+frequencies follow and the negative frequencies come last. The output subcarrier index is
+f = (b + 1638) mod 3276. ``bin_tlast`` is set on b = 3275 only. An antenna-symbol with another
+number of bins is not supported.
+
+``bin_tuser`` is taken from the first bin of each antenna-symbol and must be the same on all its
+bins. Bit 7 is set on the first antenna-symbol of a slot only, and starts a new slot. The symbol
+field gives the symbol index l in the slot (0 to 13), which sets the common phase. Antennas and
+symbols may come in any order within a slot, and a slot may have fewer than 14 symbols.
+
+The block accepts one bin per cycle. In steady state with ``out_tready`` high it takes at most
+3,400 cycles per antenna-symbol (3,276 plus the bank swap). ``bin_tready`` falls when both
+reorder banks are full, while a slot waits for its descriptor, and during core reset.
+
+Output
+------
+
+Subcarriers leave in frequency order f = 0 to 3275, one antenna-symbol after another, in the
+order the antenna-symbols arrived. ``out_tuser`` repeats the antenna-symbol's ``bin_tuser``.
+Subcarriers outside every allocation pass unchanged. The output does not depend on the timing of
+``out_tready`` or of any input handshake.
+
+From the cycle a subcarrier's word is read from its reorder macro to the cycle the subcarrier is
+on the output, at most 27 cycles pass, for every subcarrier read while ``out_tready`` is high. A
+subcarrier read while the output queue is still draining after a hold waits for the queue on top.
+
+Slot descriptors
+----------------
+
+A descriptor is 1 to 16 or more beats; the last has ``desc_tlast``. Each beat describes one
+allocation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [6:0]
+     - UE
+     - User number, 0 to 127; selects the tracked offset
+   * - [15:7]
+     - first PRB
+     - 0 to 272
+   * - [24:16]
+     - PRB count
+     - 1 to 273
+   * - [25]
+     - valid
+     - 0: the beat carries no allocation (an empty descriptor is one such beat)
+   * - [63:26]
+     - reserved
+     - Ignored
+
+Allocations must come in ascending first PRB and must not overlap. A valid beat is dropped and
+``STATUS.desc_error`` set when its count is 0, when first + count exceeds 273, or when it starts
+below the end of the previous kept allocation. Valid beats after the 16th kept allocation are
+dropped and ``STATUS.desc_overflow`` set. Allocation a covers subcarriers 12 x first to
+12 x (first + count) - 1.
+
+The n-th descriptor after a core reset applies to the n-th slot. The block holds one complete
+descriptor ahead of the slot in use, so the next slot's descriptor can arrive at any time during
+the current slot; ``desc_tready`` stays low while that buffer is full. When a slot starts before
+its descriptor has arrived, the block waits for the descriptor before the slot's first
+antenna-symbol is output, and the output is unchanged. Until the first slot after a reset, every
+subcarrier is unallocated.
+
+LS estimates
+------------
+
+For each slot the channel estimator sends the LS estimates of the first DMRS symbol
+(``ls_tuser[7]`` = 0), then those of the second (``ls_tuser[7]`` = 1), each closed by ``ls_tlast``.
+Only allocated PRBs are sent, for every antenna, in the same order for both symbols, at most
+2,184 per symbol. ``ls_tuser[6:0]`` names the UE that owns the PRB. ``ls_tuser[11:8]`` is the
+distance in symbols between the two DMRS symbols and is read from the last beat of the second
+symbol.
+
+The estimates are taken from this block's own output, so they carry the residual offset that the
+block has not yet removed. At the end of the second symbol the block measures each UE's residual
+and adds ``LOOP_GAIN``/256 of it to the UE's tracked offset. The update is rejected, leaving every
+tracked offset unchanged and clearing what was accumulated, when the two symbols' counts differ,
+when the first symbol had more than 2,184 estimates, when the spacing is 0, or when no first
+symbol came before the second. A rejected update sets the matching ``STATUS`` bit and counts in
+``REJECT_COUNT``. Every finished update, rejected or not, counts in ``UPDATE_COUNT``.
+
+A slot's offsets are latched once, before its first antenna-symbol is processed, and hold for the
+whole slot. An update that finishes before a slot's latch is used by that slot, and one that
+finishes after it is used from the next slot on. If the latch and the end of an update would begin
+in the same cycle, the update finishes first. To make the output predictable, an update should end
+either before a slot's first bins are offered or after that slot's first output beat has been
+seen.
+
+``ls_tready`` is low during core reset and while the offset table is cleared after it
+(128 cycles), and falls for a few cycles when the UE changes between estimates.
+
+Register ring
+-------------
+
+Nodes are chained ``ring_out`` to ``ring_in`` and addressed by hop count. A packet is five
+consecutive bytes with ``ring_in_valid`` high; ``ring_in_valid`` is low for at least one cycle
+between packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Content
+   * - 0
+     - Hop count
+   * - 1
+     - [1:0] command: 0 write, 1 read, 2 read-back, 3 none; [3:2] status (0 in a request); [7:4] 0
+   * - 2
+     - Register address
+   * - 3
+     - Data [15:8]
+   * - 4
+     - Data [7:0]
+
+Every byte leaves the node one ``ring_clk`` cycle after it entered; byte 0 leaves decremented by
+one. The node executes a packet that arrives with hop count 0. A write or read starts a core
+access when its fifth byte arrives, and takes a few ring cycles to cross to the core clock and
+back. A read stores its data in the node. A later read-back packet to the same node collects
+them: as it passes, the node writes its status into byte 1 [3:2] and its stored data into bytes 3
+and 4. A read-back changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - idle
+     - Nothing executed since the ring reset
+   * - 1
+     - pending
+     - The last write or read has not completed
+   * - 2
+     - done
+     - The last write or read completed; after a read, bytes 3 and 4 hold its data
+   * - 3
+     - error
+     - A write or read arrived while one was pending and was dropped, or the core was reset while
+       an access was pending
+
+A packet with fewer than five bytes is not executed, and bytes past the fifth are forwarded
+unchanged.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ID
+     - read
+     - 0xF0C1
+     - Block identifier
+   * - 0x01
+     - EST_SHIFT
+     - read/write
+     - 8
+     - [3:0] right shift of each correlation product before accumulation
+   * - 0x02
+     - LOOP_GAIN
+     - read/write
+     - 64
+     - [7:0] loop gain in 1/256
+   * - 0x03
+     - STATUS
+     - read, write 1 to clear
+     - 0
+     - [0] ls_mismatch, [1] ls_overflow, [2] desc_error, [3] desc_overflow, [4] ls_spacing
+   * - 0x04
+     - REJECT_COUNT
+     - read
+     - 0
+     - Rejected updates, saturating at 0xFFFF
+   * - 0x05
+     - UPDATE_COUNT
+     - read
+     - 0
+     - Finished updates, wrapping
+   * - 0x80 to 0xFF
+     - OFFSET[u]
+     - read/write
+     - 0
+     - Tracked offset of UE u = address - 0x80, in 1/65536 of the subcarrier spacing
+
+Other addresses read 0 and ignore writes; the access still completes with status done. Writing
+``OFFSET[u]`` changes only the tracked offset, not what the UE has accumulated in the current
+slot. The register values other than ``OFFSET`` are reset by the core reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Resource
+     - Outcome
+   * - Offset table port
+     - One access per cycle, by fixed priority: the clear after reset, the slot-end update,
+       accumulation of the second DMRS symbol, the slot's offset latch, ring access. A ring
+       access waits while the estimator holds any entry in a register (an accumulation run or an
+       update in progress), so a ring write is never overwritten by a held copy. A ring read
+       during a slot returns the tracked offset as last written. The latch and the slot-end
+       update exclude each other as described under LS estimates.
+   * - Reorder banks
+     - The writer fills one bank while the reader empties the other; they swap when both are
+       done. Order is fixed, no request can meet another.
+   * - Coefficient table halves
+     - A new (slot, symbol) gets the half that the previous antenna-symbol did not use; the
+       generator waits until no subcarrier still to be selected uses that half. The reader waits
+       for the half to be ready. Order is fixed.
+   * - Ring node
+     - One access pending at a time. A second write or read while one is pending is dropped with
+       status error. A read-back may pass at any time and returns the status as it is.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` may be asserted at any time, alone or together, and must stay
+low for at least 40 ns (four ``ring_clk`` cycles) with both clocks running. While the core is in
+reset, ``bin_tready``, ``ls_tready``, ``desc_tready`` and ``out_tvalid`` are low, and antenna-symbols,
+descriptors and LS estimates in flight are lost. After the release, registers hold their reset
+values, the offset table is cleared, and the next descriptor applies to the next slot. A ring
+access pending at a core reset ends with status error.
+
+While the ring is in reset, the node drops ring bytes and ``ring_out_valid`` is low, and the core
+side of the crossing is held idle; the core keeps running. After either reset the first packet or
+beat offered in the first cycle after the release is handled normally.
