@@ -1,0 +1,480 @@
+FOSSA-FOC specification
+=======================
+
+``foc`` removes each uplink user's residual carrier frequency offset (CFO) from the subcarriers of
+eight receive antennas and cancels the inter-carrier interference (ICI) that the offsets leave
+between neighbouring subcarriers. Eight copies of the block serve the 64 antennas of one 100 MHz
+carrier at 30 kHz subcarrier spacing (273 PRBs, 3,276 subcarriers, 4096-point FFT, 122.88 MHz
+sample rate). The block is one flat hard macro in ASAP7 with the back end cut to M1 to M7, clocked
+at 1105.92 MHz, nine times the sample rate. The ports, formats and registers are in the interface
+document; this note gives the structure, the arithmetic and the physical plan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Unit
+     - Function
+     - Storage
+   * - Input stage
+     - An input register at each stream's pins, then a three-entry queue
+     - flops
+   * - Reorder writer
+     - FFT order to frequency order, four subcarriers per 128-bit word
+     - banks 0 and 1, four ``fakeram_256x128`` each
+   * - Reorder reader
+     - Reads the other bank in frequency order, selects the lane and the coefficients
+     -
+   * - Descriptor intake
+     - Checks allocations, holds the next slot's descriptor
+     - flops
+   * - Coefficient generator
+     - Per slot and symbol: the diagonal inverse with the common phase and the edge and inner
+       leakage terms of every allocation, on one sequential datapath with a CORDIC and a divider
+     -
+   * - Coefficient table
+     - Two halves of 16 allocations, each with its subcarrier range and five complex values
+     - flops
+   * - Cancellation pipeline
+     - Derotation, then ``ITERATIONS`` cancellation iterations (1 or 2)
+     - flops
+   * - Output FIFO
+     - C entries, read issue by credit, output register at the pins
+     - flops
+   * - Offset estimator
+     - DMRS store, correlator, per-UE accumulation, slot-end angle and loop filter
+     - three ``fakeram_256x128``, one ``fakeram7_128x64``
+   * - Ring node, registers
+     - Hop-count ring node, register file, handshake crossing to the core clock
+     - flops
+
+A bin enters the writer, waits in a bank until the symbol is complete, and is read back in
+frequency order. The reader presents one subcarrier per cycle with its coefficients to the
+cancellation pipeline, whose results queue in the output FIFO. The coefficients of a symbol are
+computed while the writer fills the bank that holds it. The estimator runs beside the data path:
+it turns the LS estimates of one slot into tracked offsets, which the generator latches at the
+start of a later slot.
+
+Reorder
+-------
+
+Bin b of an antenna-symbol belongs to subcarrier f = (b + 1638) mod 3276. Subcarrier f is stored
+in word f / 4, lane f mod 4 (bits 32 x lane + 31 down to 32 x lane). A bank is four macros; the
+macro is word [9:8] and the row word [7:0], so a symbol uses 819 of the bank's 1,024 words.
+
+The writer packs four bins into a word and writes it when the fourth arrives. Word 409 holds
+subcarriers 1636 to 1639, which arrive as the last two bins (b = 3274, 3275) and the first two
+(b = 0, 1). The macros have no write mask, so the writer keeps the first two bins in a register and
+writes word 409 once, after the last bin. Every other word is complete after four consecutive bins.
+
+The banks swap when the writer has written a whole symbol and the reader has read the other bank
+to the end. The reader then issues word 0 to 818, one word per four cycles, and the lane select
+hands out one subcarrier per cycle. A symbol therefore takes 3,276 cycles plus the swap, against
+the limit of 3,400.
+
+Coefficients
+------------
+
+Model
+~~~~~
+
+For a subcarrier transmitted on m by a user with offset eps (in subcarrier spacings), the FFT
+output on k is X[m] S(eps - (k - m)) with S(x) = exp(j pi x (N-1)/N) sin(pi x) / (N sin(pi x / N)),
+N = 4096. We keep the nearest neighbours:
+
+    Y[k] = S_u(eps_u) e^{j phi_u} X[k] + S_u'(eps_u' - 1) e^{j phi_u'} X[k-1]
+           + S_u''(eps_u'' + 1) e^{j phi_u''} X[k+1]
+
+where u, u' and u'' own k, k-1 and k+1, and phi is the common phase of the symbol, 2 pi eps n_l / N
+with the FFT window of symbol l starting n_l = 352 + 4384 l samples after the slot start (cyclic
+prefix 288 samples, 352 on symbol 0). With N large, S(eps) = exp(j pi eps) sinc(eps) and
+
+- the diagonal inverse D = exp(-j psi) / sinc(eps), with psi = phi + pi eps;
+- the leakage from below referred to the victim, B+ = D_u S_u'(eps_u' - 1) e^{j phi_u'}
+  = -g_u hp_u' exp(j (psi_u' - psi_u));
+- the leakage from above, B- = D_u S_u''(eps_u'' + 1) e^{j phi_u''}
+  = g_u hm_u'' exp(j (psi_u'' - psi_u));
+
+with g = pi eps / sin(pi eps), hp = sin(pi eps) / (pi (1 - eps)) and hm = sin(pi eps) / (pi (1 + eps)).
+Inside an allocation u' = u'' = u, so B+ = -g hp = -eps / (1 - eps) and B- = eps / (1 + eps) are
+real. Only an allocation's first subcarrier (whose lower neighbour is the previous allocation's
+last) and its last subcarrier (whose upper neighbour is the next allocation's first) need the
+complex edge values. A neighbour that is unallocated, or across the symbol edge, contributes 0.
+
+Fixed point
+~~~~~~~~~~~
+
+We write rnd(v, k) = (v + 2^(k-1)) >> k with an arithmetic shift, and sat(v, n) for clamping to
+n-bit two's complement. The tracked offset e is 16 bits in units of 2^-16 subcarrier spacing, so
+it covers [-0.5, 0.5). Angles are held in 2^-20 turn and wrap.
+
+The CORDIC has 16 iterations with ATAN[i] = round(atan(2^-i) / 2 pi x 2^20) and gain
+K = 1.646760. In rotation mode the angle is first brought into [-0.25, 0.25) turn by a quarter turn
+(x, y to -y, x or y, -x); in vectoring mode a vector in the left half plane is turned by a quarter
+turn first. The result angle of vectoring is rounded to 2^-16 turn. KINV = 39797 = round(2^16 / K)
+pre-scales the vector in rotation mode, so that the results need no gain correction.
+
+Per allocation and slot, from its latched offset e:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Value
+     - Computation
+     - Format
+   * - p
+     - rnd(e x 205887, 16), with 205887 = round(pi x 2^16)
+     - pi eps, Q16
+   * - s
+     - y of rotate(KINV, 0, e x 8)
+     - sin(pi eps), Q16
+   * - g
+     - 16384 if abs(e) < 16, else min(32767, (abs(p) x 2^14) div abs(s))
+     - Q14, 1 to 1.571
+   * - hp
+     - sign(s) x ((abs(s) x 2^14) div (205887 - p))
+     - Q14
+   * - hm
+     - sign(s) x ((abs(s) x 2^14) div (205887 + p))
+     - Q14
+
+For |e| < 16 (|eps| < 2.4e-4) g differs from 1 by less than 1e-7, and the CORDIC's error on s would
+dominate the quotient, so g is set to 1.
+
+Per allocation a and symbol l, with psi_a = rnd(e_a x (2400 + 4384 l), 8) in 2^-20 turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Value
+     - Computation (all 12-bit complex results rounded by 4 bits and saturated)
+   * - D
+     - rotate(rnd(g x KINV, 16), 0, -psi_a)
+   * - B+ inner
+     - (sat(rnd(-g x hp, 18), 12), 0)
+   * - B- inner
+     - (sat(rnd(g x hm, 18), 12), 0)
+   * - B+ edge
+     - 0 unless allocation a-1 ends where a starts; else rotate(rnd(-g_a x hp_(a-1) x KINV, 30), 0, psi_(a-1) - psi_a)
+   * - B- edge
+     - 0 unless allocation a+1 starts where a ends; else rotate(rnd(g_a x hm_(a+1) x KINV, 30), 0, psi_(a+1) - psi_a)
+
+The 2400 + 4384 l factor is psi in turns times 2^28 / e: psi = pi eps (2 n_l / N + 1), and
+2 pi eps (2400 + 4384 l) / 4096 equals it exactly.
+
+Coefficients are 12-bit with 10 fraction bits (1024 is 1.0), which covers |D| up to 1.571 at the
+largest offset. The table stores per allocation its first and last subcarrier and the five values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [143:132]
+     - first subcarrier, 12 x first PRB
+   * - [131:120]
+     - last subcarrier, 12 x (first PRB + count) - 1
+   * - [119:96]
+     - D, real [119:108], imaginary [107:96]
+   * - [95:72]
+     - B+ inner
+   * - [71:48]
+     - B+ edge
+   * - [47:24]
+     - B- inner
+   * - [23:0]
+     - B- edge
+
+Schedule
+~~~~~~~~
+
+The generator latches the tracked offsets of all the slot's allocations once, when the slot's
+first antenna-symbol enters the writer, and computes g, hp and hm for each. It then computes every
+allocation's five values for a symbol when the first antenna-symbol of that symbol enters the
+writer, into the table half that the previous antenna-symbol does not use, so that they are ready
+when the bank swaps. Each half carries the slot and symbol it was made for; an antenna-symbol of the
+same slot and symbol reuses it. The generator writes a half only once no subcarrier that is still
+before the lane select uses it. The reader does not start a bank until its half is ready.
+
+Cancellation
+------------
+
+With Y[k] the 16-bit subcarrier,
+
+    x0[k] = sat(rnd(D[k] Y[k], 10), 16)
+
+    xn[k] = sat(rnd(x0[k] x 2^10 - B+[k] x(n-1)[k-1] - B-[k] x(n-1)[k+1], 10), 16),  n = 1 .. ITERATIONS
+
+each on the real and imaginary parts, with full-precision products and one rounding per stage.
+Subcarrier f of allocation a takes D_a, B+ edge on its first subcarrier and B+ inner elsewhere,
+B- edge on its last subcarrier and B- inner elsewhere. An unallocated subcarrier takes D = 1 and
+B = 0 and passes unchanged. The first and last subcarrier of a symbol see zero coefficients towards
+the symbol edge, so consecutive antenna-symbols stream without a bubble.
+
+Each iteration needs two complex 16 x 12 products and a three-term sum, and each x(n-1)[k] feeds
+the products of both its neighbours. We split every product over two cycles, each with half the
+partial products of the 12-bit operand, and sum and round in a third.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the edge that presents the read address to the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Cycles
+   * - Macro access, data into the bank's select register
+     - 1
+   * - Bank select into the word register
+     - 1
+   * - Lane select, coefficient select
+     - 1
+   * - Derotation (two of products, one of rounding)
+     - 3
+   * - Each iteration (one waiting for k+1, two of products, one of sum and rounding)
+     - 4
+   * - Output rounding, FIFO write, FIFO output register
+     - 2
+   * - Lanes 1 to 3 leave the word register one to three cycles after lane 0
+     - 3
+   * - Total with ``ITERATIONS`` = 2, worst lane
+     - 19
+
+The limit is 27 cycles. The multiplier pipelines cannot simply be made deeper, because the bound
+matches the equalizer's channel-estimate delay line, so we keep the 8 cycles as reserve for stages
+that placed timing shows to be needed.
+
+Enable
+~~~~~~
+
+Every stage from the lane select to the FIFO write advances on one enable, which also drives the
+stages' clock gate. The enable is high when a subcarrier enters the lane select. Without a new
+subcarrier it is high only while every subcarrier in the stages belongs to an antenna-symbol whose
+last subcarrier has already entered, so the tail of a symbol drains to the FIFO while the next
+symbol has not started. Once the first subcarrier of a later symbol has entered, the stages wait
+for the next subcarrier. A pause of the reader therefore holds every subcarrier together with its
+neighbours, and no output depends on ``out_tready`` or on input stalls.
+
+Credit
+~~~~~~
+
+The reader issues a word only while the subcarriers in flight between the macro read and the FIFO
+write plus those in the FIFO number at most C - 4, so at most C are ever held, and the FIFO has C
+entries. C must cover everything that can be in flight with an empty FIFO, or the reader could stop
+with a frozen pipeline and no entry to drain. The RTL derives C from its stage count.
+
+With ``out_tready`` high the FIFO stays near empty, the reader is never held back and the latency
+is the fixed figure above. After ``out_tready`` has been low, at most C subcarriers are queued
+ahead of a new one, so the latency returns within the limit once the FIFO has drained.
+
+Offset estimator
+----------------
+
+The first DMRS symbol's estimates go to the DMRS store in arrival order (estimate c in word c / 4,
+lane c mod 4; macro word [9:8], row word [7:0]). At most 2,184 are kept (273 PRBs x 8 antennas, 546
+of the 768 words). Each estimate of the second symbol is paired with the stored one of the same
+count:
+
+    p = e2 x conj(e1),   acc_u = sat(acc_u + (p >> EST_SHIFT), 24)   (real and imaginary)
+
+into the 24-bit accumulators of its UE in the offset table. Consecutive estimates of one UE are
+summed in a run register and written back once when the UE changes, since the table has one port.
+A flag per UE marks those that accumulated.
+
+At the end of the second symbol the slot-end pass visits every flagged UE in ascending order. If
+the slot is accepted, the accumulated vector's angle (CORDIC, 2^-16 turn) is the residual phase
+advance between the two DMRS symbols, 2 pi eps x 4384 d / 4096 for a spacing of d symbols, so
+
+    meas = rnd(angle x RECIP[d], 16),   RECIP[d] = round(2^16 x 4096 / (4384 d))
+
+    tracked = sat(tracked + rnd(LOOP_GAIN x meas, 8), 16)
+
+and the accumulator is cleared. A zero accumulator gives meas = 0. A rejected slot clears the
+accumulators of the flagged UEs and leaves their tracked offsets unchanged, so it has no effect on
+any later slot. The spacing d travels with the estimates in ``ls_tuser``, so the update never takes
+it from a descriptor of another slot.
+
+Because the estimates come from the block's own output, meas is the residual true minus tracked,
+and the loop tracked(n+1) = tracked(n) + gain x (true - tracked(n)) settles at the true offset for
+any gain between 0 and 2. At gain 0.25 the error falls by 0.75 per slot. A phase advance above half
+a turn aliases, which limits the measurable residual to 0.467 / d subcarrier spacings.
+
+The table entry of UE u holds the real accumulator in [63:40], the imaginary in [39:16] and the
+tracked offset in [15:0]. After a core reset a sequencer writes zero to all 128 entries, which
+takes 128 cycles; ``ls_tready`` stays low and ring table accesses and offset latches wait until it
+is done.
+
+Table port
+~~~~~~~~~~
+
+The macro has one port and no write mask. Requests are served by fixed priority: the clear, the
+slot-end pass, accumulation, the generator's offset latch, ring access. A ring access waits while
+the estimator holds any entry in a register, and a ring write reads the entry and writes it back
+with only the tracked field changed. The latch reads up to 16 entries and must see one consistent
+set: the latch and the slot-end pass exclude each other, and if both would start in one cycle the
+pass goes first.
+
+Ring and crossing
+-----------------
+
+The ring node forwards every byte through one ``ring_clk`` register and executes the packet whose
+hop count reaches it as zero. Because the ring has no back-pressure and a core access takes several
+ring cycles, reads are split into a read that stores the result and a later read-back that carries
+it out.
+
+A register access crosses to the core clock by a four-phase request and acknowledge, each through
+a two-flop synchronizer, idle at zero. The ring side holds address, data and write flag stable
+while the request is high; the core side holds its read data stable while the acknowledge is high.
+The core's read-data register has no reset, is clocked outside the reset-forced clock gates, and is
+loaded only when an access completes. A core reset that arrives while the ring side is about to
+sample a finished read thus cannot turn it into a zero reported as done.
+
+Each reset is synchronized into the other domain. While either side is in reset, both halves of the
+handshake are held idle and a pending access ends with status error, so a reset of one side alone
+neither repeats nor invents an access.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``core_clk`` (904.22 ps) and ``ring_clk`` (10 ns) are asynchronous. The crossings are the
+handshake synchronizers with their held data, each reset's synchronized copy in the other domain,
+the reset synchronizers themselves, and ``scan_en`` and ``test_mode``, which are static in each
+mode. Crossing paths are bounded by one core period with ``set_max_delay -ignore_clock_latency``
+and have no hold check.
+
+Clock gates are ``ICG`` cells behind one wrapper, with ``SE`` from ``scan_en``. They gate the
+reorder banks' word registers, each coefficient table half, the estimator and the cancellation
+pipeline. The synchronized reset is ORed into every gate's enable, so gated flops see the
+synchronous reset.
+
+Resets
+~~~~~~
+
+Every functional flop has a synchronous reset or none, so that all map to scan flops (ASAP7's
+``SDFH`` has no asynchronous reset). Only the reset synchronizers use asynchronous assertion.
+Control state has a reset, and datapath registers that are always written before they are read
+have none.
+
+- Core reset alone clears the core domain and its side of the crossing: the stream ports stop
+  accepting (``tready`` low) and ``out_tvalid`` falls, data in flight is lost, the registers return
+  to their reset values, and after the release the offset table is cleared. The ring side sees the
+  reset through its synchronizer, and a pending access ends with error.
+- Ring reset alone clears the ring node, whose bytes are dropped while it is in reset. The core
+  side of the crossing is held idle, and the core keeps processing.
+- Each reset must be held for at least 40 ns (four ``ring_clk`` cycles) with both clocks running.
+  That covers the two-flop synchronizers on both sides (two ``ring_clk`` cycles into the ring
+  domain), the handshake's return to idle and the synchronous clear of every pipeline stage.
+
+In test mode the reset synchronizers are bypassed so that the reset is controlled from its port.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 904.22 ps, ``ring_clk`` 10 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+
+A mode change is made with the block in reset. Eight scan chains are stitched on the placed
+database by our own script; the ``ring_clk`` flops are on chain 7 alone, and no chain ends on a
+synchronizer's first stage.
+
+Error cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Behaviour
+   * - Descriptor allocation with count 0, beyond PRB 272, or overlapping
+     - Dropped, ``STATUS.desc_error``
+   * - More than 16 valid allocations
+     - Extra ones dropped, ``STATUS.desc_overflow``
+   * - Slot starts before its descriptor
+     - The slot waits; output unchanged
+   * - LS counts of the two DMRS symbols differ
+     - Update rejected, accumulators cleared, ``STATUS.ls_mismatch``
+   * - More than 2,184 estimates in the first DMRS symbol
+     - Extra ones dropped, update rejected, ``STATUS.ls_overflow``
+   * - DMRS spacing 0
+     - Update rejected, ``STATUS.ls_spacing``
+   * - Ring write or read while one is pending
+     - Dropped, node status error
+   * - Core reset during a ring access
+     - Access ends with status error
+
+Floorplan
+---------
+
+The core is a 1.5:1 rectangle at 52% starting utilization (cells, taps and macros over the core).
+The twelve macros fill about a third of it, so they set the floorplan.
+
+- Each ``fakeram_256x128`` is 16.72 x 84 um with all signal pins on one long edge on M4. Macros
+  stand upright, two to a column end to end (168 um), flush with the north edge of the core.
+- The west part holds six columns in three facing pairs, each pair around a pin channel of at least
+  15 um that holds the pair's own logic: from the west edge the estimator pair (DMRS store, and one
+  store macro with the offset table above it), reorder bank 0, the reader band, reorder bank 1.
+  Every macro's pins face its channel. Only the 32-bit subcarrier stream crosses bank 1 eastward.
+- The cancellation pipeline runs west to east, iteration after iteration, with the output FIFO
+  and the output pins on the east edge. The coefficient generator and table lie north of the
+  pipeline, under the descriptor and ring pins.
+- Pins: bins and LS estimates on the west edge, output on the east, descriptors and ring on the
+  north, scan and test on the south, ``core_clk`` and ``core_rst_n`` at the south-west corner.
+- Macros keep a 2 um halo, and each macro pin has room for about five hold buffers.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the south-west corner, far from the multiplier arrays. Its trunk runs on M6
+and M7, 0.16 um wide with double spacing (0.064 um is not a legal width there), over the macro
+columns to the flop centroid in the east. Its repeaters sit in the three pair channels and the
+reader band, which are at most 40 um apart, so the trunk needs no row band along the south edge.
+Clock buffers are LVT: the longest clock path of about 530 um gives an estimated 300 ps of
+insertion with LVT and 385 ps with RVT, against the limit of 350 ps. The macros' clock pins hang on
+the register tree. Skew is at most 80 ps, and every port register's clock is within 45 ps (5% of
+the period) of the mean arrival.
+
+Power grid
+~~~~~~~~~~
+
+M1 rails, M2 follow-pins, M5 vertical straps that also reach the macros' M4 pins, M6 horizontal
+and M7 vertical straps; nothing above M7. The package lands on the M7 straps of each rail every
+40 um along the strap; those points are the feed points for the IR analysis. Static IR drop must
+stay within 3% per rail (21 mV at 0.7 V), with 3 mW per ``fakeram_256x128`` and 1 mW for the
+``fakeram7_128x64``.
+
+Timing budgets
+--------------
+
+Period 904.22 ps, setup uncertainty 27 ps, hold uncertainty 10 ps, 5% derate on cells and nets and
+10% on the macros, whose views are typical only. Setup and hold are closed at SS (0.63 V, 100 C),
+and hold also at FF. With the pin budgets an input has about 515 ps (bins) or 425 ps (LS estimates,
+descriptors) to reach its first flop, and an output 470 ps from its last flop, less up to 45 ps of
+port-register clock offset and derate on the clock. So every output comes straight from a flop and
+every input reaches its first flop through at most one gate. SLVT is at most 32% of cells.
