@@ -7,7 +7,7 @@ import random
 import zlib
 from collections import namedtuple
 
-from foc_model import (Foc, SUBCARRIERS, STORE_DEPTH, UES, REG_EST_SHIFT, REG_LOOP_GAIN,
+from foc_model import (Foc, SUBCARRIERS, STORE_DEPTH, REG_EST_SHIFT, REG_LOOP_GAIN,
                        REG_OFFSET, REG_REJECT_COUNT, REG_STATUS, REG_UPDATE_COUNT,
                        descriptor_word, frequency_index, pack_iq, sat, table_entry)
 
@@ -196,7 +196,6 @@ def desc_limits():
     last = descriptor((127, 100, 20), (0, 120, 20))
 
     rng = random.Random(11)
-    ues = [ue for _, beats in () for ue in beats]
     true = {ue: rng.randint(-6554, 6554) for ue in list(range(100, 116)) + [40, 43, 45, 127, 0] + list(range(60, 80))}
     init = [(ue, offset + rng.randint(-300, 300)) for ue, offset in sorted(true.items())]
     slots = [
@@ -239,7 +238,7 @@ def estimator():
 def ring():
     init = [(5, 0x7FFF), (6, -0x8000), (7, 9), (8, -12), (9, 4000), (9, 4100), (50, 1234),
             (127, -7000), (0, 2047), (1, -2048)]
-    true = {5: 32768, 6: -32700, 7: 40, 8: -30, 9: 4000, 127: -7100, 0: 2100, 1: -2000}
+    true = {5: 33500, 6: -33400, 7: 40, 8: -30, 9: 4000, 127: -7100, 0: 2100, 1: -2000}
     allocations = descriptor((5, 10, 20), (6, 30, 20), (7, 50, 10), (8, 60, 10), (9, 100, 30),
                              (127, 130, 10), (0, 200, 10), (1, 210, 10))
     slots = [
@@ -269,8 +268,8 @@ CASES = {"workload": workload, "stalls": stalls, "desc_limits": desc_limits,
 
 class Vectors:
     def __init__(self):
-        self.bins, self.expected, self.desc, self.ls, self.updates, self.init = [], [], [], [], [], []
-        self.config, self.offsets, self.status = [], [], []
+        for field in ("config", "bins", "expected", "desc", "ls", "updates", "init", "offsets", "status"):
+            setattr(self, field, [])
 
 
 def run_case(name, iterations, show_coefficients=False):
@@ -307,7 +306,7 @@ def run_case(name, iterations, show_coefficients=False):
             user = antenna | symbol << 3 | start << 7
             allocations = model.descriptors[model.slots] if start else model.allocations
             bins, _ = channel.antenna_symbol(allocations, symbol, antenna,
-                                             26000.0 if hot else AMPLITUDE, fill=hot or not allocations)
+                                             32000.0 if hot else AMPLITUDE, fill=hot or not allocations)
             out = model.antenna_symbol(user, bins)
             if show_coefficients:
                 for entry in model.coefficient_table(symbol):
