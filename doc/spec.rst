@@ -133,7 +133,7 @@ Per allocation and slot, from its latched offset e:
      - y of rotate(KINV, 0, e x 8)
      - sin(pi eps), Q16
    * - g
-     - 16384 if abs(e) < 16, else min(32767, (abs(p) x 2^14) div abs(s))
+     - 16384 if abs(e) < 2048, else min(32767, (abs(p) x 2^14) div abs(s))
      - Q14, 1 to 1.571
    * - hp
      - sign(s) x ((abs(s) x 2^14) div (205887 - p))
@@ -142,8 +142,9 @@ Per allocation and slot, from its latched offset e:
      - sign(s) x ((abs(s) x 2^14) div (205887 + p))
      - Q14
 
-For |e| < 16 (|eps| < 2.4e-4) g differs from 1 by less than 1e-7, and the CORDIC's error on s would
-dominate the quotient, so g is set to 1.
+The CORDIC's sine is 2 to 6 LSB high near zero, which puts p / s off by 7% at abs(e) = 25 and
+still 0.5% at 513. Below abs(e) = 2048 (abs(eps) < 1/32) g is therefore held at 1, which is at most
+26 LSB of Q14 (0.16%) from the true value, and above it the quotient is within the same error.
 
 Per allocation a and symbol l, with psi_a = rnd(e_a x (2400 + 4384 l), 8) in 2^-20 turn:
 
