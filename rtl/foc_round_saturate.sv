@@ -1,0 +1,36 @@
+// Rounds off ten fraction bits and saturates the result to 16 bits.
+module foc_round_saturate #(
+    parameter int WIDTH = 29
+) (
+    input  logic signed [WIDTH-1:0] value,
+    output logic signed [15:0]      result
+);
+
+    // ROUND
+    localparam logic signed [WIDTH:0] HALF = 512;
+
+    logic signed [WIDTH:0]    rounded;
+    logic        [WIDTH-10:0] shifted;
+
+    assign rounded = value + HALF;
+    assign shifted = (WIDTH - 9)'(rounded >>> 10);
+
+    // SATURATE
+    logic negative;
+    logic too_high;
+    logic too_low;
+
+    assign negative = shifted[WIDTH-10];
+    assign too_high = !negative && (shifted[WIDTH-11:15] != '0);
+    assign too_low  = negative && (shifted[WIDTH-11:15] != '1);
+
+    always_comb begin
+        if (too_high)
+            result = 16'sh7fff;
+        else if (too_low)
+            result = 16'sh8000;
+        else
+            result = shifted[15:0];
+    end
+
+endmodule
