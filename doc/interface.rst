@@ -393,5 +393,23 @@ values, the offset table is cleared, and the next descriptor applies to the next
 access pending at a core reset ends with status error.
 
 While the ring is in reset, the node drops ring bytes and ``ring_out_valid`` is low, and the core
-side of the crossing is held idle; the core keeps running. After either reset the first packet or
-beat offered in the first cycle after the release is handled normally.
+side of the crossing is held idle; the core keeps running.
+
+Both resets are released through two-flop synchronizers, so the logic behind a port leaves reset
+a fixed number of its clock's edges after the pin rises:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - After the rise of
+     - First transfer handled
+   * - ``ring_rst_n``
+     - Ring bytes sampled from the third rising ``ring_clk`` edge on; bytes on the first two
+       edges are dropped.
+   * - ``core_rst_n``
+     - ``bin_tready`` and ``desc_tready`` rise within four ``core_clk`` cycles and ``ls_tready``
+       after the 128-cycle table clear; a beat offered from then on is accepted normally. A ring
+       write or read whose fifth byte arrives on one of the first three rising ``ring_clk``
+       edges ends with status error, because the ring side still sees the core in reset; from the
+       fourth edge on it completes normally.
