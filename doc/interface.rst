@@ -246,7 +246,13 @@ either before a slot's first bins are offered or after that slot's first output 
 seen.
 
 ``ls_tready`` is low during core reset and while the offset table is cleared after it
-(128 cycles), and falls for a few cycles when the UE changes between estimates.
+(128 cycles). It falls for three cycles when the UE changes between estimates of the second
+symbol, and a second-symbol estimate that arrives during an update waits until the update ends
+(about 24 cycles per UE that accumulated, 3,220 cycles for 128 UEs). Estimates of a first symbol
+keep flowing during an update.
+
+A write to ``EST_SHIFT`` during an LS stream, or to ``LOOP_GAIN`` during an update, takes effect at
+an estimate or UE that is not specified: the order is free there. Set both between slots.
 
 Register ring
 -------------
