@@ -1,0 +1,75 @@
+FOC_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FOC_ROOT := $(abspath $(FOC_FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = foc
+export DESIGN_NICKNAME = foc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FOC_ROOT)/build/platform/asap7_m7
+
+ITERATIONS ?= 2
+export VERILOG_FILES = $(sort $(wildcard $(FOC_ROOT)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = ITERATIONS $(ITERATIONS)
+export SYNTH_HDL_FRONTEND = slang
+
+export SDC_FILE = $(FOC_FLOW_DIR)/constraints/func.sdc
+# The tree step reads the SDC again after CTS, when SDC_FILE is no longer set.
+export FOC_SDC_FILE = $(SDC_FILE)
+# Scan enable and test mode stay free in the layout flow, so that shift paths get hold repair
+# in the same runs. Sign-off holds them by case analysis in each mode.
+export FOC_TEST_PORTS_FREE = 1
+
+export NUM_CORES ?= 4
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# CORNERS
+# The flow repairs at both corners. The macros have only a typical view, so it serves both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Flops, tie cells, fill and the clock tree take the first flavour. SLVT is left last, so the
+# resizer reaches for it only on critical paths, to keep it under a third of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow multipliers. Mapping
+# straight from the gates with the speed script keeps the SLVT share low.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 904.22
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_SCRIPT = $(FOC_FLOW_DIR)/synth.tcl
+# The coefficient table and the FIFO are flop arrays of up to 4,608 bits.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# DONT_USE_CELLS goes on make's command line (flow.mk), because the platform sets it with '='.
+
+# FLOORPLAN
+export MAX_ROUTING_LAYER = M7
+-include $(FOC_FLOW_DIR)/floorplan.mk
+
+# PLACEMENT
+# The density follows the core, which is resized with every synthesis.
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE AND REPAIR
+# Port delays count from the mean clock arrival, which is known only once the tree is built.
+# The tree step therefore skips its own repair; post_cts.tcl reads the SDC again with
+# clock_tree_built set and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FOC_FLOW_DIR)/post_cts.tcl
+# Two corners in one session mix latencies and the fakeram pins need hold buffers at every
+# corner, so hold is repaired 20 ps beyond zero.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
