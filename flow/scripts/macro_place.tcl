@@ -25,18 +25,20 @@ foreach column $::floorplan_columns edge [floorplan_column_edges] {
 }
 
 # HOLD BUFFER ROOM
-# A 2 um strip beyond the halo of every pin edge is held at half density during placement, which
-# leaves about five hold buffers per macro input beside its pin.
+# Global placement keeps a strip of 20 sites beyond the halo of every pin edge free, which leaves
+# room for about five hold buffers per macro input beside its pin. The blockage is soft, so the
+# detailed placer and the repairs may still use it. A partial blockage would not do: the detailed
+# placer takes it for a hard one and finds the end taps under it outside the rows.
+set strip [expr {20 * [microns [[[lindex [$block getRows] 0] getSite] getWidth]]}]
 foreach column $::floorplan_columns edge [floorplan_column_edges] {
     lassign $column facing paths
     if {$facing eq "west"} {
-        set strip_west [expr {$core_west + [lindex $edge 0] - $halo - 2.0}]
+        set strip_west [expr {$core_west + [lindex $edge 0] - $halo - $strip}]
     } else {
         set strip_west [expr {$core_west + [lindex $edge 1] + $halo}]
     }
     set bottom [microns [[[find_macro [lindex $paths end]] getBBox] yMin]]
-    create_blockage -max_density 50 \
-        -region [list $strip_west $bottom [expr {$strip_west + 2.0}] $core_north]
+    create_blockage -soft -region [list $strip_west $bottom [expr {$strip_west + $strip}] $core_north]
 }
 
 # CLOCK TRUNK REPEATERS
