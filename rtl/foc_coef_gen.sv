@@ -55,7 +55,7 @@ module foc_coef_gen (
     localparam logic [4:0] WAIT_HALF   = 5'd7;
     localparam logic [4:0] PHASE       = 5'd8;
     localparam logic [4:0] BEGIN_ENTRY = 5'd9;
-    localparam logic [4:0] INNER       = 5'd10;
+    localparam logic [4:0] WRITE_RANGE = 5'd10;
     localparam logic [4:0] CLEAR_PLUS  = 5'd11;
     localparam logic [4:0] CLEAR_MINUS = 5'd12;
     localparam logic [4:0] WAIT_D      = 5'd13;
@@ -260,11 +260,11 @@ module foc_coef_gen (
                     g_w        <= g_z;
                     hp_w       <= hp_z;
                 end
-                5'd3:  p_next     <= 19'((product + 35'sd32768) >>> 16);
-                5'd7:  leak_plus  <= 29'(-product);
-                5'd8:  leak_minus <= 29'(product);
-                5'd11: low_part   <= product[30:15];
-                5'd13: low_part   <= product[30:15];
+                5'd5:  p_next     <= 19'((product + 35'sd32768) >>> 16);
+                5'd6:  leak_plus  <= 29'(-product);
+                5'd7:  leak_minus <= 29'(product);
+                5'd12: low_part   <= product[30:15];
+                5'd14: low_part   <= product[30:15];
                 default: ;
             endcase
         end
@@ -273,14 +273,14 @@ module foc_coef_gen (
     always_ff @(posedge clk) begin
         if (state == PREPARE && z_valid) begin
             case (cycle)
-                5'd4: begin
+                5'd8: begin
                     d_magnitude[stage_z] <= 14'((product + 35'sd32768) >>> 16);
                     minus_leak[stage_z]  <= 15'd0;
                 end
-                5'd5:  inner_terms[stage_z][23:12] <= 12'((35'sd131072 - product) >>> 18);
-                5'd6:  inner_terms[stage_z][11:0]  <= 12'((product + 35'sd131072) >>> 18);
-                5'd12: plus_leak[stage_z] <= map_adjacent ? 15'((product + 35'(low_part) + 35'sd16384) >>> 15) : 15'd0;
-                5'd14: begin
+                5'd9:  inner_terms[stage_z][23:12] <= 12'((35'sd131072 - product) >>> 18);
+                5'd10: inner_terms[stage_z][11:0]  <= 12'((product + 35'sd131072) >>> 18);
+                5'd13: plus_leak[stage_z] <= map_adjacent ? 15'((product + 35'(low_part) + 35'sd16384) >>> 15) : 15'd0;
+                5'd15: begin
                     if (stage_z != 4'd0)
                         minus_leak[4'(stage_z - 4'd1)] <= map_adjacent ? 15'((product + 35'(low_part) + 35'sd16384) >>> 15) : 15'd0;
                 end
@@ -295,16 +295,26 @@ module foc_coef_gen (
     logic signed [19:0] phase_here;
     logic signed [19:0] phase_above;
     logic signed [19:0] phase_product;
+    logic        [4:0]  phase_delay;
 
     assign phase_product = 20'((product + 35'sd128) >>> 8);
+
+    // The phase of the allocation above comes out of the multiplier five cycles after the entry
+    // starts, while the entry waits for its CORDIC results.
+    always_ff @(posedge clk) begin
+        if (rst)
+            phase_delay <= 5'd0;
+        else
+            phase_delay <= {phase_delay[3:0], state == BEGIN_ENTRY};
+    end
 
     always_ff @(posedge clk) begin
         if (job_pop)
             phase_factor <= 17'd2400 + {1'b0, pending_symbol, 12'd0} + {5'd0, pending_symbol, 8'd0}
                             + {8'd0, pending_symbol, 5'd0};
-        if (state == PHASE && cycle == 5'd3)
+        if (state == PHASE && cycle == 5'd5)
             phase_here <= phase_product;
-        if (state == CLEAR_MINUS)
+        if (phase_delay[4])
             phase_above <= phase_product;
         if (state == NEXT_ENTRY) begin
             phase_below <= phase_here;
@@ -321,40 +331,40 @@ module foc_coef_gen (
                     mult_b <= offset[stage_x];
                 end
                 5'd1: begin
-                    mult_a <= KINV;
+                    mult_a <= 19'(hp_w);
                     mult_b <= {1'b0, g_z};
                 end
                 5'd2: begin
-                    mult_a <= 19'(hp_z);
-                    mult_b <= {1'b0, g_z};
+                    mult_a <= 19'(hm_z);
+                    mult_b <= {1'b0, g_w};
                 end
                 5'd3: begin
-                    mult_a <= 19'(hm_z);
+                    mult_a <= KINV;
                     mult_b <= {1'b0, g_z};
                 end
                 5'd4: begin
-                    mult_a <= 19'(hp_w);
+                    mult_a <= 19'(hp_z);
                     mult_b <= {1'b0, g_z};
                 end
                 5'd5: begin
                     mult_a <= 19'(hm_z);
-                    mult_b <= {1'b0, g_w};
+                    mult_b <= {1'b0, g_z};
                 end
-                5'd8: begin
+                5'd7: begin
                     mult_a <= KINV;
                     mult_b <= {1'b0, leak_plus[14:0]};
                 end
-                5'd9: begin
+                5'd8: begin
                     mult_a <= KINV;
-                    mult_b <= 16'(leak_plus[28:15]);
+                    mult_b <= {{2{leak_plus[28]}}, leak_plus[28:15]};
                 end
-                5'd10: begin
+                5'd9: begin
                     mult_a <= KINV;
                     mult_b <= {1'b0, leak_minus[14:0]};
                 end
-                5'd11: begin
+                5'd10: begin
                     mult_a <= KINV;
-                    mult_b <= 16'(leak_minus[28:15]);
+                    mult_b <= {{2{leak_minus[28]}}, leak_minus[28:15]};
                 end
                 default: ;
             endcase
@@ -407,14 +417,22 @@ module foc_coef_gen (
     end
 
     // TABLE WRITES
+    // The subcarrier range is registered first, to keep the map read out of the table's write path.
     logic [11:0] first_subcarrier;
     logic [11:0] last_subcarrier;
+    logic [23:0] subcarrier_range;
     logic [11:0] result_re;
     logic [11:0] result_im;
 
-    // Every value fits its 12-bit field for any 16-bit offset, so no saturation is built.
     assign first_subcarrier = {map_first, 3'd0} + {1'b0, map_first, 2'd0};
     assign last_subcarrier  = {map_end, 3'd0} + {1'b0, map_end, 2'd0} - 12'd1;
+
+    always_ff @(posedge clk) begin
+        if (state == BEGIN_ENTRY)
+            subcarrier_range <= {first_subcarrier, last_subcarrier};
+    end
+
+    // Every value fits its 12-bit field for any 16-bit offset, so no saturation is built.
     assign result_re        = 12'((cordic_x + 18'sd8) >>> 4);
     assign result_im        = 12'((cordic_y + 18'sd8) >>> 4);
 
@@ -425,12 +443,12 @@ module foc_coef_gen (
         case (state)
             BEGIN_ENTRY: begin
                 coef_wr_enable = 1'b1;
-                coef_wr_data   = {first_subcarrier, last_subcarrier};
-            end
-            INNER: begin
-                coef_wr_enable = 1'b1;
                 coef_wr_field  = FIELD_INNER;
                 coef_wr_data   = inner_terms[index[3:0]];
+            end
+            WRITE_RANGE: begin
+                coef_wr_enable = 1'b1;
+                coef_wr_data   = subcarrier_range;
             end
             CLEAR_PLUS: begin
                 coef_wr_enable = 1'b1;
@@ -549,11 +567,11 @@ module foc_coef_gen (
                 end
                 PHASE: begin
                     cycle <= cycle + 5'd1;
-                    if (cycle == 5'd3)
+                    if (cycle == 5'd5)
                         state <= BEGIN_ENTRY;
                 end
-                BEGIN_ENTRY: state <= INNER;
-                INNER:       state <= CLEAR_PLUS;
+                BEGIN_ENTRY: state <= WRITE_RANGE;
+                WRITE_RANGE: state <= CLEAR_PLUS;
                 CLEAR_PLUS:  state <= CLEAR_MINUS;
                 CLEAR_MINUS: state <= WAIT_D;
                 WAIT_D: begin
