@@ -17,7 +17,7 @@ module foc_cancel_derotation (
     assign d_im = coefficient[11:0];
 
     // LOW COEFFICIENT BITS
-    // D = 64 x D[11:6] + D[5:0]: this cycle takes the partial products of the unsigned low six bits.
+    // With D = 64 x D[11:6] + D[5:0], this cycle takes the partial products of the unsigned low six bits.
     logic signed [6:0]  d_re_low;
     logic signed [6:0]  d_im_low;
     logic signed [22:0] low_re;

@@ -105,8 +105,9 @@ module foc_output_fifo #(
     end
 
     // OUTPUT REGISTER
-    // out_tready reaches only the clock gate of the output register and the read pointer. With the
-    // queue empty, the subcarrier being written goes straight to the output register.
+    // out_tready reaches nothing but the clock gate of the output register, which also holds the
+    // read pointer. With the queue empty, the subcarrier being written goes straight to the output
+    // register.
     logic        output_idle;
     logic        output_clk;
     logic        load;

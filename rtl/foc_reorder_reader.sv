@@ -186,7 +186,7 @@ module foc_reorder_reader (
 
     // ADVANCE
     // Without a new subcarrier the stages move only to drain the tail of a symbol whose last
-    // subcarrier has entered; once the next symbol has begun they wait for its next subcarrier.
+    // subcarrier has entered. Once the next symbol has begun, they wait for its next subcarrier.
     logic draining;
 
     assign advance = entering || (draining && (lane_valid || cancel_busy));
