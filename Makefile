@@ -1,6 +1,6 @@
 # FOSSA-FOC block build
 PYTHON   ?= python3
-ITERATIONS ?= 2
+ITERATIONS ?= 1
 SIGNOFF  ?= signoff
 CONFIG   := signoff/foc.toml
 OUT      := build/signoff

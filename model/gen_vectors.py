@@ -374,7 +374,7 @@ def write_case(name, iterations, vectors):
 def main():
     parser = argparse.ArgumentParser(description="Write the test vector folders under tests/cases.")
     parser.add_argument("--case", choices=sorted(CASES), help="write one case only")
-    parser.add_argument("--iterations", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--iterations", type=int, choices=(1, 2), default=1)
     parser.add_argument("--coefficients", action="store_true",
                         help="print the coefficient table entries of every antenna-symbol")
     args = parser.parse_args()

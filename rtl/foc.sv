@@ -1,6 +1,6 @@
 // Frequency-offset compensator with inter-user ICI cancellation.
 module foc #(
-    parameter int ITERATIONS = 2
+    parameter int ITERATIONS = 1
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
