@@ -89,7 +89,8 @@ foreach first $macros {
 }
 
 # SUPPLIES
-# Every supply pin needs a supply net, and each supply net a grid that reaches its pins.
+# Every supply pin needs a supply net. Cells are not legalized after global placement, so only
+# the fixed instances (macros, taps) are checked against the grid's shapes.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -106,7 +107,7 @@ foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {
     continue
   }
-  set text [logged { check_power_grid -net [$net getName] }]
+  set text [logged { check_power_grid -net [$net getName] -floorplanning }]
   foreach line [split $text "\n"] {
     if { [regexp {\[(WARNING|ERROR) PSM|^\[ERROR\]} $line] } {
       fail "grid [$net getName]: $line"

@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = foc
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FOC_ROOT)/build/platform/asap7_m7
 
-ITERATIONS ?= 2
+ITERATIONS ?= 1
 export VERILOG_FILES = $(sort $(wildcard $(FOC_ROOT)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = ITERATIONS $(ITERATIONS)
 export SYNTH_HDL_FRONTEND = slang
@@ -61,6 +61,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
 
 # CLOCK TREE AND REPAIR
 # Port delays count from the mean clock arrival, which is known only once the tree is built.

@@ -5,7 +5,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/foc/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/foc/$(FLOW_VARIANT)
 FLOW_PLATFORM := $(FLOW_ROOT)/build/platform/asap7_m7
 NUM_CORES ?= 4
-ITERATIONS ?= 2
+ITERATIONS ?= 1
 
 # The platform's config.mk sets DONT_USE_CELLS with '=', which only the command line overrides.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and the scan swap turns them into SDFH.

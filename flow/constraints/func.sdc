@@ -25,11 +25,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM views are typical only, so they carry twice the derate of the cells.
+# The SRAM views are typical only, so they carry twice the derate of the cells. Their setup
+# and hold times are both raised by the same 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # PORT BUDGETS
@@ -83,9 +84,16 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
-# The chains are idle in functional mode, and each scan output only copies the last flop of
-# its chain, which nothing outside samples.
-set_false_path -to [get_ports scan_out*]
+# The chains are idle in functional mode. Their ports get a zero budget, so that the stitched
+# chains are timed and hold-repaired in the flow, which leaves scan enable free.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
+    scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
+    scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_reference 0 $core_scan_inputs
+set_output_delay {*}$core_reference 0 $core_scan_outputs
+set_input_delay {*}$ring_reference 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_reference 0 [get_ports {scan_out[7]}]
 
 # RING TO CORE CROSSING
 # The request enters a two-flop synchronizer, and the write flag, address and data are held

@@ -21,11 +21,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM views are typical only, so they carry twice the derate of the cells.
+# The SRAM views are typical only, so they carry twice the derate of the cells. Their setup
+# and hold times are both raised by the same 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # PORT BUDGETS
