@@ -23,3 +23,14 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+# SHIFT-MODE PORTS
+# The specification's port budgets are for the func mode; in shift every port gets the plan's
+# scan budget of 3.0 ns of the 10 ns period.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
