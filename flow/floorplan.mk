@@ -4,9 +4,10 @@ FLOORPLAN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # scripts/floorplan_size.py writes DIE_AREA and CORE_AREA from the synthesized netlist
 # (1_synth.odb). It sums the standard cells with each DFFHQN counted at the size of its SDFH
 # twin, the twelve macros and an estimate of the taps, and sizes a 1.5:1 core for 52% of that
-# area. The core height is then rounded to a whole number of rows under the 168 um macro columns,
-# so the lower macro of each column sits on a row edge and the column top is the core's north
-# edge. Rerun it after every change of the RTL or of ITERATIONS.
+# area. The height is a whole number of rows, 4 modulo 8, so that a 168 um column hanging from the
+# north edge puts every macro pin on an M4 track. Rerun it after every change of the RTL or of
+# ITERATIONS:
+#   openroad -python -exit scripts/floorplan_size.py RESULTS/1_synth.odb flow/floorplan_area.mk
 include $(FLOORPLAN_HOME)/floorplan_area.mk
 
 # MACROS
@@ -16,6 +17,9 @@ export MACRO_PLACEMENT_TCL = $(FLOORPLAN_HOME)/scripts/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+
+# Channels and the reader band are 19 um between macro edges. Inside the 2 um halos that leaves
+# rows of 15 um, clear of the 14 um below which rows beside macros lose their taps.
 export FOC_CHANNEL_WIDTH = 19.0
 export FOC_READER_BAND_WIDTH = 19.0
 

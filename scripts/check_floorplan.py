@@ -164,8 +164,10 @@ def main():
              if inst.getMaster().getType() != "BLOCK" and inst.isPlaced()]
     site = block.getRows()[0].getSite()
     origin = block.getRows()[0].getOrigin()
-    legal = len(cells) == sum(1 for inst in block.getInsts() if inst.getMaster().getType() != "BLOCK") and all((inst.getLocation()[0] - origin[0]) % site.getWidth() == 0
-                and (inst.getLocation()[1] - origin[1]) % site.getHeight() == 0 for inst, _ in cells)
+    placeable = sum(1 for inst in block.getInsts() if inst.getMaster().getType() != "BLOCK")
+    legal = len(cells) == placeable and all(
+        (inst.getLocation()[0] - origin[0]) % site.getWidth() == 0
+        and (inst.getLocation()[1] - origin[1]) % site.getHeight() == 0 for inst, _ in cells)
     if legal:
         intruders = [inst.getName() for inst, outline in cells
                      if any(overlap(outline, keep) > 1e-9 for keep in bloated)]
