@@ -67,14 +67,24 @@
       "tb/models/fakeram7_128x64.sv",
       "tb/foc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=desc_limits +seed=2",
+      "+test=estimator +seed=3",
+      "+test=ring +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_both +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/foc_model.py",

@@ -339,9 +339,11 @@ module foc_tb;
         return bins_own ? own_bin_mem[index] : bin_mem[index];
     endfunction
 
+    int bin_edge_base = 0;
+
     function automatic int edge_position(input int symbol);
         int offset;
-        offset = (symbol * 5) % 16 - 8;
+        offset = ((bin_edge_base + symbol) * 5) % 16 - 8;
         return offset < 0 ? SUBCARRIERS + offset : offset;
     endfunction
 
@@ -514,8 +516,6 @@ module foc_tb;
     int          ready_mode         = READY_HIGH;
     int          ready_hold_percent = 0;
     int          ready_hold_left    = 0;
-    int          ready_edge_index   = 0;
-    int          ready_edge_target  = -1;
     int          ready_mode_symbol  [MAX_SYMBOLS];
     bit          ready_by_symbol    = 1'b0;
     bit          out_stalled        = 1'b0;
@@ -528,13 +528,13 @@ module foc_tb;
         return out_own ? own_expected_mem[index] : expected_mem[index];
     endfunction
 
-    // Holds near each symbol edge start at offsets that step through a window of 96 beats.
-    function automatic int edge_hold_target(input int hold);
-        int boundary;
-        int offset;
-        boundary = (hold / 3 + 1) * SUBCARRIERS;
-        offset   = -72 + ((hold / 3) * 7) % 32 + (hold % 3) * 32;
-        return boundary + offset;
+    // Three holds near each symbol edge, 32 beats apart. Successive edges (counted over passes
+    // through ready_edge_base) shift them, so 32 edges cover every offset from -72 to +23.
+    int ready_edge_base  = 0;
+    int ready_edge_taken = -1;
+
+    function automatic int edge_hold_offset(input int edge_number);
+        return -72 + (edge_number * 11) % 32;
     endfunction
 
     task automatic ready_pattern();
@@ -558,17 +558,21 @@ module foc_tb;
                 READY_RANDOM:
                     out_tready = next_random(STREAM_OUT) % 2 == 0;
                 READY_EDGES: begin
-                    while (ready_edge_target >= 0 && ready_edge_target < out_next) begin
-                        ready_edge_index++;
-                        ready_edge_target = edge_hold_target(ready_edge_index);
-                    end
-                    if (out_next == ready_edge_target) begin
-                        ready_hold_left = ready_edge_index % 2 == 0 ? pick(STREAM_OUT, 39, 99) : pick(STREAM_OUT, 0, 99);
-                        ready_edge_index++;
-                        ready_edge_target = edge_hold_target(ready_edge_index);
-                        out_tready = 1'b0;
-                    end else begin
-                        out_tready = 1'b1;
+                    int boundary;
+                    int offset;
+                    int first;
+                    int hold;
+                    boundary   = (out_next + 72) / SUBCARRIERS;
+                    offset     = out_next - boundary * SUBCARRIERS;
+                    first      = edge_hold_offset(ready_edge_base + boundary);
+                    out_tready = 1'b1;
+                    if (boundary > 0 && offset >= first && (offset - first) % 32 == 0 && (offset - first) / 32 < 3) begin
+                        hold = (ready_edge_base + boundary) * 3 + (offset - first) / 32;
+                        if (hold != ready_edge_taken) begin
+                            ready_edge_taken = hold;
+                            ready_hold_left  = hold % 2 == 0 ? pick(STREAM_OUT, 39, 99) : pick(STREAM_OUT, 0, 99);
+                            out_tready       = 1'b0;
+                        end
                     end
                 end
                 default:
@@ -1020,8 +1024,7 @@ module foc_tb;
         out_next          = 0;
         out_total         = bin_total;
         out_errors        = 0;
-        ready_edge_index  = 0;
-        ready_edge_target = edge_hold_target(0);
+        ready_edge_taken  = -1;
         out_sink          = 1'b0;
         out_compare       = 1'b1;
         out_protocol_check = 1'b1;

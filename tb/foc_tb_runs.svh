@@ -87,10 +87,11 @@
         ring_abandon();
         prepare_zero_update();
         setup_done = 1'b0;
+        // streams offered from the middle of the reset on
+        core_rst_n = 1'b0;
         if (kind == KIND_BOTH)
-            both_reset(RESET_NS);
-        else
-            core_reset(RESET_NS);
+            ring_rst_n = 1'b0;
+        #(RESET_NS / 2.0);
         ls_own      = 1'b1;
         ls_next     = 0;
         ls_end      = own_ls_beats;
@@ -99,6 +100,13 @@
         start_streams(1'b0);
         if (case_inits > 0)
             bin_symbol_limit = 0;
+        #(RESET_NS / 2.0);
+        core_rst_n = 1'b1;
+        if (kind == KIND_BOTH) begin
+            ring_rst_n = 1'b1;
+            repeat (ring_release_cycles)
+                @(posedge ring_clk);
+        end
         phase = {"restart of ", case_name};
         if (kind == KIND_BOTH) begin
             ring_lock();
@@ -184,10 +192,17 @@
     endtask
 
     task automatic reset_sweep(input int kind, input int cycles);
-        phase = $sformatf("%s reset sweep", kind == KIND_CORE ? "core" : kind == KIND_RING ? "ring" : "double");
-        for (int offset = 0; offset < cycles; offset++)
-            sweep_step(kind, offset, offset % 2 == 1);
-        $display("%s: %0d reset offsets across a crossing transfer", phase, cycles);
+        if (kind == KIND_CORE)
+            phase = "core reset sweep";
+        else if (kind == KIND_RING)
+            phase = "ring reset sweep";
+        else
+            phase = "double reset sweep";
+        for (int offset = 0; offset < cycles; offset++) begin
+            sweep_step(kind, offset, 1'b0);
+            sweep_step(kind, offset, 1'b1);
+        end
+        $display("%s: a read and a write cut at each of %0d core cycles", phase, cycles);
     endtask
 
     // A table read held back by a long accumulation run, then a reset while it is pending.
@@ -237,36 +252,51 @@
     endtask
 
     // RUN: STALLS
+    // The case is replayed after a core reset in every pass. The first passes mix random holds,
+    // toggling and random ready; the others hold the output near every symbol edge.
+    localparam int STALL_PASSES = 10;
+    localparam int EDGE_PASSES  = 8;
+
     task automatic run_stalls();
-        int pattern [6];
-        pattern = '{READY_HOLDS, READY_EDGES, READY_TOGGLE, READY_EDGES, READY_RANDOM, READY_EDGES};
+        int pattern [5];
+        int edges;
+        pattern = '{READY_HOLDS, READY_TOGGLE, READY_RANDOM, READY_HOLDS, READY_TOGGLE};
         power_on();
         load_case("stalls");
-        wait_table_clear();
-        update_base = 0;
-        case_setup();
-        phase = {"stalled streams of ", case_name};
-        for (int s = 0; s < MAX_SYMBOLS; s++)
-            ready_mode_symbol[s] = pattern[s % 6];
-        ready_hold_percent = 8;
-        bin_gap_percent    = 1;
-        bin_gap_longest    = 40;
-        bin_edge_gaps      = 1'b1;
-        desc_gap_percent   = 20;
-        desc_gap_longest   = 60;
-        ls_gap_percent     = 5;
-        ls_gap_longest     = 30;
-        start_streams(1'b0);
-        ready_by_symbol = 1'b1;
-        case_schedule();
-        wait_streams_done();
-        $display("stalls: out_tready low for %0d cycles", ready_low_cycles);
-        stop_traffic();
-        bin_gap_percent  = 0;
-        bin_edge_gaps    = 1'b0;
-        desc_gap_percent = 0;
-        ls_gap_percent   = 0;
-        case_final();
+        edges = 0;
+        for (int pass = 0; pass < STALL_PASSES; pass++) begin
+            if (pass > 0)
+                core_reset(RESET_NS);
+            wait_table_clear();
+            update_base = 0;
+            case_setup();
+            phase = $sformatf("stalled streams of %s, pass %0d", case_name, pass);
+            for (int s = 0; s < MAX_SYMBOLS; s++)
+                ready_mode_symbol[s] = pass < STALL_PASSES - EDGE_PASSES ? pattern[(s + pass) % 5] : READY_EDGES;
+            ready_edge_base    = edges;
+            bin_edge_base      = pass * case_symbols;
+            ready_hold_percent = 8;
+            bin_gap_percent    = 1;
+            bin_gap_longest    = 40;
+            bin_edge_gaps      = 1'b1;
+            desc_gap_percent   = 20;
+            desc_gap_longest   = 60;
+            ls_gap_percent     = 5;
+            ls_gap_longest     = 30;
+            start_streams(1'b0);
+            ready_by_symbol = 1'b1;
+            case_schedule();
+            wait_streams_done();
+            stop_traffic();
+            bin_gap_percent  = 0;
+            bin_edge_gaps    = 1'b0;
+            desc_gap_percent = 0;
+            ls_gap_percent   = 0;
+            if (pass >= STALL_PASSES - EDGE_PASSES)
+                edges += case_symbols - 1;
+            case_final();
+        end
+        $display("stalls: %0d passes, holds at %0d symbol edges, out_tready low for %0d cycles", STALL_PASSES, edges, ready_low_cycles);
     endtask
 
     // RUN: DESCRIPTOR LIMITS
