@@ -254,6 +254,7 @@ module foc_coef_gen (
                     small_held <= small_x;
                     p_held     <= p_next;
                     s_held     <= cordic_y;
+                    // g stays below 25736 for every offset, so the clamp at 32767 is not built.
                     g_z        <= small_held ? 15'd16384 : gain_quotient;
                     hp_z       <= s_held[17] ? -plus_quotient : plus_quotient;
                     hm_z       <= s_held[17] ? -minus_quotient : minus_quotient;
