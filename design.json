@@ -77,6 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=8",
       "+test=desc_limits +seed=2",
       "+test=estimator +seed=3",
       "+test=ring +seed=4",

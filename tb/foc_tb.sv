@@ -942,6 +942,20 @@ module foc_tb;
         end
     endtask
 
+    // Ring reset of exactly the shortest length, released on a falling edge of ring_clk in the
+    // step that puts the first byte of a read-back on the ring. Call with the ring locked.
+    task automatic ring_reset_readback(output logic [1:0] status, output logic [15:0] data);
+        if (ring_release_cycles > 0) begin
+            ring_reset(RESET_NS);
+        end else begin
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            #(RESET_NS - ring_period / 2.0);
+            ring_release_ring = 1'b1;
+        end
+        ring_readback(status, data);
+    endtask
+
     // RESETS
     task automatic core_reset(input real length_ns);
         core_rst_n = 1'b0;

@@ -531,8 +531,7 @@
         // ring reset: idle status, registers kept
         phase = "ring reset";
         ring_lock();
-        ring_reset(RESET_NS);
-        ring_readback(status, data);
+        ring_reset_readback(status, data);
         ring_unlock();
         if (status != NODE_IDLE)
             fail($sformatf("node status %0d after ring reset, expected idle", status));
@@ -674,8 +673,7 @@
         // ring reset from the state left by random packets
         phase = "ring reset after random traffic";
         ring_lock();
-        ring_reset(RESET_NS);
-        ring_readback(status, data);
+        ring_reset_readback(status, data);
         ring_unlock();
         if (status != NODE_IDLE)
             fail($sformatf("node status %0d after ring reset, expected idle", status));
@@ -701,8 +699,7 @@
             ring_lock();
         end
         phase = "ring reset in mid-traffic";
-        ring_reset(RESET_NS);
-        ring_readback(status, data);
+        ring_reset_readback(status, data);
         ring_unlock();
         if (status != NODE_IDLE)
             fail($sformatf("node status %0d after ring reset in mid-traffic, expected idle", status));
