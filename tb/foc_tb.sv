@@ -690,9 +690,10 @@ module foc_tb;
     int         ring_reset_edges  = 0;
     longint     ring_bytes_sent   = 0;
 
-    // The node must forward from the first ring cycle after the release. For diagnosis only,
-    // +ring_release_cycles=N lets it drop the bytes of N more cycles.
-    int ring_release_cycles = 0;
+    // The node's reset is released through its synchronizer, so the bytes of the first two
+    // ring_clk edges after ring_rst_n rises are dropped, as the interface states; the first
+    // access after a ring reset goes out on the third edge.
+    int ring_release_cycles = 2;
     int ring_since_release  = 0;
 
     always @(posedge ring_clk) begin
