@@ -248,7 +248,7 @@ seen.
 ``ls_tready`` is low during core reset and while the offset table is cleared after it
 (128 cycles). It falls for three cycles when the UE changes between estimates of the second
 symbol, and a second-symbol estimate that arrives during an update waits until the update ends
-(about 24 cycles per UE that accumulated, 3,220 cycles for 128 UEs). Estimates of a first symbol
+(about 27 cycles per UE that accumulated, 3,478 cycles for 128 UEs). Estimates of a first symbol
 keep flowing during an update.
 
 A write to ``EST_SHIFT`` during an LS stream, or to ``LOOP_GAIN`` during an update, takes effect at

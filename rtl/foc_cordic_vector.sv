@@ -41,6 +41,7 @@ module foc_cordic_vector (
     logic signed [20:0] z;
     logic [3:0]         iteration;
     logic               running;
+    logic               settled;         // z holds the final angle
 
     // PRE-ROTATION
     logic signed [25:0] x_wide;
@@ -88,9 +89,11 @@ module foc_cordic_vector (
         if (rst) begin
             running   <= 1'b0;
             iteration <= 4'd0;
+            settled   <= 1'b0;
             done      <= 1'b0;
         end else begin
-            done <= running && iteration == 4'd15;
+            settled <= running && iteration == 4'd15;
+            done    <= settled;
             if (start) begin
                 running   <= 1'b1;
                 iteration <= 4'd0;
@@ -103,6 +106,9 @@ module foc_cordic_vector (
     end
 
     // ROUNDING
-    assign angle = 16'((z + 21'sd8) >>> 4);
+    always_ff @(posedge clk) begin
+        if (settled)
+            angle <= 16'((z + 21'sd8) >>> 4);
+    end
 
 endmodule

@@ -27,34 +27,34 @@ module foc_correlator (
     output logic               busy
 );
 
-    // Stage flags: B store read, C low partial products, D high partial products, E shift.
-    logic [3:0] stage_valid;
-    logic [3:0] stage_last;
-    logic [3:0] stage_correlate;
-    logic [3:0] stage_run_start;
-    logic [6:0] stage_ue [4];
+    // Stage flags: B store read, C operands, N0 to N3 nibble sums
+    logic [5:0] stage_valid;
+    logic [5:0] stage_last;
+    logic [5:0] stage_correlate;
+    logic [5:0] stage_run_start;
+    logic [6:0] stage_ue [6];
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            stage_valid <= 4'd0;
+            stage_valid <= 6'd0;
             term_valid  <= 1'b0;
         end else begin
-            stage_valid <= {stage_valid[2:0], beat_valid};
-            term_valid  <= stage_valid[3];
+            stage_valid <= {stage_valid[4:0], beat_valid};
+            term_valid  <= stage_valid[5];
         end
     end
 
     always_ff @(posedge clk) begin
-        stage_last      <= {stage_last[2:0], beat_last};
-        stage_correlate <= {stage_correlate[2:0], beat_correlate};
-        stage_run_start <= {stage_run_start[2:0], beat_run_start};
+        stage_last      <= {stage_last[4:0], beat_last};
+        stage_correlate <= {stage_correlate[4:0], beat_correlate};
+        stage_run_start <= {stage_run_start[4:0], beat_run_start};
         stage_ue[0]     <= beat_ue;
-        for (int s = 1; s < 4; s++)
+        for (int s = 1; s < 6; s++)
             stage_ue[s] <= stage_ue[s-1];
-        term_last      <= stage_last[3];
-        term_correlate <= stage_correlate[3];
-        term_run_start <= stage_run_start[3];
-        term_ue        <= stage_ue[3];
+        term_last      <= stage_last[5];
+        term_correlate <= stage_correlate[5];
+        term_run_start <= stage_run_start[5];
+        term_ue        <= stage_ue[5];
     end
 
     // STAGE B
@@ -65,69 +65,59 @@ module foc_correlator (
     end
 
     // STAGE C
-    logic signed [15:0] e1_re;
-    logic signed [15:0] e1_im;
-    logic signed [15:0] e2_re_c;
-    logic signed [15:0] e2_im_c;
+    logic signed [15:0] first_re  [4];    // e1 at nibble stage n
+    logic signed [15:0] first_im  [4];
+    logic signed [15:0] second_re [4];    // e2 at nibble stage n
+    logic signed [15:0] second_im [4];
 
     always_ff @(posedge clk) begin
-        e1_re   <= store_estimate[31:16];
-        e1_im   <= store_estimate[15:0];
-        e2_re_c <= second_b[31:16];
-        e2_im_c <= second_b[15:0];
+        first_re[0]  <= store_estimate[31:16];
+        first_im[0]  <= store_estimate[15:0];
+        second_re[0] <= second_b[31:16];
+        second_im[0] <= second_b[15:0];
+        for (int n = 1; n < 4; n++) begin
+            first_re[n]  <= first_re[n-1];
+            first_im[n]  <= first_im[n-1];
+            second_re[n] <= second_re[n-1];
+            second_im[n] <= second_im[n-1];
+        end
     end
 
-    // The 16 x 16 products are split on e1: the low bytes here, the high bytes in stage D.
-    logic signed [24:0] e2_re_wide;
-    logic signed [24:0] e2_im_wide;
-    logic signed [24:0] e1_re_low;
-    logic signed [24:0] e1_im_low;
+    // NIBBLE STAGES
+    // The 16 x 16 products are summed over four stages, one nibble of e1 per stage from the
+    // lowest, so that a stage holds two 16 x 4 products and one add. The top nibble is signed.
+    function automatic logic signed [4:0] nibble(input logic [15:0] value, input int index);
+        if (index == 3)
+            nibble = {value[15], value[15:12]};
+        else
+            nibble = {1'b0, value[4*index +: 4]};
+    endfunction
 
-    assign e2_re_wide = 25'(e2_re_c);
-    assign e2_im_wide = 25'(e2_im_c);
-    assign e1_re_low  = {17'd0, e1_re[7:0]};
-    assign e1_im_low  = {17'd0, e1_im[7:0]};
+    logic signed [32:0] nibble_re  [4];
+    logic signed [32:0] nibble_im  [4];
+    logic signed [32:0] partial_re [4];
+    logic signed [32:0] partial_im [4];
 
-    logic signed [24:0] low_re_d;
-    logic signed [24:0] low_im_d;
-    logic signed [15:0] e2_re_d;
-    logic signed [15:0] e2_im_d;
-    logic signed [7:0]  e1_re_high;
-    logic signed [7:0]  e1_im_high;
+    always_comb begin
+        for (int n = 0; n < 4; n++) begin
+            nibble_re[n] = (33'(second_re[n]) * 33'(nibble(first_re[n], n))
+                            + 33'(second_im[n]) * 33'(nibble(first_im[n], n))) <<< (4 * n);
+            nibble_im[n] = (33'(second_im[n]) * 33'(nibble(first_re[n], n))
+                            - 33'(second_re[n]) * 33'(nibble(first_im[n], n))) <<< (4 * n);
+        end
+    end
 
     always_ff @(posedge clk) begin
-        low_re_d   <= e2_re_wide * e1_re_low + e2_im_wide * e1_im_low;
-        low_im_d   <= e2_im_wide * e1_re_low - e2_re_wide * e1_im_low;
-        e2_re_d    <= e2_re_c;
-        e2_im_d    <= e2_im_c;
-        e1_re_high <= e1_re[15:8];
-        e1_im_high <= e1_im[15:8];
+        partial_re[0] <= nibble_re[0];
+        partial_im[0] <= nibble_im[0];
+        for (int n = 1; n < 4; n++) begin
+            partial_re[n] <= partial_re[n-1] + nibble_re[n];
+            partial_im[n] <= partial_im[n-1] + nibble_im[n];
+        end
     end
 
-    // STAGE D
-    logic signed [32:0] e2_re_full;
-    logic signed [32:0] e2_im_full;
-    logic signed [32:0] e1_re_high_full;
-    logic signed [32:0] e1_im_high_full;
-    logic signed [32:0] high_re;
-    logic signed [32:0] high_im;
-    logic signed [32:0] product_re;
-    logic signed [32:0] product_im;
-
-    assign e2_re_full      = 33'(e2_re_d);
-    assign e2_im_full      = 33'(e2_im_d);
-    assign e1_re_high_full = 33'(e1_re_high);
-    assign e1_im_high_full = 33'(e1_im_high);
-    assign high_re = e2_re_full * e1_re_high_full + e2_im_full * e1_im_high_full;
-    assign high_im = e2_im_full * e1_re_high_full - e2_re_full * e1_im_high_full;
-
-    always_ff @(posedge clk) begin
-        product_re <= (high_re <<< 8) + 33'(low_re_d);
-        product_im <= (high_im <<< 8) + 33'(low_im_d);
-    end
-
-    assign read_request = stage_valid[2] && stage_correlate[2] && stage_run_start[2];
-    assign read_ue      = stage_ue[2];
+    assign read_request = stage_valid[4] && stage_correlate[4] && stage_run_start[4];
+    assign read_ue      = stage_ue[4];
 
     // STAGE E
     // A term beyond 2^25 saturates the 24-bit sum whatever the accumulator holds, so clamping
@@ -135,8 +125,8 @@ module foc_correlator (
     logic signed [32:0] shifted_re;
     logic signed [32:0] shifted_im;
 
-    assign shifted_re = product_re >>> est_shift;
-    assign shifted_im = product_im >>> est_shift;
+    assign shifted_re = partial_re[3] >>> est_shift;
+    assign shifted_im = partial_im[3] >>> est_shift;
 
     function automatic logic signed [25:0] clamp26(input logic signed [32:0] value);
         if (value > 33'sd33554431)

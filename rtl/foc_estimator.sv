@@ -145,6 +145,7 @@ module foc_estimator (
     logic [6:0]   accumulate_ue;
     logic [63:0]  accumulate_data;
     logic [63:0]  table_data;
+    logic         table_sum_zero;
     logic         pass_start;
     logic         pass_ready;
     logic [127:0] touched;
@@ -184,20 +185,21 @@ module foc_estimator (
     logic        pass_active;
 
     foc_slot_update u_slot_update (
-        .clk           (clk),
-        .rst           (core_rst),
-        .loop_gain     (cfg_loop_gain),
-        .pass_start    (pass_start),
-        .reject        (reject_mismatch || reject_overflow || reject_spacing),
-        .spacing       (spacing),
-        .touched       (touched),
-        .table_data    (table_data),
-        .table_request (pass_request),
-        .table_write   (pass_write),
-        .table_ue      (pass_ue),
-        .table_tracked (pass_tracked),
-        .pass_active   (pass_active),
-        .pass_finish   (pass_finish)
+        .clk            (clk),
+        .rst            (core_rst),
+        .loop_gain      (cfg_loop_gain),
+        .pass_start     (pass_start),
+        .reject         (reject_mismatch || reject_overflow || reject_spacing),
+        .spacing        (spacing),
+        .touched        (touched),
+        .table_data     (table_data),
+        .table_sum_zero (table_sum_zero),
+        .table_request  (pass_request),
+        .table_write    (pass_write),
+        .table_ue       (pass_ue),
+        .table_tracked  (pass_tracked),
+        .pass_active    (pass_active),
+        .pass_finish    (pass_finish)
     );
 
     // OFFSET TABLE
@@ -225,6 +227,7 @@ module foc_estimator (
         .pass_start         (pass_start),
         .clear_busy         (clear_busy),
         .read_data          (table_data),
+        .read_sum_zero      (table_sum_zero),
         .ofs_lock_req       (ofs_lock_req),
         .ofs_lock_grant     (ofs_lock_grant),
         .ofs_rd_req         (ofs_rd_req),

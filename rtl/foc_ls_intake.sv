@@ -64,6 +64,7 @@ module foc_ls_intake (
     logic [11:0] count1;                     // 0 until a first symbol has ended
     logic [11:0] first_next;
     logic [11:0] second_next;
+    logic        second_in_range;            // second_count < count1 and inside the store
     logic        overflow;
 
     assign first_next  = (first_count == COUNT_LIMIT) ? COUNT_LIMIT : first_count + 12'd1;
@@ -79,7 +80,7 @@ module foc_ls_intake (
     logic       run_start;
     logic       blocked;
 
-    assign correlate = held_second && (second_count < count1) && (second_count < STORE_DEPTH);
+    assign correlate = held_second && second_in_range;
     assign run_start = correlate && (!run_open || held_ue != run_ue);
     assign blocked   = held_second && (slot_end_pending || (run_start && run_gap != 2'd0));
 
@@ -120,6 +121,7 @@ module foc_ls_intake (
             first_count      <= 12'd0;
             second_count     <= 12'd0;
             count1           <= 12'd0;
+            second_in_range  <= 1'b0;
             overflow         <= 1'b0;
             slot_end_pending <= 1'b0;
             reject_mismatch  <= 1'b0;
@@ -129,11 +131,15 @@ module foc_ls_intake (
         end else begin
             if (beat_valid && !held_second) begin
                 first_count <= held_last ? 12'd0 : first_next;
-                if (held_last)
-                    count1 <= first_next;
+                if (held_last) begin
+                    count1          <= first_next;
+                    second_in_range <= second_count < first_next && second_count < STORE_DEPTH;
+                end
             end
-            if (beat_valid && held_second)
-                second_count <= held_last ? 12'd0 : second_next;
+            if (beat_valid && held_second) begin
+                second_count    <= held_last ? 12'd0 : second_next;
+                second_in_range <= !held_last && second_next < count1 && second_next < STORE_DEPTH;
+            end
             if (overflow_drop)
                 overflow <= 1'b1;
 

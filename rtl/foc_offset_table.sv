@@ -19,6 +19,7 @@ module foc_offset_table (
     output logic        pass_start,
     output logic        clear_busy,
     output logic [63:0] read_data,           // entry read two cycles earlier
+    output logic        read_sum_zero,       // both sums of read_data are zero
 
     input  logic        ofs_lock_req,
     output logic        ofs_lock_grant,
@@ -171,8 +172,10 @@ module foc_offset_table (
 
     // The macro output is registered once and every reader takes it from here.
     always_ff @(posedge clk) begin
-        if (read_issued)
-            read_data <= macro_read_data;
+        if (read_issued) begin
+            read_data     <= macro_read_data;
+            read_sum_zero <= macro_read_data[63:16] == 48'd0;
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module foc_slot_update (
     input  logic [3:0]   spacing,
     input  logic [127:0] touched,
     input  logic [63:0]  table_data,         // entry read two cycles earlier
+    input  logic         table_sum_zero,     // both sums of table_data are zero
 
     output logic         table_request,
     output logic         table_write,
@@ -27,47 +28,49 @@ module foc_slot_update (
     localparam logic [3:0] SCALE  = 4'd5;
     localparam logic [3:0] ROUND  = 4'd6;
     localparam logic [3:0] GAIN   = 4'd7;
-    localparam logic [3:0] SUM    = 4'd8;
-    localparam logic [3:0] WRITE  = 4'd9;
-    localparam logic [3:0] FINISH = 4'd10;
+    localparam logic [3:0] STEP   = 4'd8;
+    localparam logic [3:0] SUM    = 4'd9;
+    localparam logic [3:0] WRITE  = 4'd10;
+    localparam logic [3:0] FINISH = 4'd11;
 
     logic [3:0]  state;
     logic [6:0]  ue;
     logic [15:0] tracked;
 
     // RECIPROCAL OF THE SPACING
-    // round(2^16 * 4096 / (4384 d))
+    // round(2^16 * 4096 / (4384 d)), registered while idle because the spacing holds still from
+    // the slot end until the pass has finished
     logic [15:0] reciprocal;
 
-    always_comb begin
-        case (spacing)
-            4'd1:    reciprocal = 16'd61231;
-            4'd2:    reciprocal = 16'd30615;
-            4'd3:    reciprocal = 16'd20410;
-            4'd4:    reciprocal = 16'd15308;
-            4'd5:    reciprocal = 16'd12246;
-            4'd6:    reciprocal = 16'd10205;
-            4'd7:    reciprocal = 16'd8747;
-            4'd8:    reciprocal = 16'd7654;
-            4'd9:    reciprocal = 16'd6803;
-            4'd10:   reciprocal = 16'd6123;
-            4'd11:   reciprocal = 16'd5566;
-            4'd12:   reciprocal = 16'd5103;
-            4'd13:   reciprocal = 16'd4710;
-            4'd14:   reciprocal = 16'd4374;
-            4'd15:   reciprocal = 16'd4082;
-            default: reciprocal = 16'd0;
-        endcase
+    always_ff @(posedge clk) begin
+        if (state == IDLE) begin
+            case (spacing)
+                4'd1:    reciprocal <= 16'd61231;
+                4'd2:    reciprocal <= 16'd30615;
+                4'd3:    reciprocal <= 16'd20410;
+                4'd4:    reciprocal <= 16'd15308;
+                4'd5:    reciprocal <= 16'd12246;
+                4'd6:    reciprocal <= 16'd10205;
+                4'd7:    reciprocal <= 16'd8747;
+                4'd8:    reciprocal <= 16'd7654;
+                4'd9:    reciprocal <= 16'd6803;
+                4'd10:   reciprocal <= 16'd6123;
+                4'd11:   reciprocal <= 16'd5566;
+                4'd12:   reciprocal <= 16'd5103;
+                4'd13:   reciprocal <= 16'd4710;
+                4'd14:   reciprocal <= 16'd4374;
+                4'd15:   reciprocal <= 16'd4082;
+                default: reciprocal <= 16'd0;
+            endcase
+        end
     end
 
     // ANGLE
     logic               cordic_start;
     logic               cordic_done;
     logic signed [15:0] angle;
-    logic               accumulator_zero;
 
-    assign accumulator_zero = table_data[63:16] == 48'd0;
-    assign cordic_start     = state == LOAD && !reject && !accumulator_zero;
+    assign cordic_start = state == LOAD && !reject && !table_sum_zero;
 
     foc_cordic_vector u_cordic (
         .clk   (clk),
@@ -80,38 +83,52 @@ module foc_slot_update (
     );
 
     // LOOP FILTER ARITHMETIC
-    // angle x RECIP takes two cycles, split on the reciprocal's bytes.
-    logic signed [32:0] angle_wide;
-    logic signed [32:0] reciprocal_low;
-    logic signed [32:0] reciprocal_high;
-    logic signed [32:0] product_low;
+    // angle x RECIP is split on the reciprocal's bytes and GAIN x meas on the gain's nibbles,
+    // the halves in parallel and their sum in the next state.
+    logic signed [24:0] angle_wide;
+    logic signed [24:0] reciprocal_low;
+    logic signed [24:0] reciprocal_high;
+    logic signed [24:0] product_low;
+    logic signed [24:0] product_high;
     logic signed [32:0] scaled;
     logic signed [16:0] measure_rounded;
     logic signed [16:0] measure;
-    logic signed [24:0] measure_wide;
-    logic signed [24:0] gain_wide;
-    logic signed [24:0] gain_product;
+    logic signed [21:0] measure_wide;
+    logic signed [21:0] gain_low_wide;
+    logic signed [21:0] gain_high_wide;
+    logic signed [21:0] gain_low;
+    logic signed [21:0] gain_high;
+    logic signed [24:0] gain_sum;
     logic signed [16:0] step_rounded;
+    logic signed [16:0] step;
     logic signed [16:0] tracked_sum;
 
-    assign angle_wide      = 33'(angle);
-    assign reciprocal_low  = {25'd0, reciprocal[7:0]};
-    assign reciprocal_high = {25'd0, reciprocal[15:8]};
+    assign angle_wide      = 25'(angle);
+    assign reciprocal_low  = {17'd0, reciprocal[7:0]};
+    assign reciprocal_high = {17'd0, reciprocal[15:8]};
     assign measure_rounded = 17'((scaled + 33'sd32768) >>> 16);
-    assign measure_wide    = 25'(measure);
-    assign gain_wide       = {17'd0, loop_gain};
-    assign step_rounded    = 17'((gain_product + 25'sd128) >>> 8);
-    assign tracked_sum     = 17'(signed'(tracked)) + step_rounded;
+    assign measure_wide    = 22'(measure);
+    assign gain_low_wide   = {18'd0, loop_gain[3:0]};
+    assign gain_high_wide  = {18'd0, loop_gain[7:4]};
+    assign gain_sum        = 25'(gain_low) + (25'(gain_high) <<< 4) + 25'sd128;
+    assign step_rounded    = 17'(gain_sum >>> 8);
+    assign tracked_sum     = 17'(signed'(tracked)) + step;
 
     always_ff @(posedge clk) begin
-        if (state == ROTATE && cordic_done)
-            product_low <= angle_wide * reciprocal_low;
+        if (state == ROTATE && cordic_done) begin
+            product_low  <= angle_wide * reciprocal_low;
+            product_high <= angle_wide * reciprocal_high;
+        end
         if (state == SCALE)
-            scaled <= product_low + ((angle_wide * reciprocal_high) <<< 8);
+            scaled <= 33'(product_low) + (33'(product_high) <<< 8);
         if (state == ROUND)
             measure <= measure_rounded;
-        if (state == GAIN)
-            gain_product <= measure_wide * gain_wide;
+        if (state == GAIN) begin
+            gain_low  <= measure_wide * gain_low_wide;
+            gain_high <= measure_wide * gain_high_wide;
+        end
+        if (state == STEP)
+            step <= step_rounded;
     end
 
     always_ff @(posedge clk) begin
@@ -159,6 +176,8 @@ module foc_slot_update (
                 ROUND:
                     state <= GAIN;
                 GAIN:
+                    state <= STEP;
+                STEP:
                     state <= SUM;
                 SUM:
                     state <= WRITE;
