@@ -63,7 +63,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
 export POST_RESIZE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
 # Port delays count from the mean clock arrival, which is known only once the tree is built.

@@ -6,13 +6,15 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
-# The layout flow sets FOC_TEST_PORTS_FREE and leaves both controls free, so that the scan
-# shift paths get hold repair in the same runs; sign-off reads this file without it.
+# The reset synchronizers are in use, not bypassed, in functional mode. The layout flow holds
+# this too: with test_mode free, both reset ports would reach every flop through the bypass mux
+# and the flow would buffer the whole reset tree to a one-period bound that no mode has.
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets FOC_TEST_PORTS_FREE and leaves scan enable free, so that the scan shift
+# paths get hold repair in the same runs; sign-off reads this file without it.
 if {![info exists ::env(FOC_TEST_PORTS_FREE)]} {
     # Scan shift is off in functional mode.
     set_case_analysis 0 [get_ports scan_en]
-    # The reset synchronizers are in use, not bypassed, in functional mode.
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # BOUNDARY
