@@ -23,9 +23,9 @@ module foc_cancel #(
     // Stage 0 is the lane select register at the inputs, stages 1 to 3 the derotation, and
     // iteration n waits in stage 4n and leaves stage 4n + 3.
     localparam int LAST_STAGE = 3 + 4 * ITERATIONS;
-    localparam int BP_STAGES  = 4 * ITERATIONS;
+    localparam int BP_STAGES  = 4 * ITERATIONS - 1;
     localparam int BM_STAGES  = 4 * ITERATIONS + 1;
-    localparam int X0_STAGES  = 4 * ITERATIONS + 2;
+    localparam int X0_STAGES  = 4 * ITERATIONS;
 
     // FLAGS
     logic [LAST_STAGE:1] valid_line;
@@ -70,7 +70,9 @@ module foc_cancel #(
     );
 
     always_ff @(posedge clk) begin
-        x0_line <= {x0_line[X0_STAGES-1:4], x0};
+        x0_line[4] <= x0;
+        for (int stage = 5; stage <= X0_STAGES; stage++)
+            x0_line[stage] <= x0_line[stage-1];
     end
 
     // ITERATIONS
@@ -80,35 +82,29 @@ module foc_cancel #(
 
     for (genvar n = 1; n <= ITERATIONS; n++) begin : g_iteration
         logic [31:0] x_wait;
-        logic [31:0] x_wait2;
 
         // The first iteration finds x0 already delayed in its own line.
         if (n == 1) begin : g_first
-            assign x_wait  = x0_line[4];
-            assign x_wait2 = x0_line[5];
+            assign x_wait = x0_line[4];
         end else begin : g_later
             logic [31:0] wait_value;
-            logic [31:0] wait2_value;
 
             always_ff @(posedge clk) begin
-                wait_value  <= x_out[n-1];
-                wait2_value <= wait_value;
+                wait_value <= x_out[n-1];
             end
 
-            assign x_wait  = wait_value;
-            assign x_wait2 = wait2_value;
+            assign x_wait = wait_value;
         end
 
         foc_cancel_iteration u_iteration (
             .clk            (clk),
             .x_source       (x_out[n-1]),
             .x_wait         (x_wait),
-            .x_wait2        (x_wait2),
-            .bp_source_low  ({bp_line[4*n-1][17:12], bp_line[4*n-1][5:0]}),
-            .bp_wait_high   ({bp_line[4*n][23:18], bp_line[4*n][11:6]}),
-            .bm_wait_low    ({bm_line[4*n][17:12], bm_line[4*n][5:0]}),
-            .bm_middle_high ({bm_line[4*n+1][23:18], bm_line[4*n+1][11:6]}),
-            .x0_product     (x0_line[4*n+2]),
+            .bp_lead_low    ({bp_line[4*n-2][19:12], bp_line[4*n-2][7:0]}),
+            .bp_source_high ({bp_line[4*n-1][23:20], bp_line[4*n-1][11:8]}),
+            .bm_wait_low    ({bm_line[4*n][19:12], bm_line[4*n][7:0]}),
+            .bm_middle_high ({bm_line[4*n+1][23:20], bm_line[4*n+1][11:8]}),
+            .x0_wait        (x0_line[4*n]),
             .x_next         (x_out[n])
         );
     end

@@ -72,16 +72,29 @@ module foc_output_fifo #(
     end
 
     // CREDIT
-    logic [FLIGHT_WIDTH-1:0] in_flight;
+    // The count holds the subcarriers in flight plus the queue level, but it learns of a pop only in
+    // the cycle after, because the pop depends on out_tready, which reaches no flop outside the output
+    // register. The credit takes that late pop into account, so it stays exact.
+    localparam logic [FLIGHT_WIDTH-1:0] LATE_LIMIT = FLIGHT_WIDTH'(DEPTH - 3);
+
+    logic [FLIGHT_WIDTH-1:0] reserved;
+    logic                    pop_toggle;
+    logic                    pop_seen;
+    logic                    popped;
+
+    assign popped = pop_toggle != pop_seen;
 
     always_ff @(posedge clk) begin
-        if (rst)
-            in_flight <= '0;
-        else
-            in_flight <= in_flight + (word_issued ? FLIGHT_WIDTH'(4) : '0) - (push ? FLIGHT_WIDTH'(1) : '0);
+        if (rst) begin
+            reserved <= '0;
+            pop_seen <= 1'b0;
+        end else begin
+            reserved <= reserved + (word_issued ? FLIGHT_WIDTH'(4) : '0) - (popped ? FLIGHT_WIDTH'(1) : '0);
+            pop_seen <= pop_toggle;
+        end
     end
 
-    assign issue_credit = in_flight + FLIGHT_WIDTH'(level) <= CREDIT_LIMIT;
+    assign issue_credit = reserved <= CREDIT_LIMIT || (reserved == LATE_LIMIT && popped);
 
     // ENTRIES
     logic [33:0] entry [DEPTH];
@@ -129,9 +142,11 @@ module foc_output_fifo #(
             out_tvalid <= 1'b0;
             read_index <= '0;
             read_lap   <= 1'b0;
+            pop_toggle <= 1'b0;
         end else begin
             out_tvalid <= load;
             if (load) begin
+                pop_toggle <= !pop_toggle;
                 if (read_index == LAST_INDEX) begin
                     read_index <= '0;
                     read_lap   <= !read_lap;

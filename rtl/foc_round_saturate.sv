@@ -1,4 +1,4 @@
-// Rounds off ten fraction bits and saturates the result to 16 bits.
+// Drops ten fraction bits from a value that already holds the rounding half and saturates to 16 bits.
 module foc_round_saturate #(
     parameter int WIDTH = 29
 ) (
@@ -6,23 +6,19 @@ module foc_round_saturate #(
     output logic signed [15:0]      result
 );
 
-    // ROUND
-    localparam logic signed [WIDTH:0] HALF = 512;
+    // SHIFT
+    logic [WIDTH-11:0] shifted;
 
-    logic signed [WIDTH:0]    rounded;
-    logic        [WIDTH-10:0] shifted;
-
-    assign rounded = value + HALF;
-    assign shifted = (WIDTH - 9)'(rounded >>> 10);
+    assign shifted = (WIDTH - 10)'(value >>> 10);
 
     // SATURATE
     logic negative;
     logic too_high;
     logic too_low;
 
-    assign negative = shifted[WIDTH-10];
-    assign too_high = !negative && (shifted[WIDTH-11:15] != '0);
-    assign too_low  = negative && (shifted[WIDTH-11:15] != '1);
+    assign negative = shifted[WIDTH-11];
+    assign too_high = !negative && (shifted[WIDTH-12:15] != '0);
+    assign too_low  = negative && (shifted[WIDTH-12:15] != '1);
 
     always_comb begin
         if (too_high)
