@@ -219,8 +219,11 @@ B = 0 and passes unchanged. The first and last subcarrier of a symbol see zero c
 the symbol edge, so consecutive antenna-symbols stream without a bubble.
 
 Each iteration needs two complex 16 x 12 products and a three-term sum, and each x(n-1)[k] feeds
-the products of both its neighbours. We split every product over two cycles, each with half the
-partial products of the 12-bit operand, and sum and round in a third.
+the products of both its neighbours. Each 12-bit coefficient is cut into three 4-bit slices: a
+product forms the two low slices in its first cycle and the signed high slice in its second, and the
+partial sums are kept in separate registers. The rounding constant is added with the partial sums,
+so the last cycle only adds, shifts and saturates. No cycle holds more than one 16 x 4 complex
+product and a three-term add.
 
 Pipeline and latency
 --------------------
@@ -249,10 +252,15 @@ Cycle 0 is the edge that presents the read address to the macro.
      - 3
    * - Total with ``ITERATIONS`` = 2, worst lane
      - 19
+   * - Total with ``ITERATIONS`` = 1, worst lane
+     - 15
 
 The limit is 27 cycles. The multiplier pipelines cannot simply be made deeper, because the bound
-matches the equalizer's channel-estimate delay line, so we keep the 8 cycles as reserve for stages
-that placed timing shows to be needed.
+matches the equalizer's channel-estimate delay line, so we keep the reserve (12 cycles with the
+chosen ``ITERATIONS`` = 1) for stages that placed timing shows to be needed. When the FIFO is empty
+the last stage writes the output register directly, in the same edge as the FIFO write, so the
+queue adds no cycle with ``out_tready`` high. The own latency test (``tests/latency``) measures
+12, 13, 14 and 15 cycles for lanes 0 to 3.
 
 Enable
 ~~~~~~
@@ -271,7 +279,12 @@ Credit
 The reader issues a word only while the subcarriers in flight between the macro read and the FIFO
 write plus those in the FIFO number at most C - 4, so at most C are ever held, and the FIFO has C
 entries. C must cover everything that can be in flight with an empty FIFO, or the reader could stop
-with a frozen pipeline and no entry to drain. The RTL derives C from its stage count.
+with a frozen pipeline and no entry to drain. The RTL derives it from the stage count: a word's
+lane 0 is in flight for L = 4 + (3 + 4 x ITERATIONS) + 1 cycles from its read address to its FIFO
+write, and C = L + 4, which is 16 for ``ITERATIONS`` = 1 and 20 for 2. In steady flow the check sees
+exactly L in flight, and a frozen pipeline holds fewer, so the reader never deadlocks. The FIFO
+learns of a pop one cycle late, because ``out_tready`` may reach only the output register's clock
+gate, and the credit check allows for that exactly.
 
 With ``out_tready`` high the FIFO stays near empty, the reader is never held back and the latency
 is the fixed figure above. After ``out_tready`` has been low, at most C subcarriers are queued
