@@ -1,9 +1,13 @@
 include = ["signoff/foc.limits.toml"]
 design = "design.json"
 
+# A stage's database can be judged with -D odb=PATH (placement figures at global placement).
+[vars]
+odb = "build/flow/results/asap7/foc/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/foc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/foc/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/asap7/foc/base/6_final.gds"
 
 # MACROS
