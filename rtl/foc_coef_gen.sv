@@ -434,54 +434,81 @@ module foc_coef_gen (
     end
 
     // Every value fits its 12-bit field for any 16-bit offset, so no saturation is built.
-    assign result_re        = 12'((cordic_x + 18'sd8) >>> 4);
-    assign result_im        = 12'((cordic_y + 18'sd8) >>> 4);
+    assign result_re = 12'((cordic_x + 18'sd8) >>> 4);
+    assign result_im = 12'((cordic_y + 18'sd8) >>> 4);
+
+    // Writes leave through flops one cycle after their state, to keep the rounding and the field
+    // select out of the table's write path. The count and the ready flags take the same delay and
+    // cannot overtake the last entry.
+    logic        write_enable;
+    logic [2:0]  write_field;
+    logic [23:0] write_data;
 
     always_comb begin
-        coef_wr_enable = 1'b0;
-        coef_wr_field  = FIELD_RANGE;
-        coef_wr_data   = {result_re, result_im};
+        write_enable = 1'b0;
+        write_field  = FIELD_RANGE;
+        write_data   = {result_re, result_im};
         case (state)
             BEGIN_ENTRY: begin
-                coef_wr_enable = 1'b1;
-                coef_wr_field  = FIELD_INNER;
-                coef_wr_data   = inner_terms[index[3:0]];
+                write_enable = 1'b1;
+                write_field  = FIELD_INNER;
+                write_data   = inner_terms[index[3:0]];
             end
             WRITE_RANGE: begin
-                coef_wr_enable = 1'b1;
-                coef_wr_data   = subcarrier_range;
+                write_enable = 1'b1;
+                write_data   = subcarrier_range;
             end
             CLEAR_PLUS: begin
-                coef_wr_enable = 1'b1;
-                coef_wr_field  = FIELD_B_PLUS;
-                coef_wr_data   = 24'd0;
+                write_enable = 1'b1;
+                write_field  = FIELD_B_PLUS;
+                write_data   = 24'd0;
             end
             CLEAR_MINUS: begin
-                coef_wr_enable = 1'b1;
-                coef_wr_field  = FIELD_B_MINUS;
-                coef_wr_data   = 24'd0;
+                write_enable = 1'b1;
+                write_field  = FIELD_B_MINUS;
+                write_data   = 24'd0;
             end
             WAIT_D: begin
-                coef_wr_enable = cordic_done;
-                coef_wr_field  = FIELD_D;
+                write_enable = cordic_done;
+                write_field  = FIELD_D;
             end
             WAIT_PLUS: begin
-                coef_wr_enable = cordic_done;
-                coef_wr_field  = FIELD_B_PLUS;
+                write_enable = cordic_done;
+                write_field  = FIELD_B_PLUS;
             end
             WAIT_MINUS: begin
-                coef_wr_enable = cordic_done;
-                coef_wr_field  = FIELD_B_MINUS;
+                write_enable = cordic_done;
+                write_field  = FIELD_B_MINUS;
             end
             default: ;
         endcase
     end
 
-    assign coef_wr_half  = job_half;
-    assign coef_wr_index = index[3:0];
-    assign coef_count_wr = state == FINISH;
-    assign coef_count    = map_count;
-    assign ready_set     = {state == FINISH && job_half, state == FINISH && !job_half};
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            coef_wr_enable <= 1'b0;
+            coef_wr_half   <= 1'b0;
+            coef_wr_index  <= 4'd0;
+            coef_wr_field  <= FIELD_RANGE;
+            coef_count_wr  <= 1'b0;
+            coef_count     <= 5'd0;
+            ready_set      <= 2'b00;
+        end else begin
+            coef_wr_enable <= write_enable;
+            coef_wr_half   <= job_half;
+            coef_wr_index  <= index[3:0];
+            coef_wr_field  <= write_field;
+            coef_count_wr  <= state == FINISH;
+            coef_count     <= map_count;
+            ready_set      <= {state == FINISH && job_half, state == FINISH && !job_half};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_enable)
+            coef_wr_data <= write_data;
+    end
+
     assign map_advance   = state == ADVANCE;
     assign map_index     = state == PREPARE ? stage_z : index[3:0];
 

@@ -29,7 +29,6 @@ module foc_desc_intake (
     logic       beat_used;
     logic [9:0] beat_end;
 
-    assign desc_ready = !next_valid;
     assign accept     = desc_valid && desc_ready;
     assign beat_ue    = desc_data[6:0];
     assign beat_first = desc_data[15:7];
@@ -59,17 +58,40 @@ module foc_desc_intake (
     end
 
     // NEXT DESCRIPTOR
+    // A kept beat is written one cycle after its accept, from a register, to keep the checks and
+    // the 16-way write in separate cycles. The count and the last end still move in the accept
+    // cycle for the next beat's check. next_valid follows closed by a cycle, after the last write.
+    logic       closed;
+    logic       write_pending;
+    logic [3:0] write_index;
+    logic [6:0] write_ue;
+    logic [8:0] write_first;
+    logic [8:0] write_end;
+    logic       write_adjacent;
+
+    assign desc_ready = !closed;
+
+    always_ff @(posedge clk) begin
+        if (keep) begin
+            write_index    <= next_count[3:0];
+            write_ue       <= beat_ue;
+            write_first    <= beat_first;
+            write_end      <= beat_end[8:0];
+            write_adjacent <= next_count != 5'd0 && beat_first == next_last_end;
+        end
+    end
+
     logic [6:0] next_ue       [16];
     logic [8:0] next_first    [16];
     logic [8:0] next_end      [16];
     logic       next_adjacent [16];
 
     always_ff @(posedge clk) begin
-        if (keep) begin
-            next_ue[next_count[3:0]]       <= beat_ue;
-            next_first[next_count[3:0]]    <= beat_first;
-            next_end[next_count[3:0]]      <= beat_end[8:0];
-            next_adjacent[next_count[3:0]] <= next_count != 5'd0 && beat_first == next_last_end;
+        if (write_pending) begin
+            next_ue[write_index]       <= write_ue;
+            next_first[write_index]    <= write_first;
+            next_end[write_index]      <= write_end;
+            next_adjacent[write_index] <= write_adjacent;
         end
     end
 
@@ -77,18 +99,24 @@ module foc_desc_intake (
         if (rst) begin
             next_count    <= 5'd0;
             next_last_end <= 9'd0;
+            closed        <= 1'b0;
+            write_pending <= 1'b0;
             next_valid    <= 1'b0;
         end else if (map_advance) begin
             next_count    <= 5'd0;
             next_last_end <= 9'd0;
+            closed        <= 1'b0;
+            write_pending <= 1'b0;
             next_valid    <= 1'b0;
         end else begin
+            write_pending <= keep;
+            next_valid    <= closed;
             if (keep) begin
                 next_count    <= next_count + 5'd1;
                 next_last_end <= beat_end[8:0];
             end
             if (accept && desc_last)
-                next_valid <= 1'b1;
+                closed <= 1'b1;
         end
     end
 
