@@ -210,9 +210,16 @@ def desc_limits():
 
 
 def estimator():
-    true = {10: 1966, 11: -1311, 100: 786, 127: -2621, 64: 500}
+    true = {10: 1966, 11: -1311, 100: 786, 127: -2621, 64: 500,
+            20: 2100, 21: -2100, 22: 2000, 23: -2000, 24: 1900, 25: -1900}
     init = [(10, 0), (11, 300), (100, 0), (127, -1000), (64, 0)]
     sparse = [(10, 5, 5), (11, 100, 4), (100, 200, 2), (127, 272, 1)]
+
+    # Residuals of about 2000 turn the correlation by 0.33 to 0.39 of a turn over spacings 10 to
+    # 12, so the vectoring CORDIC starts in its second and third quadrants.
+    wide = {10: [(20, 30, 3), (21, 33, 2), (10, 60, 1)],
+            11: [(22, 0, 2), (23, 140, 3), (11, 143, 2)],
+            12: [(24, 250, 3), (25, 253, 20)]}
     updates = [
         [Update(4)],
         [Update(4)],
@@ -227,12 +234,14 @@ def estimator():
         [Update(9)],
         [Update(9)],
     ]
+    plans = [(sparse if i != 9 else sparse[:2] + [(64, 150, 3)] + sparse[2:], slot_updates)
+             for i, slot_updates in enumerate(updates)]
+    plans += [(allocations, [Update(spacing)]) for spacing, allocations in sorted(wide.items())]
     descriptors, slots = [], []
-    for i, slot_updates in enumerate(updates):
-        allocations = sparse if i != 9 else sparse[:2] + [(64, 150, 3)] + sparse[2:]
+    for i, (allocations, slot_updates) in enumerate(plans):
         descriptors.append(descriptor(*allocations))
         slots.append(Slot([((3 * i) % 14, i % 8)], slot_updates))
-    return Case(6, 128, init, true, descriptors, slots, watch=(10, 11, 100, 127))
+    return Case(6, 128, init, true, descriptors, slots, watch=(10, 11, 100, 127, 20, 21, 22, 23, 24, 25))
 
 
 def ring():
