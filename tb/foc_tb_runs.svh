@@ -205,6 +205,72 @@
         $display("%s: a read and a write cut at each of %0d core cycles", phase, cycles);
     endtask
 
+    // RING RESET RACING A WRITE
+    // The ring reset asserts a given number of core edges after the ring edge that took the fifth
+    // byte of a write. Both reset synchronizers assert asynchronously, so the bypass in test_mode
+    // must not move the first edge from which the write goes through.
+    task automatic race_step(input bit bypass, input int edges, output bit written);
+        logic [1:0]  status;
+        logic [15:0] data;
+        logic [15:0] value;
+        longint      sent;
+        value = 16'(8'h90 + edges);
+        reg_write(ADDR_LOOP_GAIN, 16'h0011);
+        @(negedge core_clk);
+        test_mode = bypass;
+        ring_lock();
+        sent = ring_bytes_sent;
+        fork
+            ring_request(8'h00, COMMAND_WRITE, ADDR_LOOP_GAIN, value, 5);
+            begin
+                while (!(ring_bytes_sent == sent + 5))
+                    @(negedge core_clk);
+                @(posedge ring_clk);
+                repeat (edges)
+                    @(posedge core_clk);
+                @(negedge core_clk);
+                ring_reset(RESET_NS);
+            end
+        join
+
+        // back to the synchronizers once their second stages have settled
+        repeat (4)
+            @(posedge ring_clk);
+        @(negedge core_clk);
+        test_mode = 1'b0;
+        ring_readback(status, data);
+        ring_unlock();
+        if (status != NODE_IDLE)
+            fail($sformatf("ring reset %0d core edges into a write: node status %0d, expected idle", edges, status));
+        reg_read(ADDR_LOOP_GAIN, data);
+        written = data === value;
+        if (!written && data !== 16'h0011)
+            fail($sformatf("ring reset %0d core edges into a write: LOOP_GAIN %04h, expected 0011 or %04h", edges, data, value));
+    endtask
+
+    task automatic ring_reset_race();
+        bit bypass_written;
+        bit sync_written;
+        int launch;
+        phase = "ring reset racing a write";
+        launch = 0;
+        for (int edges = 1; edges <= 5; edges++) begin
+            race_step(1'b1, edges, bypass_written);
+            race_step(1'b0, edges, sync_written);
+            if (bypass_written != sync_written)
+                fail($sformatf("ring reset %0d core edges into a write: written %0d with test_mode, %0d without",
+                               edges, bypass_written, sync_written));
+            if (sync_written && launch == 0)
+                launch = edges;
+            if (!sync_written && launch != 0)
+                fail($sformatf("ring reset %0d core edges into a write dropped it, after %0d had not", edges, launch));
+        end
+        if (launch < 2)
+            fail($sformatf("the ring reset race did not span the core's launch of the write (first written at %0d)", launch));
+        reg_write(ADDR_LOOP_GAIN, config_mem[6][15:0]);
+        $display("%s: written from a reset %0d core edges on, with and without test_mode", phase, launch);
+    endtask
+
     // A table read held back by a long accumulation run, then a reset while it is pending.
     task automatic pending_table_read(input int kind);
         logic [1:0]  status;
@@ -708,6 +774,9 @@
 
         // crossing transfer cut at every core cycle
         reset_sweep(KIND_RING, 96);
+
+        // ring reset racing a write
+        ring_reset_race();
 
         // a pending table read and the ring reset
         pending_table_read(KIND_RING);
