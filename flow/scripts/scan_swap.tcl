@@ -60,3 +60,13 @@ dict for {master count} $kept {
 puts $report "swapped total $total"
 close $report
 utl::info FLW 912 "scan swap: $total flops swapped, kept as they are: $kept"
+
+# CONSTRAINTS AFTER THE SWAP
+# The crossing exceptions named pins of the flops just replaced. Having lost those pins they now
+# cover every path from their clock (a 904 ps bound on the ring paths, no hold check on any core
+# path), so they are removed and the constraints are read again on the new flops.
+unset_path_exceptions -setup -from [get_clocks core_clk]
+unset_path_exceptions -setup -from [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks ring_clk]
+read_sdc $::env(FOC_SDC_FILE)
