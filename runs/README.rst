@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something; its record is the file
+named in the first column. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the func
+constraints, 5% derates and setup uncertainty, on placement parasitics unless the stage says
+otherwise. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+   * - r01_synthesis
+     - a139213
+     - synthesis, ITERATIONS 2 and 1
+     - -398 (ideal clocks, ITERATIONS 2)
+     - -476
+     - not run
+     - not run
+     - not run
+     - 97,321 / 11,623 (2); 84,168 / 10,030 (1)
