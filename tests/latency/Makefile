@@ -5,6 +5,7 @@ LIMIT ?= 27
 .PHONY: run
 
 $(BUILD)/latency_tb: latency_tb.sv $(wildcard $(ROOT)/rtl/*.sv)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module latency_tb -Mdir $(BUILD) -o latency_tb \
 		latency_tb.sv $(ROOT)/rtl/*.sv $(ROOT)/tb/models/*.sv
 
