@@ -27,3 +27,21 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not run
      - not run
      - 97,321 / 11,623 (2); 84,168 / 10,030 (1)
+   * - r02_place
+     - 6ec21dd
+     - detailed placement, no setup repair
+     - -383.1
+     - -380.8
+     - +9.2 (ideal clocks)
+     - not run
+     - not run
+     - 94,099 / 12,106
+   * - r03_place_stalled
+     - 953fd2f
+     - placement repair, stopped
+     - -3,434 (blanket exception)
+     - -113.0
+     - not judged
+     - not run
+     - not run
+     - not recorded

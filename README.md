@@ -2,45 +2,71 @@
 
 `foc` is the uplink frequency-offset compensator of a 5G base-station baseband SoC. It takes the
 FFT bins of eight receive antennas, removes each user's residual carrier frequency offset and
-cancels the inter-carrier interference that the offsets leave between neighbouring subcarriers.
-It also tracks every user's offset from the channel estimator's DMRS estimates. One flat block in
-ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM macros.
+cancels the inter-carrier interference that the offsets leave between neighbouring subcarriers,
+one subcarrier per cycle. It also tracks every user's offset from the channel estimator's DMRS
+estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
+macros, `ITERATIONS` = 1.
 
-Status: trial netlist in progress; the block is not signed off. Open items are listed in
-`signoff/pending` and `tb/pending`.
+The block is placed, not routed, and it is not signed off. Open items are in `signoff/pending`
+and below.
 
-## Layout
-
-No layout picture yet.
+![Placed block, run r04](runs/r04_place_small.png)
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock | 1105.92 MHz (904.22 ps) | not yet run | |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`FIGURE symbol_cycles`) | bench workload, 6d86b62 |
+| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, 6d86b62 |
+| placed setup slack at SS (trial-netlist bar) | no worse than -45 ps | RESULT | r04, COMMIT |
+| placed cells (taps and fill excluded) | about 50,000 | 94,099 at r02; R04CELLS at r04 | r02, r04 |
+| starting utilization | 52% | 52.0% at floorplan | flow/floorplan_area.mk |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | CI rehearsal, e41ad6e |
+| setup and hold, routed, SS and FF with OCV | 0 ps | not run (no clock tree or routing yet) | |
+| clock insertion / skew | 350 ps / 80 ps | not run | |
+| SLVT share | at most 32% of cells | SLVT | r04 |
+| static IR drop | 3% per rail | not run | |
+| shapes above M7 | none | the derived platform has no layer above M7 | flow/platform |
+| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff --early` | CI |
+
+## What is open
+
+- The block has not gone through scan stitching, clock tree, routing or GDS, so no whole
+  `signoff run` has been made and the timing, clock, power and layout targets are unmeasured.
+- Size: the placed count is far above 50,000 with either value of `ITERATIONS` (runs/r01 gives the
+  unit-by-unit counts). We set `ITERATIONS` = 1, the value nearer 50,000, and did not pad or cut
+  function.
+- Mutants: 25 of 30 caught against a bar of 26; the five survivors and why no port shows them are in
+  `signoff/pending`.
+- CI takes about 40 minutes, twice the 20-minute aim, most of it in synthesis and global placement
+  of the full block.
 
 ## Repository
 
 | path | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `foc` |
-| `tb/` | top-level testbench and macro models |
-| `model/` | bit-exact reference model and vector generator |
-| `tests/cases/` | vectors written by the model (generated) |
-| `flow/` | platform derivation, constraints by mode, ORFS configuration and hooks |
-| `signoff/` | signoff configuration, locked limits, open items |
+| `tb/` | top-level testbench (`foc_tb`) and macro models |
+| `model/` | bit-exact reference model, vector generator and the model's self-check |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` (generated) |
+| `tests/latency`, `tests/reset_x` | latency test and four-state reset simulation |
+| `flow/` | seven-layer platform derivation, constraints by mode, ORFS configuration and hooks, floorplan scripts |
+| `scripts/` | floorplan sizing and checks, unit timing triage, layout pictures |
+| `signoff/` | signoff configuration, locked limits, open items, IR feed points |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off), Verilator, Icarus
-Verilog, Yosys with `read_slang`, OpenROAD-flow-scripts with the ASAP7 platform, KLayout and
-Python 3. `make` rebuilds every result from the committed files; `build/` holds all outputs.
+The project needs the machine's `signoff` command, which is its sign-off, together with Verilator,
+Icarus Verilog, Yosys with `read_slang`, OpenROAD-flow-scripts with the ASAP7 kit, KLayout and
+Python 3. `make` rebuilds every result from the committed files into `build/`.
 
 ## Test command
 
     make ci
 
-runs the model's self-check, the bench through `signoff`, the project's own tests and the flow
-through global placement with its checks. `.ci/run` calls it.
+This runs the model's self-check, `signoff` on the lock, design, bench and mutants, the latency and
+four-state reset tests, the flow through global placement with its constraint, macro and supply
+checks, the floorplan and scan check, and `signoff --early` on the placed database. `.ci/run` calls
+it.
