@@ -45,3 +45,21 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not run
      - not run
      - not recorded
+   * - r04_place
+     - 4441861
+     - detailed placement with setup repair
+     - -174.1
+     - -21.9
+     - +9.4 (ideal clocks)
+     - not run
+     - not run
+     - 93,888 / 12,347
+   * - r05_scan
+     - 8f44436
+     - scan chains on the r02 database, shift simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,848 scan flops in 8 chains
