@@ -231,7 +231,7 @@ Size
 ----
 
 ``ITERATIONS`` is 1. The first synthesis counted 98,502 cells with two iterations and 85,350 with
-one, and the block placed at 93,888 cells with one (runs r01 and r04), so one iteration is the value
+one, and the block placed at 91,412 cells with one (runs r01 and r06), so one iteration is the value
 nearer the planned 50,000. Neither is within 15% of it. The coefficient table (two halves of 16
 entries of 144 bits in flops, 20,292 cells), the generator (14,910) and the estimator (17,632) are
 two to four times the plan's estimates; the cancellation pipeline is 17,860. Throughput does not

@@ -39,12 +39,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
-# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow multipliers. Mapping
-# straight from the gates with the speed script keeps the SLVT share low.
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow multipliers, so the adders
+# come from the gates with the Kogge-Stone carry map. ABC's speed script rebuilt those carries as
+# ripples of MAJ cells (-174 ps at placement, runs/r04); the area script keeps them parallel and
+# met the clock at placement with 13% SLVT (runs/r06).
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 904.22
-export ABC_AREA = 0
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_SCRIPT = $(FOC_FLOW_DIR)/synth.tcl
 # The coefficient table and the FIFO are flop arrays of up to 4,608 bits.

@@ -63,3 +63,12 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not run
      - not run
      - 10,848 scan flops in 8 chains
+   * - r06_place
+     - 433b51b, ABC_AREA = 1
+     - detailed placement with setup repair
+     - -0.5
+     - -0.0006
+     - +9.3 (ideal clocks)
+     - not run
+     - not run
+     - 91,412 / 11,997

@@ -10,7 +10,7 @@ macros, `ITERATIONS` = 1.
 The block is placed, not routed, and it is not signed off. Open items are in `signoff/pending`
 and below.
 
-![Placed block, run r04](runs/r04_place_small.png)
+![Placed block, run r06](runs/r06_place_small.png)
 
 ## Targets and results
 
@@ -18,22 +18,21 @@ and below.
 |---|---|---|---|
 | symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`FIGURE symbol_cycles`) | bench workload, 6d86b62 |
 | latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, 6d86b62 |
-| placed setup slack at SS (trial-netlist bar) | no worse than -45 ps | -174.1 ps, TNS -21.9 ns (missed) | r04, 4441861 |
-| placed cells (taps and fill excluded) | about 50,000 | 93,888 (missed, +88%) | r04, 4441861 |
-| starting utilization | 52% | 52.7% at floorplan, 54.0% placed | CI rehearsal, r04 |
+| placed setup slack at SS (trial-netlist bar) | no worse than -45 ps | -0.5 ps, TNS -0.6 ps, hold +9.3 ps (ideal clocks) | r06, 433b51b with ABC_AREA = 1 |
+| placed cells (taps and fill excluded) | about 50,000 | 91,412 (missed, +83%) | r06 |
+| starting utilization | 52% | 52.7% at floorplan, 53.4% placed | r06 |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | CI rehearsal, e41ad6e |
 | setup and hold, routed, SS and FF with OCV | 0 ps | not run (no clock tree or routing yet) | |
 | clock insertion / skew | 350 ps / 80 ps | not run | |
-| SLVT share | at most 32% of cells | 12.8% at placement | r04, 4441861 |
+| SLVT share | at most 32% of cells | 13.4% at placement | r06 |
 | static IR drop | 3% per rail | not run | |
 | shapes above M7 | none | the derived platform has no layer above M7 | flow/platform |
 | port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff --early` | CI |
 
 ## What is open
 
-- Timing: placed setup slack at SS is -174 ps against the trial netlist's bar of -45 ps
-  (runs/r04). Every failing path ends in a carry chain that synthesis built as a ripple of MAJ
-  cells; the synthesis script is the next step.
+- Timing is judged only at placement so far: -0.5 ps at SS with ideal clocks (runs/r06), within
+  the trial netlist's bar of -45 ps but not yet zero.
 - The block has not gone through the clock tree, routing or GDS, so no whole `signoff run` has been
   made and the routed timing, clock, power, IR and layout targets are unmeasured. Scan chains are
   stitched and flushed in simulation on an earlier placed database (runs/r05), not yet on r04's.
