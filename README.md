@@ -41,7 +41,7 @@ and below.
   function.
 - Mutants: 25 of 30 caught against a bar of 26; the five survivors and why no port shows them are in
   `signoff/pending`.
-- CI takes about 40 minutes, twice the 20-minute aim, most of it in synthesis and global placement
+- CI takes about 30 minutes (29 in the last fresh-clone rehearsal), over the 20-minute aim, most of it in synthesis and global placement
   of the full block.
 
 ## Repository
