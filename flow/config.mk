@@ -68,6 +68,11 @@ export POST_RESIZE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
+# LVT clock buffers (the plan's estimate: about 300 ps of insertion against 385 ps in RVT).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# pre_cts.tcl sets the clock wires' RC and takes the macro clock pins off for the tree step;
+# post_cts.tcl hangs them on the register tree and puts the trunk on its wide rule.
+export PRE_CTS_TCL = $(FOC_FLOW_DIR)/pre_cts.tcl
 # Port delays count from the mean clock arrival, which is known only once the tree is built.
 # The tree step therefore skips its own repair; post_cts.tcl reads the SDC again with
 # clock_tree_built set and repairs then.

@@ -16,3 +16,8 @@ estimate_parasitics -placement
 # PLACED TIMING
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# SCAN CHAINS
+# Stitched by location on the legal, repaired placement, so that the tree step sees the final
+# chains and the flow repairs hold on the shift paths with scan_en free.
+source [file join [file dirname [info script]] scripts scan_stitch.tcl]

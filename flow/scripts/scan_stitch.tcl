@@ -3,7 +3,17 @@
 # those branches, and the flow repairs hold on the shift paths because scan_en is left free.
 
 # INPUT
-read_db $::env(SCAN_INPUT_ODB)
+# In the flow this script is sourced at the end of the detailed-placement hook, on the open
+# database. Run alone, it reads SCAN_INPUT_ODB and writes SCAN_OUTPUT_ODB and SCAN_VERILOG.
+set scan_alone [info exists ::env(SCAN_INPUT_ODB)]
+if {$scan_alone} {
+    read_db $::env(SCAN_INPUT_ODB)
+}
+if {[info exists ::env(SCAN_REPORT)]} {
+    set scan_report_path $::env(SCAN_REPORT)
+} else {
+    set scan_report_path $::env(REPORTS_DIR)/scan_chains.rpt
+}
 set block [ord::get_db_block]
 set core_chains 7
 
@@ -120,7 +130,7 @@ foreach index [array names chain] {
 # STITCH
 # SDFH has only QN, so every flop inverts and a chain of odd length returns its input inverted.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set report [open $::env(SCAN_REPORT) w]
+set report [open $scan_report_path w]
 puts $report [format "%-5s %6s %9s  %-s" chain length crossings "first flop / last flop"]
 foreach index [lsort -integer [array names chain]] {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -166,5 +176,7 @@ check_placement -verbose
 global_connect
 
 # OUTPUT
-write_verilog $::env(SCAN_VERILOG)
-write_db $::env(SCAN_OUTPUT_ODB)
+if {$scan_alone} {
+    write_verilog $::env(SCAN_VERILOG)
+    write_db $::env(SCAN_OUTPUT_ODB)
+}
