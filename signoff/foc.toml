@@ -1,4 +1,4 @@
-include = ["signoff/foc.limits.toml"]
+include = ["signoff/foc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # A stage's database can be judged with -D odb=PATH (placement figures at global placement).
