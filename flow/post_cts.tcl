@@ -1,12 +1,12 @@
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # pre_cts.tcl took each macro's clock pin off its net. The tree now runs from that net through
 # clock buffers to leaf nets that clock registers. Each macro pin joins the leaf net whose driver
-# is nearest to it, so that the macros and the registers share one balanced tree.
+# is nearest to it, so that the macros and the registers share one balanced tree. Nets that
+# feed only clock gates or delay buffers are not leaves: they arrive a gate delay early.
 set block [ord::get_db_block]
 
 proc foc_leaf_nets {net} {
     set leaves {}
-    set buffered 0
     set flops 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
@@ -14,13 +14,13 @@ proc foc_leaf_nets {net} {
         }
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential]} {
+        if {[$master isSequential] && [$master getType] ne "BLOCK"
+            && ![string match ICG* [$master getName]]} {
             incr flops
         } elseif {[regexp {^(BUF|INV|CLKBUF)} [$master getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     set leaves [concat $leaves [foc_leaf_nets [$out getNet]]]
-                    set buffered 1
                 }
             }
         }
