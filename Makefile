@@ -6,7 +6,7 @@ CONFIG   := signoff/foc.toml
 OUT      := build/signoff
 
 .PHONY: all test ci vectors model-check bench mutants coverage own-tests latency reset-x \
-	floorplan-check signoff
+	scan-shift floorplan-check signoff signoff-run
 
 all: ci
 
@@ -36,11 +36,37 @@ reset-x:
 
 own-tests: latency reset-x
 
+# The shift simulation runs on the final netlist, and once more on a copy with one cut chain,
+# which it must fail.
+scan-shift:
+	$(MAKE) -C tests/scan_shift run broken
+
 # FLOW
 -include flow/flow.mk
 
 floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_CHECK_ODB)
+
+# SIGN-OFF
+# Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
+# run, then the command on both modes and the project's own checks. Every step runs even when
+# an earlier one misses, and the target fails if any did.
+SIGNOFF_CORES := 8
+
+signoff:
+	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) latency || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	exit $$status
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out $(OUT)/foc
+
+-include flow/own_checks.mk
 
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through global placement with its checks and signoff's early run.

@@ -504,3 +504,10 @@ and hold also at FF. With the pin budgets an input has about 515 ps (bins) or 42
 descriptors) to reach its first flop, and an output 470 ps from its last flop, less up to 45 ps of
 port-register clock offset and derate on the clock. So every output comes straight from a flop and
 every input reaches its first flop through at most one gate. SLVT is at most 32% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 953fd2f, whose ``rtl/`` tree every run from r06 on was built from.
+From then on a change under ``rtl/`` needs a reason from a report, a review row or a failing test,
+and its commit message names that reason.

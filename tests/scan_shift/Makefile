@@ -2,7 +2,7 @@ ROOT    := ../..
 BUILD   := $(ROOT)/build/tb/scan_shift
 RESULTS ?= $(ROOT)/build/flow/results/asap7/foc/base
 REPORTS ?= $(ROOT)/build/flow/reports/asap7/foc/base
-NETLIST ?= $(RESULTS)/3_6_scan.v
+NETLIST ?= $(RESULTS)/6_final.v
 CHAINS  ?= $(REPORTS)/scan_chains.rpt
 
 # CELL MODELS
