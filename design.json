@@ -80,6 +80,7 @@
       "+test=stalls +seed=8",
       "+test=desc_limits +seed=2",
       "+test=estimator +seed=3",
+      "+test=count_limit +seed=9",
       "+test=ring +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_ring +seed=6",

@@ -171,3 +171,30 @@ Second review
        is loaded only when an access completes.
      - ``bench:reset_core``: core reset swept over every cycle of a read transfer; no read may
        report a false value as done.
+
+Bench findings
+--------------
+
+This fault was found by running the testbench against the model after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With 4,096 estimates in the first DMRS symbol and 4,095 in the second, the block reports
+       ``STATUS`` 0x2 (``ls_overflow``) where the model expected 0x3. The block keeps both counts
+       in 12 bits that stop at 4,095, so its mismatch check compares saturated counts, while the
+       model counted exactly. Such counts are far beyond the 2,184 estimates a symbol may carry,
+       and the overflow rejects the slot in either case.
+     - minor
+     - The counts are specified as saturating at 4,095, and the mismatch check compares the
+       saturated counts (Interface of foc, LS estimates). The model saturates them the same way.
+     - ``bench:count_limit``: slots of 4,096 and 4,095, 4,095 and 4,095, and 4,095 and 4,097
+       estimates, then a good slot, with ``STATUS``, ``REJECT_COUNT``, ``UPDATE_COUNT`` and
+       every offset against the model.

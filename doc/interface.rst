@@ -238,6 +238,10 @@ when the first symbol had more than 2,184 estimates, when the spacing is 0, or w
 symbol came before the second. A rejected update sets the matching ``STATUS`` bit and counts in
 ``REJECT_COUNT``. Every finished update, rejected or not, counts in ``UPDATE_COUNT``.
 
+The estimate counts of both DMRS symbols saturate at 4,095, and the mismatch check compares the
+saturated counts. A slot with 4,096 and 4,095 estimates is therefore rejected for ``ls_overflow``
+alone.
+
 A slot's offsets are latched once, before its first antenna-symbol is processed, and hold for the
 whole slot. An update that finishes before a slot's latch is used by that slot, and one that
 finishes after it is used from the next slot on. If the latch and the end of an update would begin

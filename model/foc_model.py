@@ -6,6 +6,7 @@ WORDS = SUBCARRIERS // 4
 UES = 128
 MAX_ALLOCATIONS = 16
 STORE_DEPTH = 2184
+COUNT_LIMIT = 4095
 
 ATAN = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
         652, 326, 163, 81, 41, 20, 10, 5]
@@ -346,15 +347,17 @@ class Foc:
     def ls_beat(self, data, user, last):
         estimate = unpack_iq(data)
         ue = user & 0x7F
+        # The counts saturate at COUNT_LIMIT as the block's 12-bit counters do, so the
+        # mismatch check compares saturated counts.
         if (user >> 7) & 1:
             self.second_symbol(self.second_count, ue, estimate)
-            self.second_count += 1
+            self.second_count = min(COUNT_LIMIT, self.second_count + 1)
             if last:
                 count2, self.second_count = self.second_count, 0
                 self.slot_end(count2, (user >> 8) & 0xF)
         else:
             self.first_symbol(self.first_count, estimate)
-            self.first_count += 1
+            self.first_count = min(COUNT_LIMIT, self.first_count + 1)
             if last:
                 self.count1, self.first_count = self.first_count, 0
 

@@ -18,8 +18,8 @@ AMPLITUDE = 6500.0
 BIN_NOISE = 3.0
 
 Slot = namedtuple("Slot", "symbols updates start", defaults=((), True))
-Update = namedtuple("Update", "spacing sent_spacing drop extra first hot",
-                    defaults=(None, 0, 0, True, None))
+Update = namedtuple("Update", "spacing sent_spacing drop extra first hot surplus",
+                    defaults=(None, 0, 0, True, None, 0))
 
 
 # STIMULUS
@@ -122,6 +122,7 @@ class Channel:
         first, second = streams
         if update.drop:
             second = second[:-update.drop]
+        second = second + second[:update.surplus]
         beats = []
         for stream in ((first, second) if update.first else (second,)):
             for i, (data, user) in enumerate(stream):
@@ -269,8 +270,23 @@ def reset():
     return Case(8, 64, init, true, descriptors, slots)
 
 
+def count_limit():
+    # Estimate counts of 4096/4095, 4095/4095 and 4095/4097 are all equal once saturated at
+    # 4095, so the three slots are rejected for the overflow alone.
+    true = {30: 2600, 31: -3300}
+    init = [(30, 2500), (31, -3200)]
+    allocations = descriptor((30, 20, 40), (31, 60, 30))
+    slots = [
+        Slot([(0, 0)], [Update(9, extra=4096 - STORE_DEPTH, drop=1)]),
+        Slot([(0, 1)], [Update(9, extra=4095 - STORE_DEPTH)]),
+        Slot([(0, 2)], [Update(9, extra=4095 - STORE_DEPTH, surplus=2)]),
+        Slot([(0, 3)], [Update(9)]),
+    ]
+    return Case(8, 64, init, true, [allocations] * 4, slots)
+
+
 CASES = {"workload": workload, "stalls": stalls, "desc_limits": desc_limits,
-         "estimator": estimator, "ring": ring, "reset": reset}
+         "estimator": estimator, "ring": ring, "reset": reset, "count_limit": count_limit}
 
 
 # CASE RUN

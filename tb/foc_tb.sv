@@ -1235,6 +1235,7 @@ module foc_tb;
             "reset_core":  run_reset_core();
             "reset_ring":  run_reset_ring();
             "reset_both":  run_reset_both();
+            "count_limit": run_count_limit();
             default:       fail({"unknown test ", test_name});
         endcase
         if (!failed) begin

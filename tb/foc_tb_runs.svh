@@ -499,6 +499,12 @@
         run_case("estimator");
     endtask
 
+    // RUN: COUNT LIMIT
+    task automatic run_count_limit();
+        power_on();
+        run_case("count_limit");
+    endtask
+
     // RUN: RING
     task automatic hammer_ring(input int spare);
         logic [15:0] data;
