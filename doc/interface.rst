@@ -396,14 +396,38 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` may be asserted at any time, alone or together, and must stay
-low for at least 40 ns (four ``ring_clk`` cycles) with both clocks running. While the core is in
-reset, ``bin_tready``, ``ls_tready``, ``desc_tready`` and ``out_tvalid`` are low, and antenna-symbols,
-descriptors and LS estimates in flight are lost. After the release, registers hold their reset
-values, the offset table is cleared, and the next descriptor applies to the next slot. A ring
-access pending at a core reset ends with status error.
+low for at least 40 ns (four ``ring_clk`` cycles) with both clocks running. A core reset loses the
+antenna-symbols, descriptors and LS estimates in flight. After the release, registers hold their
+reset values, the offset table is cleared, and the next descriptor applies to the next slot. A
+ring access pending at a core reset ends with status error.
 
-While the ring is in reset, the node drops ring bytes and ``ring_out_valid`` is low, and the core
-side of the crossing is held idle; the core keeps running.
+The core outputs take fixed values during a core reset. Counting the first rising ``core_clk``
+edge with ``core_rst_n`` low as edge 1, each output below holds its value from the given edge
+until ``core_rst_n`` rises. Before that edge it is undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Output
+     - Value
+     - From edge
+   * - ``bin_tready``, ``ls_tready``, ``desc_tready``, ``out_tvalid``
+     - 0
+     - 1
+   * - ``out_tlast``, ``out_tuser``
+     - 0
+     - 2
+   * - ``out_tdata``
+     - 0
+     - 10 (14 with ``ITERATIONS`` = 2)
+
+``out_tdata`` takes longer because the cancellation pipeline has no reset and must first fill
+with zeros.
+
+While the ring is in reset, the node drops ring bytes, and from the first rising ``ring_clk`` edge
+with ``ring_rst_n`` low until ``ring_rst_n`` rises, ``ring_out_valid`` and ``ring_out_data`` are 0.
+The core side of the crossing is held idle, and the core keeps running.
 
 Both resets are released through two-flop synchronizers, so the logic behind a port leaves reset
 a fixed number of its clock's edges after the pin rises:

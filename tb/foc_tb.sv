@@ -633,21 +633,26 @@ module foc_tb;
     end
 
     // RESET CHECKS
-    // Sampled on falling edges: two low samples in a row enclose a rising edge in reset.
-    bit     reset_checks  = 1'b0;
-    longint core_released = 0;
+    // Rising edges of core_clk with core_rst_n low are counted on the edge, and the outputs are
+    // judged on the falling edge after it. A release in between changes nothing, because the
+    // synchronizer keeps the block in reset for two more edges.
+    localparam int ITERATIONS      = 1;                    // the block's default
+    localparam int FLAG_RESET_EDGE = 2;                    // out_tlast and out_tuser
+    localparam int DATA_RESET_EDGE = 6 + 4 * ITERATIONS;   // out_tdata, once zeros have filled the pipeline
 
-    int     core_low_edges = 0;
+    bit     reset_checks     = 1'b0;
+    longint core_released    = 0;
+    int     core_reset_edges = 0;
+
+    always @(posedge core_clk)
+        core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
 
     always @(negedge core_clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n)
             core_released++;
-            core_low_edges = 0;
-        end else begin
+        else
             core_released = 0;
-            core_low_edges++;
-        end
-        if (reset_checks && core_low_edges >= 2) begin
+        if (reset_checks && core_reset_edges >= 1) begin
             if (bin_tready !== 1'b0)
                 fail("bin_tready is not low during core reset");
             if (ls_tready !== 1'b0)
@@ -657,6 +662,14 @@ module foc_tb;
             if (out_tvalid !== 1'b0)
                 fail("out_tvalid is not low during core reset");
         end
+        if (reset_checks && core_reset_edges >= FLAG_RESET_EDGE) begin
+            if (out_tlast !== 1'b0)
+                fail($sformatf("out_tlast is not 0 at rising edge %0d of a core reset", core_reset_edges));
+            if (out_tuser !== 8'h00)
+                fail($sformatf("out_tuser is %02h at rising edge %0d of a core reset", out_tuser, core_reset_edges));
+        end
+        if (reset_checks && core_reset_edges >= DATA_RESET_EDGE && out_tdata !== 32'h0)
+            fail($sformatf("out_tdata is %08h at rising edge %0d of a core reset", out_tdata, core_reset_edges));
         if (reset_checks && core_released > 0 && core_released < CLEAR_CYCLES && ls_tready !== 1'b0)
             fail($sformatf("ls_tready high %0d cycles after core reset release, before the table clear could end", core_released));
     end
@@ -696,7 +709,10 @@ module foc_tb;
     int ring_release_cycles = 2;
     int ring_since_release  = 0;
 
+    bit ring_edge_in_reset = 1'b0;
+
     always @(posedge ring_clk) begin
+        ring_edge_in_reset = !ring_rst_n;
         if (!ring_rst_n)
             ring_since_release = 0;
         else if (ring_since_release < 1000)
@@ -720,6 +736,8 @@ module foc_tb;
             ring_reset_edges++;
         else
             ring_reset_edges = 0;
+        if (ring_checks && ring_edge_in_reset && ring_out_data !== 8'h00)
+            fail($sformatf("ring_out_data is %02h during ring reset", ring_out_data));
         if (ring_checks && ring_sample_reset) begin
             if (ring_out_valid !== 1'b0)
                 fail("ring_out_valid is not low during ring reset");

@@ -310,6 +310,33 @@
         end
     endtask
 
+    // RESET AT THE LAST SUBCARRIER
+    // An unallocated antenna-symbol with out_tready high leaves one subcarrier per cycle, so
+    // subcarrier 3275 is a given number of cycles behind the last beat taken. A reset there, at
+    // every distance from the output register back to the word register, catches the symbol's
+    // last flag in each cancellation stage.
+    localparam int LAST_SWEEP = 16;
+
+    task automatic last_subcarrier_sweep(input int kind);
+        phase = kind == KIND_BOTH ? "both resets at the last subcarrier" : "core reset at the last subcarrier";
+        for (int behind = 1; behind <= LAST_SWEEP; behind++) begin
+            own_desc_beats = 0;
+            own_desc_add(1'b0, 0, 0, 0, 1'b1);
+            own_bins(1, 1'b1);
+            start_streams(1'b1);
+            while (!(out_next >= SUBCARRIERS - behind))
+                @(negedge core_clk);
+            stop_traffic();
+            out_protocol_check = 1'b0;
+            if (kind == KIND_BOTH)
+                both_reset(RESET_NS);
+            else
+                core_reset(RESET_NS);
+            wait_table_clear();
+        end
+        $display("%s: reset with subcarrier 3275 1 to %0d cycles before the output", phase, LAST_SWEEP);
+    endtask
+
     // RUN: WORKLOAD
     task automatic run_workload();
         power_on();
@@ -715,6 +742,9 @@
         join_none
         finish_case();
 
+        // reset with the last subcarrier in the pipeline
+        last_subcarrier_sweep(KIND_CORE);
+
         // crossing transfer cut at every core cycle
         reset_sweep(KIND_CORE, 96);
 
@@ -819,6 +849,9 @@
             case_schedule();
         join_none
         finish_case();
+
+        // both resets with the last subcarrier in the pipeline
+        last_subcarrier_sweep(KIND_BOTH);
 
         // crossing transfer cut at every core cycle
         reset_sweep(KIND_BOTH, 96);
