@@ -70,4 +70,4 @@ signoff-run:
 
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through global placement with its checks and signoff's early run.
-ci: model-check bench mutants own-tests flow-ci floorplan-check flow-early
+ci: model-check bench mutants coverage own-tests flow-ci floorplan-check flow-early

@@ -69,7 +69,7 @@ Python 3. `make` rebuilds every result from the committed files into `build/`.
 
     make ci
 
-This runs the model's self-check, `signoff` on the lock, design, bench and mutants, the latency and
+This runs the model's self-check, `signoff` on the lock, design, bench, mutants and coverage, the latency and
 four-state reset tests, the flow through global placement with its constraint, macro and supply
 checks, the floorplan and scan check, and `signoff --early` on the placed database. `.ci/run` calls
 it.
