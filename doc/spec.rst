@@ -444,7 +444,7 @@ Error cases
      - Extra ones dropped, ``STATUS.desc_overflow``
    * - Slot starts before its descriptor
      - The slot waits; output unchanged
-   * - LS counts of the two DMRS symbols differ
+   * - LS counts of the two DMRS symbols differ (each count stops at 4,095)
      - Update rejected, accumulators cleared, ``STATUS.ls_mismatch``
    * - More than 2,184 estimates in the first DMRS symbol
      - Extra ones dropped, update rejected, ``STATUS.ls_overflow``
