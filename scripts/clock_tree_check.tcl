@@ -481,12 +481,22 @@ foreach net $trunk {
   set rule [expr { $rule eq "NULL" ? "default rule" : "rule [$rule getName]" }]
   set fanout [llength [loads $net]]
   if { [$net getWire] ne "NULL" } {
-    set used [dict map {layer length} [wire_layers [$net getWire]] {
-      format "%.1f" [expr { $length / double($micron) }] }]
-    set routing "wires [join [lmap {layer length} $used { string cat $layer " " $length " um" }] {, }]"
+    set used {}
+    dict for {layer length} [wire_layers [$net getWire]] {
+      if { $length > 0 } {
+        lappend used [format "%s %.1f um" $layer [expr { $length / double($micron) }]]
+      }
+    }
+    set routing "wires [join $used {, }]"
   } elseif { [llength [$net getGuides]] } {
-    set layers [lsort -unique [lmap guide [$net getGuides] { [$guide getLayer] getName }]]
-    set routing "guides on [join $layers {, }]"
+    # A guide's long side stands for its wire, so a via stack counts as one gcell.
+    set guides [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict incr guides [[$guide getLayer] getName] [expr { max([$box dx], [$box dy]) }]
+    }
+    set routing "guide spans [join [lmap layer [lsort [dict keys $guides]] {
+      format "%s %.1f um" $layer [expr { [dict get $guides $layer] / double($micron) }] }] {, }]"
   } else {
     set routing "not routed"
   }
