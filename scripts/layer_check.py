@@ -135,6 +135,9 @@ def check_database(path, above_names):
         items = {key[1]: count for key, count in found.items() if key[0] == category}
         failed += report(category, sum(items.values()), ", ".join(f"{key} {count}" for key, count in items.items()))
     print(f"INFO {routed} nets with routing, {len(masters)} masters in use")
+    if routed == 0:
+        print("FAIL the database has no routed net")
+        failed += 1
     return failed
 
 
@@ -150,7 +153,7 @@ def check_gds(path, above_names, numbers):
             for number in numbers[name]:
                 wanted[number] = name
         else:
-            print(f"INFO {name} has no GDS number in the stock KLayout files, so an unnamed layer fails below")
+            print(f"INFO {name} has no GDS number in the stock KLayout files")
     known = set().union(*numbers.values())
     checked = collections.defaultdict(list)
     for number, name in sorted(wanted.items()):
@@ -168,10 +171,20 @@ def check_gds(path, above_names, numbers):
             found[f"{wanted[number]} {number[0]}/{number[1]}"] += count
         elif number not in known and count:
             unknown[f"{number[0]}/{number[1]}"] += count
+    lower = {number for name in ["M1", "M2", "M3", "M4", "M5", "M6", TOP_LAYER] for number in numbers.get(name, ())}
+    drawn = sum(cell.shapes(index).size() for index in layout.layer_indexes() for cell in layout.each_cell()
+                if (layout.get_info(index).layer, layout.get_info(index).datatype) in lower)
+    if drawn == 0:
+        print(f"FAIL {path} has no shape on M1 to {TOP_LAYER}")
+        return 1
     failed = report("shapes on " + ", ".join(sorted(set(wanted.values()))), sum(found.values()),
                     ", ".join(f"{key}: {count}" for key, count in found.items() if count))
-    failed += report("shapes on layers the stock files do not name", sum(unknown.values()),
-                     ", ".join(f"{key}: {count}" for key, count in unknown.items()))
+    # The stream writer numbers the reader's own layers (placement blockages, regions) freely, so
+    # a layer that the stock files do not name is listed, not failed. A technology layer above M7,
+    # which the stream could number the same way, fails the database check.
+    if unknown:
+        print("INFO shapes on layers the stock files do not name: "
+              + ", ".join(f"{key}: {count}" for key, count in sorted(unknown.items())))
     print(f"INFO {len(layout.layer_indexes())} layers, {layout.cells()} cells")
     return failed
 
@@ -197,7 +210,7 @@ def main():
         failed += check_database(arguments.odb, above_names)
     if arguments.gds:
         failed += check_gds(arguments.gds, above_names, stock_gds_numbers(arguments.platform))
-    print(f"{'FAIL' if failed else 'PASS'} {failed} layers, vias and shapes above {TOP_LAYER}")
+    print(f"FAIL layer check: {failed} items failed" if failed else f"PASS nothing above {TOP_LAYER}")
     return 1 if failed else 0
 
 
