@@ -49,7 +49,7 @@ floorplan-check:
 
 # SIGN-OFF
 # Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
-# run, then the command on both modes and the project's own checks. Every step runs even when
+# run, then the command on both modes, the project's own checks and the hand-off views. Every step runs even when
 # an earlier one misses, and the target fails if any did.
 SIGNOFF_CORES := 8
 
@@ -58,15 +58,18 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --out $(OUT)/foc
 
 -include flow/own_checks.mk
+-include flow/views.mk
 
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through global placement with its checks and signoff's early run.
