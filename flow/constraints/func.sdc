@@ -96,6 +96,11 @@ set_input_delay {*}$core_reference 0 $core_scan_inputs
 set_output_delay {*}$core_reference 0 $core_scan_outputs
 set_input_delay {*}$ring_reference 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_reference 0 [get_ports {scan_out[7]}]
+if {![info exists ::env(FOC_TEST_PORTS_FREE)]} {
+    # With scan enable held at 0 the scan inputs reach only deselected SI pins, so sign-off
+    # leaves them untimed here. The shift mode times them.
+    set_false_path -from [get_ports {scan_in*}]
+}
 
 # RING TO CORE CROSSING
 # The request enters a two-flop synchronizer, and the write flag, address and data are held

@@ -37,9 +37,9 @@ set ring_reference [at_mean_arrival ring_clk]
 set tester_delay 3000
 
 # CORE CLOCK PORTS
-# Chains 0 to 6 and the resets of the core domain shift on core_clk.
+# Chains 0 to 6 shift on core_clk.
 set core_inputs [get_ports {bin_tdata* bin_tuser* bin_tlast bin_tvalid ls_tdata* ls_tuser* \
-    ls_tlast ls_tvalid desc_tdata* desc_tlast desc_tvalid out_tready core_rst_n \
+    ls_tlast ls_tvalid desc_tdata* desc_tlast desc_tvalid out_tready \
     scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {bin_tready ls_tready desc_tready out_tdata* out_tuser* out_tlast \
     out_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
@@ -51,12 +51,20 @@ set_output_delay {*}$core_reference -min 0 $core_outputs
 
 # RING CLOCK PORTS
 # Chain 7 holds the ring-clock flops alone.
-set ring_inputs [get_ports {ring_in_data* ring_in_valid ring_rst_n scan_in[7]}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid scan_in[7]}]
 set ring_outputs [get_ports {ring_out_data* ring_out_valid scan_out[7]}]
 set_input_delay {*}$ring_reference -max $tester_delay $ring_inputs
 set_input_delay {*}$ring_reference -min 0 $ring_inputs
 set_output_delay {*}$ring_reference -max $tester_delay $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# RESETS
+# The tester changes the resets only between shifts. In test mode they reach flops of both
+# domains through the synchronizer bypass, so no single clock times them. Assertion is bounded
+# by one shift period, without clock latency, and there is no hold or removal check.
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $shift_period -from $reset_ports
+set_false_path -hold -from $reset_ports
 
 # RING TO CORE CROSSING
 # The request enters a two-flop synchronizer, and the write flag, address and data are held
