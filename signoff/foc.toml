@@ -78,3 +78,14 @@ reason = "each reset is asserted asynchronously and released through two-flop sy
 [[retimed]]
 registers = ["u_estimator.u_slot_update.u_cordic.z*", "u_coef_gen.coef_wr_data*"]
 reason = "synthesis rebuilt the vectoring CORDIC's angle register and two bits of the coefficient write data as flops with generated names (18 of them), so the comparison with the RTL rests on the random runs there"
+
+# SCAN PORTS IN THE FUNC MODE
+# The chains are idle in the func mode. Their ports get a zero budget against the mean clock
+# arrival, so that the layout flow, which leaves scan enable free, times and repairs them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
