@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of a check that decided something; its record is the file
 named in the first column. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the func
 constraints, 5% derates and setup uncertainty, on placement parasitics unless the stage says
-otherwise. Area is the standard-cell area without taps and fill.
+otherwise. Area is the standard-cell area without taps and fill. ``runs/signoff.csv`` holds the
+main figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +73,12 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not run
      - not run
      - 91,412 / 11,997
+   * - r07_route
+     - 3ca530d
+     - GDS, whole sign-off run
+     - -13.0 (extracted, signoff)
+     - -0.082
+     - -24.6 (FF, shift, scan_in[0])
+     - 0
+     - 6 M4 spacing (router), deck clean
+     - 111,941 / 13,764
