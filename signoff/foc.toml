@@ -81,11 +81,12 @@ reason = "synthesis rebuilt the vectoring CORDIC's angle register and two bits o
 
 # SCAN PORTS IN THE FUNC MODE
 # The chains are idle in the func mode. Their ports get a zero budget against the mean clock
-# arrival, so that the layout flow, which leaves scan enable free, times and repairs them.
+# arrival (10 ps for the outputs), so that the layout flow, which leaves scan enable free, times
+# and repairs them.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
