@@ -94,9 +94,11 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] \
     scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_reference 0 $core_scan_inputs
-set_output_delay {*}$core_reference 10 $core_scan_outputs
+set_output_delay {*}$core_reference -max 10 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 set_input_delay {*}$ring_reference 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_reference 10 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_reference -max 10 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[7]}]
 if {![info exists ::env(FOC_TEST_PORTS_FREE)]} {
     # With scan enable held at 0 the scan inputs reach only deselected SI pins, so sign-off
     # leaves them untimed here. The shift mode times them.
