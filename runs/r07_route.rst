@@ -21,11 +21,14 @@ took 27 minutes and ended::
     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock is not applicable only because that run stood in a checkout without the locked copies;
-CI compares them. The run showed three constraint faults, which were fixed in ``bfa6f4c`` and
-``c397656``: the scan inputs were timed in the func mode against SI pins that scan enable
+CI compares them. The run showed three constraint faults, which were fixed in ``bfa6f4c``, ``c397656`` and
+``607c10b``: the scan inputs were timed in the func mode against SI pins that scan enable
 deselects, the resets were timed in the shift mode against one clock although the synchronizer
 bypass takes them into both domains, and the scan ports had no func-mode budget in the
-configuration. The timing groups were then run again on the same database::
+configuration. The timing and routing groups were then run again on the same database with
+``--record`` (at ``8d15e7f``, where ``sdc`` still failed on the scan outputs' minimum delay), and
+``sdc``, ``constrained``, ``exceptions`` and ``slack`` once more at ``607c10b``, where ``sdc``
+passed. With the misses listed, slack, clocks and routing end OPEN::
 
     FAIL  slack        39 of 42 items passed
         fail setup/func/SS: -0.013047 ns, u_estimator.u_correlator.first_im[2][9]$_DFF_P_/QN to
@@ -176,5 +179,7 @@ Other checks
   and SDC copies, and its check passed. The views time hold at -24.8 ps (SS) to -37.4 ps (FF)
   with the func SDC of ``d4c8623``.
 
-Not done: an ECO for the setup and hold endpoints left, and a run of ``make signoff`` from a
-clean checkout.
+Not done: a run of ``make signoff`` from a clean checkout, and a sign-off run after an ECO. An
+ECO stage for the endpoints left (``flow/scripts/eco_timing.tcl``) was being run on a copy of this
+database when the record was written; its own timing before detailed routing read -0.8 ps setup
+at SS and +15.0 ps hold at the fast corner, with 79 cells new or resized.

@@ -22,8 +22,8 @@ Power and IR rest on the macros' typical views and are estimates.
 |---|---|---|---|
 | symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff on r07 |
 | latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, 6d86b62 |
-| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | -13.0 (15 endpoints) / +214.4 / +274.3 ps | signoff on r07, SDCs of c397656 |
-| hold slack, func and shift | 0 ps | func met; shift -10.9 (TT), -24.6 ps (FF) on scan_in[0] | signoff on r07, c397656 |
+| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | -13.0 (15 endpoints) / +214.4 / +274.3 ps | signoff on r07, SDCs of 607c10b |
+| hold slack, func and shift | 0 ps | func met; shift -10.9 (TT), -24.6 ps (FF) on scan_in[0] | signoff on r07, 607c10b |
 | clock insertion, SS / TT / FF | 350 ps | 529.6 / 410.3 / 344.2 ps | scripts/clock_tree_check.tcl on r07 |
 | clock skew, SS / TT / FF | 80 ps | 143.1 / 122.9 / 112.1 ps | same |
 | port registers from the mean arrival | 45 ps | 87.3 ps (SS, signoff), 87.9 ps (own script) | r07 |
@@ -53,7 +53,8 @@ row or a failing test, and its commit names it. No RTL change has been made sinc
   is the plan's own trunk with the gates at one depth.
 - Timing: 15 correlator endpoints miss setup at SS by up to 13.0 ps, and the first scan flop of
   chain 0 misses shift-mode hold by 24.6 ps at FF. An ECO stage on the routed database is the
-  planned fix and has not been run to a result yet.
+  planned fix. Its first run had not finished routing when this was written, and nothing after
+  it has been signed off.
 - Routing: six M4 spacing markers at the lower macro of each column, where a pin meets the
   abutting macro's obstruction.
 - Size: 111,941 cells against about 50,000 (runs/r01 gives the unit-by-unit counts). We set
