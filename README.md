@@ -7,8 +7,8 @@ one subcarrier per cycle. It also tracks every user's offset from the channel es
 estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
 macros, `ITERATIONS` = 1.
 
-The block is routed to GDS (run r07) and it is not signed off: the whole `signoff run` fails
-on slack, clocks and routing, and the clock tree misses its insertion and skew targets. Open items
+The block is routed to GDS (run r07) and it is not signed off: the whole `signoff run` leaves
+slack, clocks and routing open, and the clock tree misses its insertion and skew targets. Open items
 are in `signoff/pending` and below.
 
 ![Routed block, run r07](runs/r07_route_small.png)
