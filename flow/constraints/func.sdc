@@ -99,7 +99,9 @@ set_output_delay {*}$core_reference -min 0 $core_scan_outputs
 set_input_delay {*}$ring_reference 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_reference -max 10 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_reference -min 0 [get_ports {scan_out[7]}]
-if {![info exists ::env(FOC_TEST_PORTS_FREE)]} {
+# Before the chains are stitched the scan inputs drive nothing, and the exception is left out.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in*}]]
+if {![info exists ::env(FOC_TEST_PORTS_FREE)] && [llength $scan_loads] > 0} {
     # With scan enable held at 0 the scan inputs reach only deselected SI pins, so sign-off
     # leaves them untimed here. The shift mode times them.
     set_false_path -from [get_ports {scan_in*}]
