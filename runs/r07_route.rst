@@ -28,7 +28,11 @@ bypass takes them into both domains, and the scan ports had no func-mode budget 
 configuration. The timing and routing groups were then run again on the same database with
 ``--record`` (at ``8d15e7f``, where ``sdc`` still failed on the scan outputs' minimum delay), and
 ``sdc``, ``constrained``, ``exceptions`` and ``slack`` once more at ``607c10b``, where ``sdc``
-passed. With the misses listed, slack, clocks and routing end OPEN::
+passed. ``f74fd7f`` then applies the scan-input false path only where the scan input nets have
+loads, so that ``signoff --early`` on the unstitched placement finds no exception without paths;
+that early run passed, and on r07's database the eight scan input nets keep their names and
+loads, so the exception applies as before (no timing group was run again at that commit). With
+the misses listed, slack, clocks and routing end OPEN::
 
     FAIL  slack        39 of 42 items passed
         fail setup/func/SS: -0.013047 ns, u_estimator.u_correlator.first_im[2][9]$_DFF_P_/QN to
