@@ -70,6 +70,7 @@ signoff-run:
 
 -include flow/own_checks.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Function first, then the flow through global placement with its checks and signoff's early run.
