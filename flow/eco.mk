@@ -6,7 +6,11 @@ ECO_SPEF ?= $(ECO_INPUT:.odb=.spef)
 ECO_OUTPUT ?= $(ECO_RESULTS)/7_eco.odb
 ECO_LOG ?= $(ECO_ROOT)/build/flow/logs/asap7/foc/base/7_eco.log
 ECO_SCRIPT := $(ECO_ROOT)/flow/scripts/eco_timing.tcl
+ECO_CELL_SCRIPT := $(ECO_ROOT)/flow/scripts/eco_cells.tcl
+# Sizing and hold cells, with placement and routing; off unless set to 1.
+ECO_CELLS ?= 0
 ECO_DEF = $(ECO_OUTPUT:.odb=.def)
+ECO_VERILOG = $(ECO_OUTPUT:.odb=.v)
 ECO_GDS = $(ECO_OUTPUT:.odb=.gds)
 ECO_LYT = $(ECO_OUTPUT:.odb=.lyt)
 NUM_CORES ?= 4
@@ -21,9 +25,10 @@ eco-gds: $(ECO_GDS)
 
 # TIMING ECO
 # The database and DEF are written last, so a run that stops leaves neither behind.
-$(ECO_OUTPUT): $(ECO_INPUT) $(ECO_SCRIPT)
+$(ECO_OUTPUT): $(ECO_INPUT) $(ECO_SCRIPT) $(ECO_CELL_SCRIPT)
 	mkdir -p $(dir $@) $(dir $(ECO_LOG))
 	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_OUTPUT_DEF=$(ECO_DEF) ECO_SPEF=$(ECO_SPEF) \
+		ECO_OUTPUT_VERILOG=$(ECO_VERILOG) ECO_CELLS=$(ECO_CELLS) \
 		PLATFORM_DIR=$(ECO_PLATFORM) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(ECO_SCRIPT) \
 		> $(ECO_LOG) 2>&1

@@ -78,202 +78,120 @@ proc eco_report {label} {
     }
 }
 
-set eco_hold_pins [get_pins {u_bin_skid.capture_data\[9\]$_DFF_P_/SI}]
+# The scan inputs arrive from the tester with no hold budget, so the pins that they drive are
+# held to the full margin.
+set eco_hold_pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend eco_hold_pins [get_pins [string map [list \[ \\\[ \] \\\]] $pin_name]]
+        }
+    }
+}
 if {[info exists ::env(ECO_HOLD_PINS)]} {
     set eco_hold_pins [get_pins $::env(ECO_HOLD_PINS)]
 }
 eco_report before
 
 # SNAPSHOT
-proc net_signature {net} {
-    set terms {}
-    foreach iterm [$net getITerms] {
-        lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend terms [$bterm getName]
-    }
-    return [lsort $terms]
-}
-
-proc signal_net {net} {
-    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
-
-remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
 }
-set nets_before {}
-foreach net [$block getNets] {
-    if {[signal_net $net]} {
-        dict set nets_before [$net getName] [net_signature $net]
-    }
-}
 
 # REPAIR
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -clock M4-M7
-set_routing_layers -signal M2-M7
-global_route -start_incremental
+# The L, R and SL cells of one size share their outline and pins, so a threshold-voltage swap
+# leaves every route valid. The swaps therefore run before incremental global routing starts,
+# which would mark the nets of every changed cell and rip their wires.
+proc same_footprint {before after} {
+    return [expr {[regsub {_(L|R|SL)$} $before {}] eq [regsub {_(L|R|SL)$} $after {}]}]
+}
+
+proc count_changes {} {
+    set swapped 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]} {
+            continue
+        }
+        set before [lindex [dict get $::cells_before $name] 0]
+        set after [[$inst getMaster] getName]
+        if {$before eq $after} {
+            continue
+        } elseif {[same_footprint $before $after]} {
+            incr swapped
+        } else {
+            incr resized
+        }
+    }
+    return "$swapped threshold-voltage swaps, $resized resized"
+}
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
-# Buffering and cloning rebuild nets from global routes, which a routed database lacks
-# (RSZ-0074), so setup is repaired by sizing, Vt swap and pin swap.
-foreach {side arguments} [list setup [list -setup -setup_margin $setup_margin -repair_tns 100 \
-                                            -skip_buffering -skip_gate_cloning] \
-                               hold [list -hold -hold_margin $hold_margin -setup_margin $setup_margin]] {
-    if {[catch {repair_timing {*}$arguments -verbose} message]} {
-        puts "ECO $side repair stopped: $message"
+
+# repair_timing's own swaps crash in the global router's callback (signal 11 in addDirtyNet)
+# when the router holds no routes, and with routes they rip every touched net. The data cells
+# of each failing path are therefore swapped to SLVT here, worst path first.
+proc slvt_master {master} {
+    if {![regexp {^(.*)_(L|R)$} $master -> base]} {
+        return ""
     }
+    set cells [get_lib_cells -quiet */${base}_SL]
+    if {[llength $cells] == 0} {
+        return ""
+    }
+    return [lindex $cells 0]
 }
 
-# Repair can leave a hold endpoint behind (RSZ-0064). Delay cells go straight in front of such
-# a pin until it meets the margin, at most four of them.
-set delay_cell HB4xp67_ASAP7_75t_L
-set delay_count 0
-foreach pin $eco_hold_pins {
-    set pin_name [get_full_name $pin]
-    for {set step 0} {$step < 4} {incr step} {
-        set path [find_timing_paths -path_delay min -to $pin]
-        if {$path eq "" || [get_property $path slack] >= $hold_margin} {
-            break
-        }
-        if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-                -buffer_name eco_hold_delay_$delay_count -net_name eco_hold_net_$delay_count} message]} {
-            puts "ECO insert_buffer with $delay_cell failed: $message"
-            set delay_cell BUFx2_ASAP7_75t_L
-            continue
-        }
-        incr delay_count
+set swap_rounds 0
+set swap_count 0
+while {$swap_rounds < 20} {
+    incr swap_rounds
+    set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {[llength $paths] == 0} {
+        break
     }
-    set path [find_timing_paths -path_delay min -to $pin]
-    if {$path ne ""} {
-        puts [format "ECO hold at %s: %.2f ps" $pin_name [get_property $path slack]]
+    set round_count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] == 0} {
+                continue
+            }
+            set target [slvt_master [get_property $inst ref_name]]
+            if {$target eq ""} {
+                continue
+            }
+            replace_cell $inst $target
+            incr round_count
+        }
+    }
+    incr swap_count $round_count
+    puts [format "ECO swap round %d: %d paths within %s ps, %d cells swapped, worst %.2f ps" \
+        $swap_rounds [llength $paths] $setup_margin $round_count [get_property [lindex $paths 0] slack]]
+    if {$round_count == 0} {
+        break
     }
 }
-eco_report repaired
+puts "ECO after swaps: [count_changes]"
+eco_report swapped
 
-# LEGALIZATION
-# Cells that repair left alone are locked, so the placer moves only new and resized cells.
-set changed_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]
-        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed_cells $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# CELL CHANGES
+# Sizing and new hold cells need placement and the router, which did not converge on r07's
+# routed database: 323 markers after its first pass, 306 of them M1 and M2 spacing, with three
+# cells changed, and 312 after the second. The cause was not found, so these steps run only
+# when ECO_CELLS is 1.
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS)} {
+    source [file join [file dirname [info script]] eco_cells.tcl]
 }
-set removed_cells [llength [lmap name [dict keys $cells_before] {
-    if {[$block findInst $name] ne "NULL"} continue
-    set name
-}]]
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-if {[catch {check_placement -verbose} message]} {
-    puts "ECO check_placement: $message"
-}
-puts "ECO cells: [llength $changed_cells] new or resized, $removed_cells removed"
-
-# NETS TO REROUTE
-set dirty {}
-foreach net [$block getNets] {
-    if {![signal_net $net]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
-        dict set dirty $name 1
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] $x $y [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net]} {
-            dict set dirty [$net getName] 1
-        }
-    }
-}
-
-proc destroy_wires {names} {
-    set count 0
-    foreach name $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-puts "ECO nets to reroute: [dict size $dirty], wires destroyed: [destroy_wires [dict keys $dirty]]"
-global_route -end_incremental
-
-# DETAILED ROUTING
-set drc_report [file rootname $::env(ECO_OUTPUT_ODB)]_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    # DRT-1231 (a pin without an access point) can hit nets that the ECO never touched. Their
-    # wires go too and the router runs once more. With no net named, every signal wire goes and
-    # the guides are kept.
-    if {![string match *1231* $message]} {
-        error $message
-    }
-    puts "ECO detailed_route stopped: $message"
-    set named {}
-    foreach token [regexp -all -inline {[^\s,:'"()]+} $message] {
-        if {[$block findNet $token] ne "NULL"} {
-            lappend named $token
-        } elseif {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]
-                  && [set inst [$block findInst $inst_name]] ne "NULL"
-                  && [set iterm [$inst findITerm $pin_name]] ne "NULL"
-                  && [$iterm getNet] ne "NULL"} {
-            lappend named [[$iterm getNet] getName]
-        }
-    }
-    if {[llength $named] == 0} {
-        set named [lmap net [$block getNets] {
-            if {![signal_net $net]} continue
-            $net getName
-        }]
-    }
-    puts "ECO wires destroyed after DRT-1231: [destroy_wires $named]"
-    detailed_route {*}$route_args
-}
-
-# FILL AND SUPPLIES
-set fill_cells {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-if {[info exists ::env(FILL_CELLS)]} {
-    set fill_cells $::env(FILL_CELLS)
-}
-filler_placement $fill_cells
-if {[catch {check_placement} message]} {
-    puts "ECO check_placement after fill: $message"
-}
-global_connect
 
 # ROUTED TIMING
 define_process_corner -ext_model_index 0 X
@@ -283,6 +201,24 @@ write_spef $spef_file
 read_spef -corner slow $spef_file
 read_spef -corner fast $spef_file
 eco_report routed
+
+# NETLIST
+# Cells without signal pins (fill, decap, taps) stay out of the netlist, as in the flow's own.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signals [lmap mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            set mterm
+        }]
+        if {[llength $signals] == 0} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+if {[info exists ::env(ECO_OUTPUT_VERILOG)]} {
+    write_verilog -remove_cells $physical_only $::env(ECO_OUTPUT_VERILOG)
+}
 
 write_db $::env(ECO_OUTPUT_ODB)
 if {[info exists ::env(ECO_OUTPUT_DEF)]} {
