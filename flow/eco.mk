@@ -24,7 +24,9 @@ eco: $(ECO_GDS)
 eco-gds: $(ECO_GDS)
 
 # TIMING ECO
-# The database and DEF are written last, so a run that stops leaves neither behind.
+# A failed run must not leave its database behind for the steps after it.
+.DELETE_ON_ERROR:
+
 $(ECO_OUTPUT): $(ECO_INPUT) $(ECO_SCRIPT) $(ECO_CELL_SCRIPT)
 	mkdir -p $(dir $@) $(dir $(ECO_LOG))
 	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_OUTPUT_DEF=$(ECO_DEF) ECO_SPEF=$(ECO_SPEF) \

@@ -193,15 +193,6 @@ if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS)} {
     source [file join [file dirname [info script]] eco_cells.tcl]
 }
 
-# ROUTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef_file [file rootname $::env(ECO_OUTPUT_ODB)].spef
-write_spef $spef_file
-read_spef -corner slow $spef_file
-read_spef -corner fast $spef_file
-eco_report routed
-
 # NETLIST
 # Cells without signal pins (fill, decap, taps) stay out of the netlist, as in the flow's own.
 set physical_only {}
@@ -224,3 +215,13 @@ write_db $::env(ECO_OUTPUT_ODB)
 if {[info exists ::env(ECO_OUTPUT_DEF)]} {
     write_def $::env(ECO_OUTPUT_DEF)
 }
+
+# ROUTED TIMING
+# Extraction reorders the wires of every net, so the database and DEF are written before it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_file [file rootname $::env(ECO_OUTPUT_ODB)].spef
+write_spef $spef_file
+read_spef -corner slow $spef_file
+read_spef -corner fast $spef_file
+eco_report routed
