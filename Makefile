@@ -49,24 +49,30 @@ floorplan-check:
 
 # SIGN-OFF
 # Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
-# run, then the command on both modes, the project's own checks and the hand-off views. Every step runs even when
+# run, then the timing ECO on the routed block. The command on both modes, the project's own
+# checks and the hand-off views read the ECO's results. Every step after the ECO runs even when
 # an earlier one misses, and the target fails if any did.
 SIGNOFF_CORES := 8
+SIGNOFF_STAGE := $(CURDIR)/build/flow/results/asap7/foc/base/7_eco
 
 signoff:
 	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
+		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
+	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
+		VIEWS_GDS=$(SIGNOFF_STAGE).gds || status=1; \
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out $(OUT)/foc
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D odb=$(SIGNOFF_STAGE).odb \
+		-D gds=$(SIGNOFF_STAGE).gds --out $(OUT)/foc
 
 -include flow/own_checks.mk
 -include flow/views.mk
