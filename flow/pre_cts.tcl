@@ -3,20 +3,7 @@
 # tree. The tree is built and repaired with M5's resistance and capacitance instead.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder puts macros on a tree of their own, which it balances only coarsely against
-# the registers. Their clock pins leave the clock net for the tree step, and post_cts.tcl hangs
-# each one on the leaf net of the register tree nearest to it.
-set ::foc_macro_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-        continue
-    }
-    set pin [$inst findITerm clk]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        utl::error FLW 930 "macro [$inst getName] has no connected clk pin"
-    }
-    lappend ::foc_macro_clocks [list [$inst getName] [[$pin getNet] getName]]
-    $pin disconnect
-}
-utl::info FLW 931 "[llength $::foc_macro_clocks] macro clock pins taken off for the tree step"
+# CORE CLOCK TREE
+# The tree of core_clk is built by our own script, spine, clock gates and macros included.
+# The tree builder then serves ring_clk alone (CTS_ARGS).
+source [file join [file dirname [info script]] scripts clock_tree.tcl]
