@@ -12,9 +12,9 @@ foreach {name value} {
     clock_region_size 16
     clock_region_span 80
     clock_gate_fanout 10
-    clock_gate_load 25
-    clock_gate_branch_size 12
-    clock_gate_branch_span 120
+    clock_gate_load 35
+    clock_gate_branch_size 16
+    clock_gate_branch_span 80
     clock_gate_region_size 4
     clock_gate_region_span 160
     clock_drive_size 5
@@ -22,7 +22,7 @@ foreach {name value} {
     clock_root_pull 0.6
     clock_west_pull 0.5
     clock_spine_master BUFx24_ASAP7_75t_L
-    clock_spine_channels {1 50 3 70}
+    clock_spine_channels {1 40 3 70}
     clock_east_offset 22
     clock_core_y 104
     clock_gate_y 65
@@ -37,8 +37,11 @@ foreach {name value} {
         set ::$name $value
     }
 }
-set ::clock_buffers {BUFx4_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 16 BUFx12_ASAP7_75t_L 28 \
-    BUFx16f_ASAP7_75t_L 45 BUFx24_ASAP7_75t_L 1e9}
+# Clock buffers and the load in fF up to which each is taken.
+if {![info exists ::clock_buffers]} {
+    set ::clock_buffers {BUFx4_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 16 BUFx12_ASAP7_75t_L 28
+        BUFx16f_ASAP7_75t_L 45 BUFx24_ASAP7_75t_L 1e9}
+}
 set ::clock_buffer_count 0
 set ::clock_net_count 0
 
@@ -374,7 +377,8 @@ proc gates_at {levels} {
 set items [concat [drive_items [lmap iterm $free_flops {item_of $iterm}] clk_leaf \
     $clock_leaf_size $clock_leaf_span] [macro_drivers $free_macros clk_macro]]
 set items [concat [drive_items $items clk_region $clock_region_size $clock_region_span] [gates_at 2]]
-set deep_gates [gates_at {3 4 5 6 7 8}]
+set deep_gates [gates_at 3]
+set deeper_gates [gates_at {4 5 6 7 8}]
 
 # SPINE
 # From the pin in the south-west corner the spine runs through the channels. Each repeater
@@ -427,15 +431,33 @@ foreach tap $taps {
 }
 lassign [lindex $east_taps 0] ex ey
 set east_reach [expr {$reach + abs($ex - $px) + abs($ey - $py)}]
-foreach item [concat $items $deep_gates] {
-    lassign $item x y iterm
-    if {$x >= $::east_edge && $item in $deep_gates} {
-        lassign [lindex $east_taps 1] gx gy gate_net
-        connect_far $iterm $gate_net $gx $gy $x $y
-        continue
+# Gates with two levels of their own hang on the east repeater for gates, gates with three on
+# the tap buffer of a spine repeater.
+proc tap_net {index} {
+    if {![dict exists $::tap_nets $index]} {
+        lassign [lindex $::taps $index] sx sy spine_net
+        set tap [new_buffer clk_tap $::clock_spine_master [expr {$sx + 1.5}] $sy]
+        [$tap findITerm A] connect $spine_net
+        set net [new_net clk_tap_net]
+        [$tap findITerm Y] connect $net
+        dict set ::tap_nets $index [list {*}[location $tap] $net]
     }
+    dict get $::tap_nets $index
+}
+set ::tap_nets [dict create]
+set ::taps $taps
+foreach item [concat $items $deep_gates $deeper_gates] {
+    lassign $item x y iterm
     if {$x >= $::east_edge} {
-        dict lappend attached east $item
+        if {$item in $deeper_gates} {
+            lassign [tap_net [expr {[llength $taps] - 1}]] tx ty net
+            connect_far $iterm $net $tx $ty $x $y
+        } elseif {$item in $deep_gates} {
+            lassign [lindex $east_taps 1] gx gy gate_net
+            connect_far $iterm $gate_net $gx $gy $x $y
+        } else {
+            dict lappend attached east $item
+        }
         continue
     }
     # In the west, the tap that gives the shortest path from the pin, not the nearest one.
@@ -447,7 +469,13 @@ foreach item [concat $items $deep_gates] {
             set best [list $i $distance]
         }
     }
-    dict lappend attached [lindex $best 0] $item
+    set index [lindex $best 0]
+    if {$index ne "east" && $item in $deeper_gates} {
+        lassign [tap_net $index] tx ty net
+        connect_far $iterm $net $tx $ty $x $y
+    } else {
+        dict lappend attached $index $item
+    }
 }
 
 dict for {key group} $attached {
@@ -457,12 +485,7 @@ dict for {key group} $attached {
     } else {
         # Branches of a channel hang on a tap buffer beside the spine repeater, so that they do
         # not load the spine.
-        lassign [lindex $taps $key] sx sy spine_net
-        set tap [new_buffer clk_tap $::clock_spine_master [expr {$sx + 1.5}] $sy]
-        [$tap findITerm A] connect $spine_net
-        set net [new_net clk_tap_net]
-        [$tap findITerm Y] connect $net
-        lassign [location $tap] tx ty
+        lassign [tap_net $key] tx ty net
         set pull $::clock_west_pull
     }
     foreach cluster [bisect $group $::clock_root_size 1e9] {
