@@ -219,10 +219,8 @@ proc drive_items {items prefix size span {fixed {}}} {
             $iterm disconnect
             connect_far $iterm $net $dx $dy $x $y
         }
-        lassign [$inst getLocation] lx ly
         set input [$inst findITerm A]
-        lappend drivers [list [expr {$lx / double($::micron)}] [expr {$ly / double($::micron)}] \
-            $input [pin_capacitance $input]]
+        lappend drivers [list $dx $dy $input [pin_capacitance $input]]
     }
     return $drivers
 }
@@ -243,10 +241,8 @@ proc macro_drivers {iterms prefix} {
         [$inst findITerm Y] connect $net
         $iterm disconnect
         $iterm connect $net
-        lassign [$inst getLocation] lx ly
         set input [$inst findITerm A]
-        lappend drivers [list [expr {$lx / double($::micron)}] [expr {$ly / double($::micron)}] \
-            $input [pin_capacitance $input]]
+        lappend drivers [list {*}[location $inst] $input [pin_capacitance $input]]
     }
     return $drivers
 }
@@ -272,7 +268,6 @@ proc connect_far {iterm net from_x from_y to_x to_y} {
         [$repeater findITerm Y] connect $net
     }
     $iterm connect $net
-    return $count
 }
 
 proc location {inst} {
@@ -294,8 +289,10 @@ proc clock_loads {net} {
             lappend macros $iterm
         } elseif {[string match ICG* [$master getName]]} {
             lappend gates [$iterm getInst]
-        } else {
+        } elseif {[$master isSequential]} {
             lappend flops $iterm
+        } else {
+            utl::error FLW 943 "[[$iterm getInst] getName] ([$master getName]) on clock net [$net getName]"
         }
     }
     list $flops $macros $gates
