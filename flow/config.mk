@@ -72,8 +72,8 @@ export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # pre_cts.tcl builds the whole tree of core_clk (scripts/clock_tree.tcl), so the tree builder
 # gets ring_clk alone; post_cts.tcl puts the spine on its wide rule.
-# Its wire repair is left out, because it would also buffer the long runs of our spine, with
-# the first cell of any flavour.
+# The tree builder's wire repair is left out, because it also buffered the long runs of our
+# spine, with an SLVT cell.
 export CTS_ARGS = -clk_nets ring_clk -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(FOC_FLOW_DIR)/pre_cts.tcl
 # Port delays count from the mean clock arrival, which is known only once the tree is built.

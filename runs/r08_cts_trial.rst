@@ -36,16 +36,16 @@ Construction
 - Each clock gate gets its own levels first and then stands at the level of the free tree that
   has as many stages below it: gates with one level beside the region buffers, with two on the
   east repeater for gates, with three on a tap buffer. The gates are moved to the centre of
-  their branches and resized to ICGx4 or ICGx8DC in LVT, with a BUFx24 beside the gate where
-  its branches exceed 35 fF.
+  their branches and resized to ICGx4 or ICGx8DC in LVT. Where its branches load a gate with
+  more than 35 fF, it drives them through BUFx24 buffers of up to five branches each.
 - A load more than 80 um from its driver is reached through repeaters along the way.
 - One timing pass at the slow corner then pads every branch that is more than one step
   (26 ps) ahead of its latest sibling with a chain of BUFx4. On the final tree that took 41
   buffers, six of them in front of the west tap at the pin.
 
-The tree has 490 LVT buffers (65 BUFx4, 54 BUFx8, 245 BUFx12, 95 BUFx16f, 31 BUFx24), where r07's
-had 2,873. The tree builder's own wire repair is off, because it also buffered our spine, with an
-SLVT BUFx12f (seen in the database of t2).
+The tree has 490 LVT buffers (65 BUFx4, 54 BUFx8, 245 BUFx12, 95 BUFx16f, 31 BUFx24), where the
+stock tree of t0 had 2,873. The tree builder's own wire repair is off, because it also buffered our
+spine, with an SLVT BUFx12f (seen in the database of t2).
 
 Results
 -------
@@ -145,21 +145,45 @@ legalization), reading the arrivals along the latest path of each group.
 
 In t5 the roots of the east region took 65.5 ps of slew at TT, so the regions were left at 80 um.
 
-The t3 tree was also run through the whole CTS stage with repair (``post_cts.tcl``). Setup
-repair ended at -29.5 ps on 8 endpoints (r07: -32.4 ps on 31) and hold repair inserted 7,854
-buffers (r07: 13,043) and stopped at -60.3 ps on a scan input
-(``u_cancel.u_derotation.slice2_re[1]/SI``). The clock check on the repaired database gave the
-same figures as the tree alone (397.8 ps, 60.7 ps and 23.1 ps at SS). For a while the worst setup path ended at the
-enable of ``u_reader.u_copy_gate``, because the gates now stand two to three stages above their
-registers.
+The committed tree (t6) and the t3 tree were also run through the whole CTS stage with its repair
+(``post_cts.tcl``, variants full2 and full1). The clock check on each repaired database gave the
+same figures as its tree alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CTS stage with repair
+     - Setup WNS (ps) / endpoints
+     - Hold buffers
+     - Worst hold (ps)
+   * - r07
+     - -32.4 / 31
+     - 13,043
+     - -73.3
+   * - t3 tree (full1)
+     - -29.5 / 8
+     - 7,854
+     - -60.3
+   * - t6 tree, committed (full2)
+     - -29.2 / 59
+     - 11,608
+     - -49.7
+
+The worst hold path in both runs ends at a scan input (``u_cancel.u_derotation.slice2_re[1]/SI``).
+For a while the worst setup path of full1 ended at the enable of ``u_reader.u_copy_gate``, because
+the gates now stand two to three stages above their registers.
 
 Not checked
 -----------
 
 - No trial was routed or extracted, so the routed insertion, skew and slew are open. The spine
-  nets carry the ``foc_trunk`` rule but their layers are not restricted. In r07 the router put
-  the trunk mostly on M4 and M5.
-- Hold-buffer count and slack of the committed tree after repair.
+  nets carry the ``foc_trunk`` rule but their layers are not restricted. A global route of the
+  full2 database in a scratch session (clock layers M4 to M7, no repair) put the spine's guides
+  mostly on M4 and M5, 47 and 64 um of two spine nets on M6 and none on M7. With its parasitics
+  our scratch arrival report (midway between early and late, as the check takes them) read
+  407 ps for the latest register and 63 ps of spread at SS, the latest now being a padded west
+  branch. Keeping the spine on M6 and M7 needs either own guides for those nets or routing them
+  ahead of the rest.
 - The swap of the 31 gates from ICGx1 (RVT) to ICGx4 and ICGx8DC (LVT) was not run through the
   gate-level testbench or the equivalence check.
 - The port budgets were not timed by sign-off on the new tree, only the offsets above.

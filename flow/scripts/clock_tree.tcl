@@ -320,8 +320,8 @@ foreach gate $gates {
         incr depth
         set items $next
     }
-    # A gate whose branches are too heavy for the largest gate drives one strong buffer beside
-    # it, which drives them.
+    # A gate whose branches load it with more than clock_gate_load fF drives them through
+    # BUFx24 buffers, each for up to clock_drive_size branches.
     set load 0.0
     foreach item $items {
         set load [expr {$load + [lindex $item 3]}]
