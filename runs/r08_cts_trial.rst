@@ -97,8 +97,8 @@ register before padding is about 388 ps at SS in each of the four large groups (
 estimator gate, coefficient halves, free flops in the north-east). Each has eight stages of 45
 to 55 ps from the pin: the port and the first repeater (56 ps), two spine hops of about 100 um
 (53 and 55 ps), the east repeater, then root or gate, region or branch, and leaf. A spine with
-fewer hops fails the slew limit on M5 wire: one run of 188 um took 105 ps and arrived with 125 to
-180 ps of slew at SS.
+fewer hops fails the slew limit on M5 wire: in the scratch session single runs of 163 to 197 um
+from the first repeater took about 105 ps and arrived with 125 to 180 ps of slew at SS.
 
 Trials
 ------
