@@ -73,9 +73,19 @@ foreach entry $::foc_macro_clocks {
 # flop centroid. They get 0.16 um wires on M6 and M7, the narrowest width on those layers above
 # the double width that the width table forbids, with double spacing on every layer.
 create_ndr -name foc_trunk -width {M6:M7 0.16} -spacing {M1:M7 *2}
+# The own tree names its spine nets. The tree builder's trunk is followed down from the pin.
 set trunk_net [[$block findBTerm core_clk] getNet]
 set trunk {}
 set frontier [list $trunk_net]
+foreach net [$block getNets] {
+    if {[string match clk_spine_net_* [$net getName]]} {
+        lappend trunk $net
+    }
+}
+if {[llength $trunk] > 0} {
+    set trunk [linsert $trunk 0 $trunk_net]
+    set frontier {}
+}
 while {[llength $frontier] > 0} {
     set next {}
     foreach net $frontier {

@@ -3,11 +3,19 @@
 # tree. The tree is built and repaired with M5's resistance and capacitance instead.
 set_wire_rc -clock -layer M5
 
+# OWN TREE
+# With FOC_CLOCK_TREE = own, scripts/clock_tree.tcl builds the whole tree of core_clk, spine,
+# clock gates and macros included, and the tree builder serves ring_clk alone.
+set ::foc_macro_clocks {}
+if {[info exists ::env(FOC_CLOCK_TREE)] && $::env(FOC_CLOCK_TREE) eq "own"} {
+    source [file join [file dirname [info script]] scripts clock_tree.tcl]
+    return
+}
+
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, which it balances only coarsely against
 # the registers. Their clock pins leave the clock net for the tree step, and post_cts.tcl hangs
 # each one on the leaf net of the register tree nearest to it.
-set ::foc_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
