@@ -183,7 +183,5 @@ Other checks
   and SDC copies, and its check passed. The views time hold at -24.8 ps (SS) to -37.4 ps (FF)
   with the func SDC of ``d4c8623``.
 
-Not done: a run of ``make signoff`` from a clean checkout, and a sign-off run after an ECO. An
-ECO stage for the endpoints left (``flow/scripts/eco_timing.tcl``) was being run on a copy of this
-database when the record was written; its own timing before detailed routing read -0.8 ps setup
-at SS and +15.0 ps hold at the fast corner, with 79 cells new or resized.
+Not done here: a run of ``make signoff`` from a clean checkout, and a sign-off run after an ECO.
+The ECO trials on a copy of this database are in r08.

@@ -94,6 +94,10 @@ without the repair):
      - 21.1
      - 59.4
 
+On main at ``5d1811b``, with ``FOC_CLOCK_TREE=own`` on the command line, the tree alone on the same
+placement gave the same SS figures (390.3, 49.8 and 19.0 ps), so the option builds the committed
+tree.
+
 Every figure is within its limit except the insertion at SS, which is 40 ps over. The latest
 register before padding is about 388 ps at SS in each of the four large groups (pipeline gate,
 estimator gate, coefficient halves, free flops in the north-east). Each has eight stages of 45
