@@ -82,3 +82,21 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 6 M4 spacing (router), deck clean
      - 111,941 / 13,764
+   * - r08_eco
+     - bd47fff
+     - timing ECO on a copy of r07's routed database
+     - +7.0 (extracted, signoff)
+     - 0
+     - -24.6 (FF, shift, scan_in[0])
+     - not run
+     - 6 M4 spacing (as r07), deck clean
+     - 111,941, 284 cells swapped to SLVT
+   * - r09_clock_tree
+     - f32a6fd, 5d1811b
+     - own core_clk tree, tree stage only
+     - -29.2 (after the CTS repair, placement parasitics)
+     - not recorded
+     - -49.7 (after the CTS stage's repair)
+     - not run
+     - not run
+     - 490 tree buffers (2,873 with the tree builder)
