@@ -87,8 +87,16 @@ Not done
 --------
 
 - Hold in the shift mode stays open: the fix needs a delay cell on the scan_in[0] net, and the
-  cell path of the ECO (``ECO_CELLS = 1``) did not converge in the router. Why the router finds
-  over 300 markers on a database that it left with six was not found; the marker report of a
-  first pass would show where they are.
+  cell path of the ECO (``ECO_CELLS = 1``) did not converge in the router.
+- The router's markers were then traced. r07's ``6_final.odb``, read into a fresh session and
+  routed with nothing changed (two passes, four threads), gives 312 markers, the same count as
+  trial 4: 113 M1 and 193 M2 spacing and the six M4 markers at the macros. The M1 and M2 markers
+  all lie between VDD or VSS and clock nets at the clock gates (``clknet_0_u_bank0.select_clk``
+  10 times, the writer, FIFO and reader gate nets 6 to 8 times each). Those nets carry the tree
+  builder's non-default rule with double spacing on M1 to M3, which the router now holds against
+  the rails; signoff's routing group holds such nets to the LEF's spacing and finds only the six
+  M4 markers. Taking that rule off the clock nets before the ECO's router pass, or stopping the
+  router after a few passes and leaving the judgement to signoff, are the next steps; neither
+  was tried.
 - The cell path (``flow/scripts/eco_cells.tcl``) is kept as an option and was last run as
   trial 4.

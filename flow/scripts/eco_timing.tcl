@@ -186,9 +186,10 @@ eco_report swapped
 
 # CELL CHANGES
 # Sizing and new hold cells need placement and the router, which did not converge on r07's
-# routed database: 323 markers after its first pass, 306 of them M1 and M2 spacing, with three
-# cells changed, and 312 after the second. The cause was not found, so these steps run only
-# when ECO_CELLS is 1.
+# routed database: 323 markers after its first pass and 312 after the second. The router finds
+# the same 306 M1 and M2 markers on that database with nothing changed, between the supply rails
+# and clock nets that carry the tree builder's double-spacing rule, at the clock gates. These
+# steps therefore run only when ECO_CELLS is 1.
 if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS)} {
     source [file join [file dirname [info script]] eco_cells.tcl]
 }
