@@ -100,3 +100,12 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not run
      - not run
      - 490 tree buffers (2,873 with the tree builder)
+   * - r10_signoff
+     - 6639486 (flow), 6970678 (ECO on)
+     - ``make signoff`` from a clean checkout, whole sign-off run
+     - +7.0 (extracted, signoff)
+     - 0
+     - -24.6 (FF, shift, scan_in[0])
+     - 0
+     - 6 M4 spacing (router), deck clean
+     - 111,941 / 13,764

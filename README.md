@@ -7,38 +7,42 @@ one subcarrier per cycle. It also tracks every user's offset from the channel es
 estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
 macros, `ITERATIONS` = 1.
 
-The block is routed to GDS (run r07) and it is not signed off: the whole `signoff run` leaves
-slack, clocks and routing open, and the clock tree misses its insertion and skew targets. Open items
-are in `signoff/pending` and below.
+The block is routed to GDS and `make signoff` rebuilds it from a clean checkout (run r10). It is
+not signed off: the whole `signoff run` leaves slack (shift-mode hold on one scan input), clocks
+and routing open, and the clock tree misses its insertion and skew targets. Open items are in
+`signoff/pending` and below.
 
-![Routed block, run r07](runs/r07_route_small.png)
+![Routed block, run r10](runs/r10_signoff_small.png)
 
 ## Targets and results
 
-Figures from r07 (flow of 3ca530d on the RTL of 953fd2f) unless the row says otherwise.
-Power and IR rest on the macros' typical views and are estimates.
+Figures from r10 (`make signoff` from a clean checkout: the flow of 6639486, the ECO and sign-off
+of 6970678, RTL of 953fd2f) unless the row says otherwise. r10's flow result is r07's, byte for
+byte in the netlist, and its ECO swapped 284 cells to SLVT. Power and IR rest on the macros'
+typical views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff on r07 |
-| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, 6d86b62 |
-| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | -13.0 (15 endpoints) / +214.4 / +274.3 ps | signoff on r07, SDCs of 607c10b |
-| hold slack, func and shift | 0 ps | func met; shift -10.9 (TT), -24.6 ps (FF) on scan_in[0] | signoff on r07, 607c10b |
-| clock insertion, SS / TT / FF | 350 ps | 529.6 / 410.3 / 344.2 ps | scripts/clock_tree_check.tcl on r07 |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff on r10 |
+| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency on r10 |
+| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +7.0 / +215.0 / +274.3 ps | signoff on r10 |
+| hold slack, func and shift | 0 ps | func met; shift -10.3 (TT), -24.6 ps (FF) on scan_in[0] | signoff on r10 |
+| clock insertion, SS / TT / FF | 350 ps | 529.6 / 410.3 / 344.2 ps | scripts/clock_tree_check.tcl on r10 |
 | clock skew, SS / TT / FF | 80 ps | 143.1 / 122.9 / 112.1 ps | same |
-| port registers from the mean arrival | 45 ps | 87.3 ps (SS, signoff), 87.9 ps (own script) | r07 |
-| clock-pin slew at TT | 60 ps | 72.7 ps, 9 pins over (signoff) | r07 |
-| placed cells (taps and fill excluded) | about 50,000 | 111,941 with 17,106 hold buffers; 91,412 placed (r06) | r07 |
+| port registers from the mean arrival | 45 ps | 87.3 ps (SS, signoff), 87.9 ps (own script) | r10 |
+| clock-pin slew at TT | 60 ps | 72.7 ps, 9 pins over (signoff) | r10 |
+| own core_clk tree, tree stage only, SS | 350 / 80 / 45 ps | 390.3 / 49.8 / 19.0 ps (not routed) | r09, `FOC_CLOCK_TREE=own` |
+| placed cells (taps and fill excluded) | about 50,000 | 111,941 with 17,106 hold buffers; 91,412 placed (r06) | r10 |
 | starting utilization | 52% | 52.7% at floorplan | r06, CI |
-| SLVT share | at most 32% of cells | 14.7% | scripts/cell_check.py on r07 |
-| static IR drop | 3% per rail | 2.39% (16.8 mV) | signoff on r07 |
-| power, workload at TT | | 81.0 mW (macros 60.4 mW) | signoff on r07 |
-| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py on r07 |
-| DRC, LVS | clean | deck clean, LVS pass; the router left 6 M4 spacing markers | signoff on r07 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff on r07 |
-| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff on r07 |
-| scan shift, every chain | flushes | pass on the final netlist, fails with one cut chain | tests/scan_shift on r07 |
-| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff on r07 |
+| SLVT share | at most 32% of cells | 15.0% | scripts/cell_check.py on r10 |
+| static IR drop | 3% per rail | 2.39% VDD, 2.02% VSS | signoff on r10 |
+| power, workload at TT | | 81.1 mW | signoff on r10 |
+| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py on r10 |
+| DRC, LVS | clean | deck clean, LVS pass; the router left 6 M4 spacing markers | signoff on r10 |
+| mutants caught | 26 of 30, 14 of 20 | pass | signoff on r10 |
+| coverage, lines and branches | 90% | 99.8%, 99.7% (r07); the group passes on r10 | signoff on r07, r10 |
+| scan shift, every chain | flushes | pass on the ECO netlist, fails with one cut chain | tests/scan_shift on r10 |
+| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff on r10 |
 
 ## RTL freeze
 
@@ -47,22 +51,25 @@ row or a failing test, and its commit names it. No RTL change has been made sinc
 
 ## What is open
 
-- Clock tree: insertion, skew, port-register offset and clock-pin slew all miss (runs/r07). The
-  tree builder's separate tree for the 31 clock gates and its delay buffers cost about 110 ps at
-  SS, and the macros hang on long leaf nets. The trunk did not stay on M6 and M7. The next attempt
-  is the plan's own trunk with the gates at one depth.
-- Timing: 15 correlator endpoints miss setup at SS by up to 13.0 ps, and the first scan flop of
-  chain 0 misses shift-mode hold by 24.6 ps at FF. An ECO stage on the routed database is the
-  planned fix. Its first run had not finished routing when this was written, and nothing after
-  it has been signed off.
+- Clock tree: insertion, skew, port-register offset and clock-pin slew all miss with the tree
+  builder's tree (r07, r10). The tree builder's separate tree for the 31 clock gates and its
+  delay buffers cost about 110 ps at SS, and the macros hang on long leaf nets. The trunk did not
+  stay on M6 and M7. The own tree (`FOC_CLOCK_TREE=own`, runs/r09) meets skew, offset and slew
+  at the tree stage and brings SS insertion to 390.3 ps, still 40 ps over; it has not been
+  routed, so the tree builder stays the default.
+- Hold in the shift mode: the first scan flop of chain 0 misses by 24.6 ps at FF. The fix needs
+  a delay cell, and the ECO's cell path (`ECO_CELLS=1`) did not converge in the router, which
+  finds about 300 M1 and M2 markers on the routed database even with nothing changed, between the
+  rails and clock nets with the tree builder's double-spacing rule (runs/r08).
 - Routing: six M4 spacing markers at the lower macro of each column, where a pin meets the
   abutting macro's obstruction.
 - Size: 111,941 cells against about 50,000 (runs/r01 gives the unit-by-unit counts). We set
   `ITERATIONS` = 1, the value nearer 50,000, and did not pad or cut function.
-- `make signoff` has not yet been run from a clean checkout; r07 was run stage by stage from r06's
-  placement with the same scripts.
-- CI takes about 33 minutes (last fresh-clone rehearsal with four threads), over the 20-minute
-  aim, most of it in synthesis and global placement of the full block.
+- r10 ran the flow at 6639486 and everything after it at 6970678. The commits between change
+  only the ECO stage and `make signoff`'s steps after the flow, so no single `make signoff` has
+  run at one commit from start to end.
+- CI takes about 31 minutes (fresh-clone rehearsal at 5d1811b with four threads), over the
+  20-minute aim, most of it in synthesis and global placement of the full block.
 
 ## Repository
 
@@ -104,7 +111,10 @@ it.
 
     make signoff
 
-This runs the flow from synthesis to GDS with eight threads, then `signoff run signoff/foc.toml`
-on both modes, the own checks above and the hand-off views (`build/views/`: LEF, GDS, netlist,
-Liberty and SPEF at SS, TT and FF, and the SDCs). Every step runs even when an earlier one misses,
-and the target fails if any did. It takes about five hours (r07: 4.5 hours of flow).
+This runs the flow from synthesis to GDS with eight threads, then the timing ECO
+(`flow/eco.mk`: cells of failing setup paths swapped to SLVT, no wire changed), then
+`signoff run signoff/foc.toml` on both modes on the ECO's database and GDS, the own checks above
+and the hand-off views (`build/views/`: LEF, GDS, netlist, Liberty and SPEF at SS, TT and FF,
+and the SDCs). Every step after the ECO runs even when an earlier one misses, and the target
+fails if any did. It takes about five hours (r10: 3 hours 48 minutes of flow, 6 minutes of
+ECO, 43 minutes of sign-off).
