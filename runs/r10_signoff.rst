@@ -5,10 +5,14 @@ r10: make signoff from a clean checkout
 threads. It rebuilt the block from synthesis to GDS in 3 hours 48 minutes, and the final
 netlist is byte for byte r07's (``cmp`` of the two ``6_final.v``), with the same 111,941 cells.
 When the flow had finished, that ``make`` was stopped as it started the sign-off command, the
-clone was moved to ``6970678``, which puts the timing ECO into ``make signoff`` and changes no
-input of the flow before it, and ``make signoff`` ran once more. The flow was up to date apart
-from the GDS merge step, which ran again in 16 seconds. The ECO, the sign-off command, the own
-checks and the views then ran in that second ``make``.
+clone was moved to ``6970678``, which puts the timing ECO into ``make signoff``, and
+``make signoff`` ran once more. The flow was up to date apart from the GDS merge step, which ran
+again in 16 seconds. The ECO, the sign-off command, the own checks and the views then ran in that
+second ``make``. Of the flow's inputs, ``6970678`` also changes the tree step (``flow/config.mk``,
+``flow/pre_cts.tcl`` and ``flow/post_cts.tcl`` gained the ``FOC_CLOCK_TREE=own`` option of r09).
+With the default setting those files build the same tree: the tree step alone (no repair) at
+``d0b8d98`` on r07's placement printed the same tree-builder statistics, macro pin nets and
+trunk nets as r10's tree step, line for line. The repair after it was not run at that commit.
 
 .. image:: r10_signoff.png
    :width: 600

@@ -65,9 +65,10 @@ row or a failing test, and its commit names it. No RTL change has been made sinc
   abutting macro's obstruction.
 - Size: 111,941 cells against about 50,000 (runs/r01 gives the unit-by-unit counts). We set
   `ITERATIONS` = 1, the value nearer 50,000, and did not pad or cut function.
-- r10 ran the flow at 6639486 and everything after it at 6970678. The commits between change
-  only the ECO stage and `make signoff`'s steps after the flow, so no single `make signoff` has
-  run at one commit from start to end.
+- r10 ran the flow at 6639486 and everything after it at 6970678, so no single `make signoff` has
+  run at one commit from start to end. The commits between add the ECO stage, `make signoff`'s
+  steps after the flow, and the own-tree option, which touches the tree step's files but leaves
+  the default tree as it was (the tree step alone at d0b8d98 printed r10's tree line for line).
 - CI takes about 31 minutes (fresh-clone rehearsal at 5d1811b with four threads), over the
   20-minute aim, most of it in synthesis and global placement of the full block.
 
