@@ -39,7 +39,7 @@ typical views and are estimates.
 | power, workload at TT | | 81.1 mW | signoff on r10 |
 | shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py on r10 |
 | DRC, LVS | clean | deck clean, LVS pass; the router left 6 M4 spacing markers | signoff on r10 |
-| mutants caught | 26 of 30, 14 of 20 | pass | signoff on r10 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff on r10 |
 | coverage, lines and branches | 90% | 99.8%, 99.7% (r07); the group passes on r10 | signoff on r07, r10 |
 | scan shift, every chain | flushes | pass on the ECO netlist, fails with one cut chain | tests/scan_shift on r10 |
 | port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff on r10 |
@@ -69,6 +69,8 @@ row or a failing test, and its commit names it. No RTL change has been made sinc
   run at one commit from start to end. The commits between add the ECO stage, `make signoff`'s
   steps after the flow, and the own-tree option, which touches the tree step's files but leaves
   the default tree as it was (the tree step alone at d0b8d98 printed r10's tree line for line).
+- Mutants: six survive (four of the 30 drawn over all logic, two of the 20 in control logic;
+  `signoff` names them), and no better test for them has been written yet.
 - CI takes about 31 minutes (fresh-clone rehearsal at 5d1811b with four threads), over the
   20-minute aim, most of it in synthesis and global placement of the full block.
 
