@@ -75,6 +75,11 @@ load_ff = 5.0
 figure = "bench_symbol_cycles"
 max = 3400
 
+# Outline at RTL freeze: 283.446 x 189.000 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53572
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
