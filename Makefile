@@ -56,6 +56,7 @@ SIGNOFF_CORES := 8
 SIGNOFF_STAGE := $(CURDIR)/build/flow/results/asap7/foc/base/7_eco
 
 signoff:
+	$(MAKE) synth NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The block plan was reviewed before design work by engineers who had no part in it and worked
-concrete cases through it. A second review of the plan followed, again by reading only. Every
+The block plan was reviewed by reading, against the requirements, before design work. A second
+review of the plan followed, again by reading only. Every
 fault that could be shown with a failing case is listed here with the fix that the specification
 now carries and the test or run that covers it. Runs named ``bench:NAME`` are runs of the
 top-level testbench (``tb/foc_tb.sv``, ``+test=NAME``).

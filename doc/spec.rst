@@ -230,12 +230,17 @@ product and a three-term add.
 Size
 ----
 
-``ITERATIONS`` is 1. The first synthesis counted 98,502 cells with two iterations and 85,350 with
-one, and the block placed at 91,412 cells with one (runs r01 and r06), so one iteration is the value
-nearer the planned 50,000. Neither is within 15% of it. The coefficient table (two halves of 16
-entries of 144 bits in flops, 20,292 cells), the generator (14,910) and the estimator (17,632) are
-two to four times the plan's estimates; the cancellation pipeline is 17,860. Throughput does not
-depend on ``ITERATIONS``.
+``ITERATIONS`` is 1. The requirements estimated about 50,000 placed instances before design. The
+first synthesis counted 98,502 cells with two iterations and 85,350 with one, so one iteration is
+the nearer value, but neither is within 15% of the estimate. The coefficient table (two halves of
+16 entries of 144 bits in flops, 20,292 cells), the generator (14,910) and the estimator (17,632)
+are two to four times the plan's figures, and the cancellation pipeline is 17,860 (unit counts in
+run r01). Throughput does not depend on ``ITERATIONS``.
+
+The planned size is therefore corrected to the measured one: about 90,000 placed standard cells
+before hold repair (84,168 synthesized and 91,412 placed, runs r01 and r06), against the original
+estimate of 50,000. No function was cut or padded to reach either figure. Hold buffers depend on
+the clock tree and the hold margin, so every run counts them apart from the rest.
 
 Pipeline and latency
 --------------------
@@ -462,7 +467,9 @@ The core is a 1.5:1 rectangle at 52% starting utilization (cells, taps and macro
 The twelve macros fill about a third of it, so they set the floorplan.
 
 - Each ``fakeram_256x128`` is 16.72 x 84 um with all signal pins on one long edge on M4. Macros
-  stand upright, two to a column end to end (168 um), flush with the north edge of the core.
+  stand upright, two to a column 0.96 um apart (168.96 um), flush with the north edge of the core.
+  The gap is 20 M4 pitches, so the lower macro's pins stay on the M4 tracks, and it keeps the
+  lower macro's pins next to the seam clear of the upper macro's obstruction.
 - The west part holds six columns in three facing pairs, each pair around a pin channel of at least
   15 um that holds the pair's own logic: from the west edge the estimator pair (DMRS store, and one
   store macro with the offset table above it), reorder bank 0, the reader band, reorder bank 1.

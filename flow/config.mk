@@ -72,13 +72,18 @@ export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # pre_cts.tcl sets the clock wires' RC and takes the macro clock pins off for the tree step;
 # post_cts.tcl hangs them on the register tree and puts the trunk on its wide rule.
-# With FOC_CLOCK_TREE = own, pre_cts.tcl builds the tree of core_clk itself
-# (scripts/clock_tree.tcl) and the tree builder gets ring_clk alone, without its wire repair,
-# which also buffered the spine's long runs with an SLVT cell. The own tree has been run only
-# to the end of the tree stage (runs/r09), so the tree builder stays the default.
-export FOC_CLOCK_TREE ?= builder
+# The tree of core_clk is our own (FOC_CLOCK_TREE = own, scripts/clock_tree.tcl, sourced by
+# pre_cts.tcl): a spine through the channels, clock gates at the depth of their subtrees and a
+# buffer per macro pin, in SLVT. The tree builder gets ring_clk alone, without its wire repair,
+# which also buffered the spine's long runs, and without its double-spacing rule, which on the
+# gated roots met the rails at the clock gates whenever the router ran again (runs/r08).
+# FOC_CLOCK_TREE = builder gives the tree builder both clocks, as in r07 and r10.
+export FOC_CLOCK_TREE ?= own
 ifeq ($(FOC_CLOCK_TREE),own)
-export CTS_ARGS = -clk_nets ring_clk -sink_clustering_enable -buf_list {$(CTS_BUF_LIST)}
+export CTS_ARGS = -clk_nets ring_clk -sink_clustering_enable -apply_ndr none \
+	-buf_list {$(CTS_BUF_LIST)}
+# Every clock net above the leaves goes on M6 and M7, the spine on its wide rule.
+export MIN_CLK_ROUTING_LAYER = M6
 endif
 export PRE_CTS_TCL = $(FOC_FLOW_DIR)/pre_cts.tcl
 # Port delays count from the mean clock arrival, which is known only once the tree is built.

@@ -22,6 +22,8 @@ export MACRO_ROWS_HALO_Y = 2
 # rows of 15 um, clear of the 14 um below which rows beside macros lose their taps.
 export FOC_CHANNEL_WIDTH = 19.0
 export FOC_READER_BAND_WIDTH = 19.0
+# Between the two macros of a column: 20 M4 pitches of 0.048 um.
+export FOC_MACRO_GAP = 0.96
 
 # PINS
 # Sourced right after the floorplan is made, so every pin is fixed before placement and the

@@ -9,7 +9,11 @@ ITERATIONS ?= 1
 
 # The platform's config.mk sets DONT_USE_CELLS with '=', which only the command line overrides.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and the scan swap turns them into SDFH.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The weak xp cells stay barred except the HB delay cells, which hold repair may use.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Synthesis keeps every xp cell barred, so that no delay cell stands in for a buffer there.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -32,7 +36,7 @@ platform: $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 synth: platform
 	@if [ -f $(FLOW_RESULTS)/iterations ] && [ "$$(cat $(FLOW_RESULTS)/iterations)" != "$(ITERATIONS)" ]; then \
 		$(ORFS) clean_synth; fi
-	$(ORFS) synth
+	$(ORFS) synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 	echo $(ITERATIONS) > $(FLOW_RESULTS)/iterations
 
 synth-units: platform

@@ -121,7 +121,7 @@ utl::info FLW 934 "clock trunk: [llength $trunk] nets on the foc_trunk rule: [lm
 # its reference register. SDC_FILE is no longer set at this stage.
 set ::clock_tree_built 1
 read_sdc $::env(FOC_SDC_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::foc_clock_layer
 estimate_parasitics -placement
 
 # REPAIR

@@ -1,7 +1,13 @@
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, well above the upper layers that carry the
-# tree. The tree is built and repaired with M5's resistance and capacitance instead.
-set_wire_rc -clock -layer M5
+# tree. The own tree routes every net above its leaves on M6 and M7 (MIN_CLK_ROUTING_LAYER), so
+# it is built and repaired with M6's resistance and capacitance; the tree builder's with M5's.
+if {[info exists ::env(FOC_CLOCK_TREE)] && $::env(FOC_CLOCK_TREE) eq "own"} {
+    set ::foc_clock_layer M6
+} else {
+    set ::foc_clock_layer M5
+}
+set_wire_rc -clock -layer $::foc_clock_layer
 
 # OWN TREE
 # With FOC_CLOCK_TREE = own, scripts/clock_tree.tcl builds the whole tree of core_clk, spine,

@@ -18,6 +18,7 @@ HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_"
 HOLD_STRIP = 1.08
 TOP_LAYER = "M7"
+MACRO_GAP = 0.96
 
 # Macro columns from west to east, each from the north edge down, with the side its pins face.
 COLUMNS = [
@@ -133,10 +134,12 @@ def main():
         if not column:
             continue
         top = column[0][2][3]
-        stacked = all(abs(upper[2][1] - lower[2][3]) < 1e-6 and abs(upper[2][0] - lower[2][0]) < 1e-6
-                      for upper, lower in zip(column, column[1:]))
-        check(f"column {column[0][0]} flush north and abutting", abs(top - core[3]) < 1e-6 and stacked,
-              f"top {top:.3f}, core top {core[3]:.3f}")
+        gaps = [upper[2][1] - lower[2][3] for upper, lower in zip(column, column[1:])]
+        stacked = all(abs(gap - MACRO_GAP) < 1e-6 for gap in gaps) and \
+            all(abs(upper[2][0] - lower[2][0]) < 1e-6 for upper, lower in zip(column, column[1:]))
+        check(f"column {column[0][0]} flush north, {MACRO_GAP} um between its macros",
+              abs(top - core[3]) < 1e-6 and stacked,
+              f"top {top:.3f}, core top {core[3]:.3f}, gaps " + ", ".join(f"{gap:.3f}" for gap in gaps))
         for path, inst, outline in column:
             pins = [term.getBBox() for term in inst.getITerms() if term.getSigType() in ("SIGNAL", "CLOCK")]
             west = all(pin.xMin() / unit <= outline[0] + 1e-6 for pin in pins)

@@ -134,10 +134,15 @@ if { $spef ne "" } {
   file delete $extracted
   set parasitics "extracted with [file tail $rules]"
 } else {
+  # The tree nets above the leaves are routed on M6 and M7, and the tree step builds with M6.
+  set clock_layer M6
+  if { [info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne "" } {
+    set clock_layer $::env(CLOCK_WIRE_LAYER)
+  }
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_layer
   estimate_parasitics -placement
-  set parasitics "estimated from placement, clock wires as M5"
+  set parasitics "estimated from placement, clock wires as $clock_layer"
 }
 say "INFO parasitics $parasitics"
 

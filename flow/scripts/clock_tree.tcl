@@ -21,14 +21,14 @@ foreach {name value} {
     clock_root_size 4
     clock_root_pull 0.6
     clock_west_pull 0.5
-    clock_spine_master BUFx24_ASAP7_75t_L
+    clock_spine_master BUFx24_ASAP7_75t_SL
     clock_spine_channels {1 40 3 70}
     clock_east_offset 22
     clock_core_y 104
     clock_gate_y 65
     clock_stub_max 80
     clock_stage_length 25
-    clock_delay_master BUFx4_ASAP7_75t_L
+    clock_delay_master BUFx4_ASAP7_75t_SL
     clock_delay_step 26
     clock_delay_slack 0
 } {
@@ -39,8 +39,8 @@ foreach {name value} {
 }
 # Clock buffers and the load in fF up to which each is taken.
 if {![info exists ::clock_buffers]} {
-    set ::clock_buffers {BUFx4_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 16 BUFx12_ASAP7_75t_L 28
-        BUFx16f_ASAP7_75t_L 45 BUFx24_ASAP7_75t_L 1e9}
+    set ::clock_buffers {BUFx4_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 16 BUFx12_ASAP7_75t_SL 28
+        BUFx16f_ASAP7_75t_SL 45 BUFx24_ASAP7_75t_SL 1e9}
 }
 set ::clock_buffer_count 0
 set ::clock_net_count 0
@@ -142,7 +142,7 @@ proc pin_capacitance {iterm} {
     return $::pin_caps($key)
 }
 
-proc pick_buffer {load {smallest BUFx4_ASAP7_75t_L}} {
+proc pick_buffer {load {smallest BUFx4_ASAP7_75t_SL}} {
     set allowed 0
     foreach {master limit} $::clock_buffers {
         if {$master eq $smallest} {
@@ -208,7 +208,7 @@ proc drive_items {items prefix size span {fixed {}}} {
         } elseif {[string match *_leaf $prefix]} {
             set master [pick_buffer $load]
         } else {
-            set master [pick_buffer $load BUFx8_ASAP7_75t_L]
+            set master [pick_buffer $load BUFx8_ASAP7_75t_SL]
         }
         set inst [new_buffer $prefix $master $cx $cy]
         set net [new_net ${prefix}_net]
@@ -236,7 +236,7 @@ proc macro_drivers {iterms prefix} {
     set drivers {}
     foreach iterm $iterms {
         lassign [item_of $iterm] x y
-        set inst [new_buffer $prefix BUFx12_ASAP7_75t_L $x [expr {$y - 3.0}]]
+        set inst [new_buffer $prefix BUFx12_ASAP7_75t_SL $x [expr {$y - 3.0}]]
         set net [new_net ${prefix}_net]
         [$inst findITerm Y] connect $net
         $iterm disconnect
@@ -329,7 +329,7 @@ foreach gate $gates {
     lassign [spread $items] x0 y0 x1 y1
     set load [expr {$load + 0.172 * [wire_estimate $items [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]}]
     if {$load > $clock_gate_load} {
-        set items [drive_items $items ${prefix}_drive $clock_drive_size 1e9 BUFx24_ASAP7_75t_L]
+        set items [drive_items $items ${prefix}_drive $clock_drive_size 1e9 BUFx24_ASAP7_75t_SL]
         incr depth
     }
     set load 0.0
@@ -343,7 +343,7 @@ foreach gate $gates {
     set cx [expr {$sx / [llength $items]}]
     set cy [expr {$sy / [llength $items]}]
     set load [expr {$load + 0.172 * [wire_estimate $items $cx $cy]}]
-    set master [expr {$load <= 15 ? "ICGx4_ASAP7_75t_L" : "ICGx8DC_ASAP7_75t_L"}]
+    set master [expr {$load <= 15 ? "ICGx4_ASAP7_75t_SL" : "ICGx8DC_ASAP7_75t_SL"}]
     $gate swapMaster [[ord::get_db] findMaster $master]
     set cell [$gate getMaster]
     lassign [legal_point $cx $cy] cx cy

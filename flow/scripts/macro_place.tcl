@@ -7,17 +7,19 @@ set core_north [microns [$core yMax]]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # COLUMNS
-# Each column hangs from the north edge with its macros abutting end to end. The fakeram pins sit
-# on the macro's west edge, so a macro whose pins face east is mirrored about its vertical axis.
-# None is flipped upside down: the two macros of a column are 84 um apart, a whole number of M4
-# pitches, so both keep their pins on the M4 tracks.
+# Each column hangs from the north edge, its two macros FOC_MACRO_GAP apart. Abutting, the lower
+# macro's pins next to the seam met the upper macro's obstruction on M4 (six spacing markers in
+# r07 and r10). The fakeram pins sit on the macro's west edge, so a macro whose pins face east is
+# mirrored about its vertical axis. None is flipped upside down: the macro height and the gap are
+# whole numbers of M4 pitches, so both macros keep their pins on the M4 tracks.
+set gap $::env(FOC_MACRO_GAP)
 foreach column $::floorplan_columns edge [floorplan_column_edges] {
     lassign $column facing paths
     set orientation [expr {$facing eq "west" ? "R0" : "MY"}]
-    set top $core_north
+    set top [expr {$core_north + $gap}]
     foreach path $paths {
         set inst [find_macro $path]
-        set top [expr {$top - [microns [[$inst getMaster] getHeight]]}]
+        set top [expr {$top - $gap - [microns [[$inst getMaster] getHeight]]}]
         place_macro -macro_name [$inst getName] -orientation $orientation -exact \
             -location [list [expr {$core_west + [lindex $edge 0]}] $top]
         $inst setPlacementStatus FIRM
