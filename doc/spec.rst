@@ -484,14 +484,27 @@ The twelve macros fill about a third of it, so they set the floorplan.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the south-west corner, far from the multiplier arrays. Its trunk runs on M6
-and M7, 0.16 um wide with double spacing (0.064 um is not a legal width there), over the macro
-columns to the flop centroid in the east. Its repeaters sit in the three pair channels and the
-reader band, which are at most 40 um apart, so the trunk needs no row band along the south edge.
-Clock buffers are LVT: the longest clock path of about 530 um gives an estimated 300 ps of
-insertion with LVT and 385 ps with RVT, against the limit of 350 ps. The macros' clock pins hang on
-the register tree. Skew is at most 80 ps, and every port register's clock is within 45 ps (5% of
-the period) of the mean arrival.
+``core_clk`` enters at the south-west corner, far from the multiplier arrays. Its tree is built by
+our own script, in SLVT cells:
+
+- A spine of repeaters runs from the pin through the estimator, bank 0 and bank 1 channels to the
+  west edge of the east region, where two repeaters feed the free registers and the clock gates.
+  Each channel repeater drives a tap buffer beside it, so that the branches of a channel do not
+  load the spine. The repeaters stand in the channels and are at most 40 um from a free site of
+  the pair channels and the reader band.
+- Every clock net above the leaves is routed on M6 and M7. The spine nets are 0.16 um wide there
+  with double spacing (0.064 um is not a legal width on those layers). Leaf nets carry no
+  non-default rule.
+- Registers form leaves of at most 40 within 60 um, and leaves form regions. Each clock gate has
+  its own levels below it and stands at the level of the free tree with as many stages below it.
+  Each macro clock pin gets a buffer of its own, so the macros are balanced with the registers.
+
+Insertion is counted from the ``core_clk`` pin, with the slew that the port's specified driver
+(``BUFx2_ASAP7_75t_R``, as in the constraints) gives there, to the clock pin of every register and
+macro, at each corner. It is at most 350 ps. Skew is at most 80 ps, every port register's clock is
+within 45 ps (5% of the period) of the mean arrival, and slew on every pin of the tree is at most
+60 ps at TT. The tree step builds with M6's wire resistance and capacitance, the layer that
+carries it.
 
 Power grid
 ~~~~~~~~~~

@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow or of a check that decided something; its record is the file
 named in the first column. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the func
 constraints, 5% derates and setup uncertainty, on placement parasitics unless the stage says
-otherwise. Area is the standard-cell area without taps and fill. ``runs/signoff.csv`` holds the
+otherwise. Insertion and skew of ``core_clk`` are those of ``scripts/clock_tree_check.tcl`` at SS,
+on the extracted routed database unless the column says otherwise. Hold buffers are the cells
+that hold repair inserted, counted by ``scripts/hold_buffers.tcl``. Area is the standard-cell
+area without taps and fill. ``runs/signoff.csv`` holds the
 main figures of the last whole sign-off run, written by ``signoff run --record``.
 
 .. list-table::
@@ -16,6 +19,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - WNS (ps)
      - TNS (ns)
      - Hold WNS (ps)
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Hold buffers
      - Overflow
      - DRC
      - Cells / area (um2)
@@ -27,6 +33,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not run
      - not run
      - not run
+     - not recorded
+     - not run
+     - not run
      - 97,321 / 11,623 (2); 84,168 / 10,030 (1)
    * - r02_place
      - 6ec21dd
@@ -34,6 +43,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - -383.1
      - -380.8
      - +9.2 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
      - not run
      - not run
      - 94,099 / 12,106
@@ -46,12 +58,18 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not run
      - not run
      - not recorded
+     - not run
+     - not run
+     - not recorded
    * - r04_place
      - 4441861
      - detailed placement with setup repair
      - -174.1
      - -21.9
      - +9.4 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
      - not run
      - not run
      - 93,888 / 12,347
@@ -63,6 +81,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not timed
      - not run
      - not run
+     - not recorded
+     - not run
+     - not run
      - 10,848 scan flops in 8 chains
    * - r06_place
      - 433b51b, ABC_AREA = 1
@@ -72,6 +93,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - +9.3 (ideal clocks)
      - not run
      - not run
+     - not recorded
+     - not run
+     - not run
      - 91,412 / 11,997
    * - r07_route
      - 3ca530d
@@ -79,6 +103,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - -13.0 (extracted, signoff)
      - -0.082
      - -24.6 (FF, shift, scan_in[0])
+     - 529.6
+     - 143.1
+     - 17,106
      - 0
      - 6 M4 spacing (router), deck clean
      - 111,941 / 13,764
@@ -88,6 +115,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - +7.0 (extracted, signoff)
      - 0
      - -24.6 (FF, shift, scan_in[0])
+     - 529.6
+     - 143.1
+     - 17,106
      - not run
      - 6 M4 spacing (as r07), deck clean
      - 111,941, 284 cells swapped to SLVT
@@ -97,6 +127,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - -29.2 (after the CTS repair, placement parasitics)
      - not recorded
      - -49.7 (after the CTS stage's repair)
+     - 390.3 (tree stage, M5 estimate)
+     - 49.8 (tree stage)
+     - 11,608 (CTS stage)
      - not run
      - not run
      - 490 tree buffers (2,873 with the tree builder)
@@ -106,6 +139,9 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - +7.0 (extracted, signoff)
      - 0
      - -24.6 (FF, shift, scan_in[0])
+     - 529.6
+     - 143.1
+     - 17,106
      - 0
      - 6 M4 spacing (router), deck clean
      - 111,941 / 13,764

@@ -287,6 +287,19 @@ proc arrival {pin parity} {
             [expr { ($late - $source) * $scale }]]
 }
 
+# Insertion counts from the core_clk pin. The SDC's driving cell gives the pin its slew; any delay
+# that the timer puts on the pin itself is taken off every arrival.
+set clock_port [sta::find_pin core_clk]
+set port_early [get_property $clock_port arrival_min_rise]
+set port_late [get_property $clock_port arrival_max_rise]
+if { ![string is double -strict $port_early] || ![string is double -strict $port_late]
+     || abs($port_early) > 1e20 || abs($port_late) > 1e20 } {
+  stop "no arrival at the core_clk pin"
+}
+set port_time [expr { ($port_early + $port_late) / 2.0 * $scale }]
+set port_slew [expr { [get_property $clock_port slew_max_rise] * $scale }]
+say [format "INFO core_clk pin arrival %.1f ps, slew %.1f ps" $port_time $port_slew]
+
 set unmeasured {}
 set times [dict create]
 set late_worst -1e30
@@ -294,8 +307,8 @@ foreach entry [concat $registers $macros] {
   lassign $entry pin parity
   set measured [arrival $pin $parity]
   if { [llength $measured] } {
-    dict set times [get_full_name $pin] [lindex $measured 0]
-    set late_worst [expr { max($late_worst, [lindex $measured 1]) }]
+    dict set times [get_full_name $pin] [expr { [lindex $measured 0] - $port_time }]
+    set late_worst [expr { max($late_worst, [lindex $measured 1] - $port_time) }]
   }
 }
 judge "sinks timed" "[dict size $times] of $walked" "every sink" [expr { [llength $unmeasured] == 0 }]
@@ -410,6 +423,7 @@ foreach name $port_gates {
     if { ![llength $measured] } {
       stop "no arrival at the clock pin of $owner"
     }
+    set measured [lmap value $measured { expr { $value - $port_time } }]
     say [format "INFO port path into clock gate %s, its clock at %.1f ps (%+.1f ps from the mean)" \
            $name [lindex $measured 0] [expr { [lindex $measured 0] - $mean }]]
   } else {
@@ -464,23 +478,81 @@ proc loads {net} {
 }
 
 set micron [$block getDbUnitsPerMicron]
-set net [$port getNet]
+# The trunk is every net on the tree step's wide rule. A tree without one is followed down from
+# the pin to the first net that fans out.
 set trunk {}
-while { $net ne "NULL" } {
-  lappend trunk $net
-  set loads [loads $net]
-  set net "NULL"
-  if { [llength $loads] == 1 } {
-    set inst [[lindex $loads 0] getInst]
-    if { [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          set net [$output getNet]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$rule getName] eq "foc_trunk" } {
+    lappend trunk $net
+  }
+}
+if { ![llength $trunk] } {
+  set net [$port getNet]
+  while { $net ne "NULL" } {
+    lappend trunk $net
+    set loads [loads $net]
+    set net "NULL"
+    if { [llength $loads] == 1 } {
+      set inst [[lindex $loads 0] getInst]
+      if { [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            set net [$output getNet]
+          }
         }
       }
     }
   }
 }
+
+# Where a trunk driver stands: below the macro columns, east of them, or in the channel or band
+# between two columns.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc zone {x y} {
+  global macro_boxes micron
+  set west -1
+  set east -1
+  set south 1
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $y >= $y0 } {
+      set south 0
+    }
+    if { $y < $y0 - 2 * $micron || $y > $y1 + 2 * $micron } {
+      continue
+    }
+    if { $x >= $x0 && $x <= $x1 } {
+      return "inside a macro"
+    }
+    if { $x1 <= $x && ($west < 0 || $x1 > $west) } {
+      set west $x1
+    }
+    if { $x0 >= $x && ($east < 0 || $x0 < $east) } {
+      set east $x0
+    }
+  }
+  if { $south } {
+    return "south of the columns"
+  }
+  if { $east < 0 } {
+    return "east region"
+  }
+  if { $west < 0 } {
+    return "west of the columns"
+  }
+  return [format "gap of %.1f um between columns" [expr { ($east - $west) / double($micron) }]]
+}
+
+set trunk_total 0
+set trunk_upper 0
+set misplaced 0
 foreach net $trunk {
   set rule [$net getNonDefaultRule]
   set rule [expr { $rule eq "NULL" ? "default rule" : "rule [$rule getName]" }]
@@ -490,6 +562,10 @@ foreach net $trunk {
     dict for {layer length} [wire_layers [$net getWire]] {
       if { $length > 0 } {
         lappend used [format "%s %.1f um" $layer [expr { $length / double($micron) }]]
+        incr trunk_total $length
+        if { $layer in {M6 M7} } {
+          incr trunk_upper $length
+        }
       }
     }
     set routing "wires [join $used {, }]"
@@ -505,7 +581,24 @@ foreach net $trunk {
   } else {
     set routing "not routed"
   }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    lassign [[$driver getInst] getLocation] x y
+    set where [zone $x $y]
+    if { $where eq "inside a macro" } {
+      incr misplaced
+    }
+    set routing [format "%s, driver %s at %.1f %.1f, %s" $routing [[$driver getInst] getName] \
+      [expr { $x / double($micron) }] [expr { $y / double($micron) }] $where]
+  }
   say "INFO trunk [$net getName]: fanout $fanout, $rule, $routing"
+}
+judge "trunk drivers beside macros" "$misplaced inside" "none inside" [expr { $misplaced == 0 }]
+# On a routed database the trunk's wires lie on M6 and M7, apart from the short runs at pins.
+if { $trunk_total > 0 } {
+  set share [expr { 100.0 * $trunk_upper / $trunk_total }]
+  judge "trunk wire on M6 and M7" [format "%.1f%% of %.1f um" $share [expr { $trunk_total / double($micron) }]] \
+    "90%" [expr { $share >= 90.0 }]
 }
 
 # REPORT
