@@ -198,3 +198,70 @@ This fault was found by running the testbench against the model after the RTL fr
      - ``bench:count_limit``: slots of 4,096 and 4,095, 4,095 and 4,095, and 4,095 and 4,097
        estimates, then a good slot, with ``STATUS``, ``REJECT_COUNT``, ``UPDATE_COUNT`` and
        every offset against the model.
+
+Layout review
+-------------
+
+The own clock tree, made the default for the closure runs, and the gap between the macros of a
+column were reviewed by reading the tree script, the flow settings and the floorplan script
+against the requirements and the specification, before the whole run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The tree step estimates every clock wire at M6's resistance, leaf nets included, while the
+       router puts leaf nets on M2 and M3 at three to four times that resistance. Leaf delay and
+       slew read low at the tree stage, so a tree that passes there can miss slew once routed.
+     - minor
+     - The tree is judged on the extracted routed database only, by the clock check at every
+       corner and by sign-off's clock-pin slew. The tree stage figures are recorded as estimates.
+     - r12: ``scripts/clock_tree_check.tcl`` on the extracted ECO database, signoff clocks group.
+   * - L2
+     - ``MIN_CLK_ROUTING_LAYER`` applies to every clock net whose loads are not register clock
+       pins, so the clock gates' outputs, the region and branch nets and ring_clk's upper nets
+       also rise to M6 and M7, each with via stacks from M1 at both ends, next to the M6 and M7
+       straps of the grid.
+     - minor
+     - Accepted. A scratch global route of the tree on r07's placement put the tree's upper nets
+       on M6 and M7 and its leaf nets on M2 and M3, with M6 at 14% usage and no overflow.
+     - r11 scratch global route; r12 global route overflow and detailed route markers.
+   * - L3
+     - The spine's ``foc_trunk`` rule doubles spacing on M1 to M7, so the repeaters' M1 pins next
+       to the rails see the same kind of rule that gave r08 its M1 and M2 markers at the clock
+       gates. The spine has only five nets, against the 31 gated roots of the tree builder.
+     - minor
+     - Kept for the five spine nets. Leaf and gate nets carry no rule, and ring_clk's tree is
+       built with ``-apply_ndr none``.
+     - r12: detailed route markers and signoff routing group.
+   * - L4
+     - The design review's R11 fix places trunk repeaters at most 40 um apart, but the own spine
+       runs about 100 um between repeaters on wide M6 and M7 wire. The 40 um figure bounds the
+       spacing of free sites in the pair channels and the reader band, not of repeaters.
+     - minor
+     - The specification states the site spacing and where each spine repeater stands. The clock
+       check lists every trunk driver with its zone and fails on one inside a macro, and fails a
+       routed trunk with less than 90% of its wire on M6 and M7.
+     - r12: ``scripts/clock_tree_check.tcl`` trunk lines; ``scripts/check_floorplan.py``
+       repeater sites.
+   * - L5
+     - The resized clock gates (ICGx4 and ICGx8DC in SLVT for the synthesized ICGx1) change the
+       netlist after synthesis, which the testbench and the equivalence check did not see before.
+     - serious
+     - None needed if sign-off's gate-level simulation and equivalence on the final netlist pass.
+     - r12: signoff gatesim and equiv groups.
+   * - L6
+     - With the macros of a column 0.96 um apart, the lower macros end 0.96 um lower and the
+       soft blockage for the tree builder's trunk at the seam now straddles the gap. A gap that
+       is not a whole number of M4 pitches would take the lower macro's pins off the tracks.
+     - minor
+     - The gap is 20 pitches of 0.048 um. The floorplan check holds the gap and the pins on the
+       tracks, and fails on r10's abutting columns. The seam blockage stays, as it keeps the
+       channel sites free.
+     - r11 floorplan check; r12 floorplan check and routing group.

@@ -490,8 +490,9 @@ our own script, in SLVT cells:
 - A spine of repeaters runs from the pin through the estimator, bank 0 and bank 1 channels to the
   west edge of the east region, where two repeaters feed the free registers and the clock gates.
   Each channel repeater drives a tap buffer beside it, so that the branches of a channel do not
-  load the spine. The repeaters stand in the channels and are at most 40 um from a free site of
-  the pair channels and the reader band.
+  load the spine. The first repeater stands south of the columns, the next two in the bank
+  channels. The sites of the pair channels and the reader band are at most 40 um apart, so a
+  repeater can stand wherever the spine needs one.
 - Every clock net above the leaves is routed on M6 and M7. The spine nets are 0.16 um wide there
   with double spacing (0.064 um is not a legal width on those layers). Leaf nets carry no
   non-default rule.
