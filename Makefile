@@ -68,6 +68,7 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
 		VIEWS_GDS=$(SIGNOFF_STAGE).gds || status=1; \
+	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	exit $$status
 
 signoff-run:
@@ -76,6 +77,7 @@ signoff-run:
 
 -include flow/own_checks.mk
 -include flow/views.mk
+-include flow/reports.mk
 -include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
