@@ -68,7 +68,8 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
 		VIEWS_GDS=$(SIGNOFF_STAGE).gds || status=1; \
-	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
+	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(SIGNOFF_STAGE).odb \
+		VIEWS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	exit $$status
 
 signoff-run:

@@ -7,19 +7,24 @@ REPORTS_DIR ?= $(REPORTS_ROOT)/build/reports
 REPORTS_CONSTRAINTS := $(REPORTS_ROOT)/flow/constraints
 REPORTS_TIMING_SCRIPT := $(REPORTS_ROOT)/flow/scripts/timing_report.tcl
 REPORTS_IR_SCRIPT := $(REPORTS_ROOT)/scripts/ir_report.py
+REPORTS_COMPARE_SCRIPT := $(REPORTS_ROOT)/scripts/compare_views.tcl
+REPORTS_VIEWS ?= $(VIEWS_DIR)
 REPORTS_MODES := func shift
 REPORTS_CORNERS := SS TT FF
 REPORTS_TIMING := $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS), \
 	$(REPORTS_DIR)/timing_$(mode)_$(corner).rpt))
+REPORTS_COMPARE := $(foreach corner,$(REPORTS_CORNERS),$(REPORTS_DIR)/views_compare_$(corner).rpt)
 
-.PHONY: reports ir-report timing-reports
+.PHONY: reports ir-report timing-reports views-compare
 
-reports: $(REPORTS_DIR)/ir.rpt $(REPORTS_TIMING)
+reports: $(REPORTS_DIR)/ir.rpt $(REPORTS_TIMING) $(REPORTS_COMPARE)
 	grep -h '^summary:' $(REPORTS_TIMING)
 
 ir-report: $(REPORTS_DIR)/ir.rpt
 
 timing-reports: $(REPORTS_TIMING)
+
+views-compare: $(REPORTS_COMPARE)
 
 # STATIC IR DROP
 # From the solver's output of the sign-off run and the feed points it was given.
@@ -53,3 +58,29 @@ $(REPORTS_DIR)/timing_$(1)_$(2).rpt: $(REPORTS_ODB) $(REPORTS_SIGNOFF)/parasitic
 endef
 $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS), \
 	$(eval $(call reports_timing,$(mode),$(corner)))))
+
+# LIBERTY VIEWS AGAINST THE BLOCK
+# The routed block and the view's model are timed on a few port arcs with the same clocks,
+# driver and load, the block in one session and the model in another.
+define reports_compare
+$(REPORTS_DIR)/views_compare_$(1).rpt: $(REPORTS_VIEWS)/foc_$(2).lib $(REPORTS_ODB) \
+		$(REPORTS_SIGNOFF)/parasitics/$(1).spef $(REPORTS_CONSTRAINTS)/func.sdc $(REPORTS_COMPARE_SCRIPT)
+	mkdir -p $(REPORTS_DIR)/logs $(REPORTS_DIR)/work
+	COMPARE_SIDE=block COMPARE_CORNER=$(1) COMPARE_PLATFORM=$(VIEWS_PLATFORM) \
+	COMPARE_LIBS='$(call views_libs,$(1))' COMPARE_ODB=$(REPORTS_ODB) \
+	COMPARE_SPEF=$(REPORTS_SIGNOFF)/parasitics/$(1).spef COMPARE_SDC=$(REPORTS_CONSTRAINTS)/func.sdc \
+	COMPARE_BLOCK=$(REPORTS_DIR)/work/compare_block_$(1).txt \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(REPORTS_COMPARE_SCRIPT) \
+		> $(REPORTS_DIR)/logs/views_compare_$(1)_block.log 2>&1 || \
+		{ tail -20 $(REPORTS_DIR)/logs/views_compare_$(1)_block.log; exit 1; }
+	COMPARE_SIDE=model COMPARE_CORNER=$(1) COMPARE_PLATFORM=$(VIEWS_PLATFORM) \
+	COMPARE_LIBS='$(call views_libs,$(1))' COMPARE_LIB=$(REPORTS_VIEWS)/foc_$(2).lib \
+	COMPARE_WORK=$(REPORTS_DIR)/work COMPARE_BLOCK=$(REPORTS_DIR)/work/compare_block_$(1).txt \
+	sta -no_init -no_splash -exit $(REPORTS_COMPARE_SCRIPT) \
+		> $(REPORTS_DIR)/logs/views_compare_$(1)_model.log 2>&1 || \
+		{ tail -20 $(REPORTS_DIR)/logs/views_compare_$(1)_model.log; exit 1; }
+	sed -n '/^views-compare: /,$$$$p' $(REPORTS_DIR)/logs/views_compare_$(1)_model.log > $$@
+	cat $$@
+endef
+$(foreach corner,$(REPORTS_CORNERS), \
+	$(eval $(call reports_compare,$(corner),$(shell echo $(corner) | tr A-Z a-z))))
