@@ -40,8 +40,8 @@ $(REPORTS_DIR)/ir.rpt: $(REPORTS_IR_SCRIPT) $(REPORTS_SOURCES) $(REPORTS_LIMITS)
 # One corner a session on the sign-off run's SPEF of that corner, since with several corners
 # loaded OpenSTA mixes their clock latencies. The kit's Liberty is read as installed, as for the
 # views. Sign-off drops the when condition of the clock gates' CLK to GCLK fall arc, and with it
-# the shift mode's port budgets take a reference register 12.6 ps earlier at FF (r10), so the
-# shift-mode hold slack here is that much above sign-off's. The func mode agrees.
+# the shift mode's port budgets take an earlier reference register, so the shift-mode hold slack
+# here came out 12.6 to 17.7 ps above sign-off's in r10. The func mode agrees to 0.1 ps.
 define reports_timing
 $(REPORTS_DIR)/timing_$(1)_$(2).rpt: $(REPORTS_ODB) $(REPORTS_SIGNOFF)/parasitics/$(2).spef \
 		$(REPORTS_CONSTRAINTS)/$(1).sdc $(REPORTS_TIMING_SCRIPT)

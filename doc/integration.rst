@@ -1,0 +1,422 @@
+Integration of foc
+==================
+
+``foc`` is one flat hard macro in ASAP7 with the back end cut to M1 to M7, and the chip places
+eight copies of it, one for each group of eight receive antennas. It runs on ``core_clk`` at
+1105.92 MHz and on the register ring's ``ring_clk`` at 100 MHz. ``make signoff`` writes the views
+below into ``build/views/`` and the reports quoted here into ``build/reports/`` and
+``build/own_checks/``. The ports, formats and registers are in the interface document, and the
+structure and the floorplan in the specification.
+
+Every figure in these notes comes from run r10 (``runs/r10_signoff.rst``), the last whole
+``make signoff``, on the ECO's database ``7_eco.odb``. The tables name the report that gave them,
+so that a later run replaces them table by table. The block is not signed off: the clock tree
+misses its insertion and skew targets, shift-mode hold misses on ``scan_in[0]``, and the router
+left six M4 spacing markers where macro pins meet the abutting macro.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``foc.lef``
+     - Abstract, pins on their own layers, the outline obstructed on M1 to M7
+   * - ``foc.gds``
+     - Layout of the ECO's database
+   * - ``foc.v``
+     - Netlist without fill, decap and tap cells
+   * - ``foc_ss.lib``, ``foc_tt.lib``, ``foc_ff.lib``
+     - Timing models, func mode, one corner each
+   * - ``foc_ss.spef``, ``foc_tt.spef``, ``foc_ff.spef``
+     - Extracted parasitics (ASAP7 has one rule set, so the three carry the same values)
+   * - ``foc_func.sdc``, ``foc_shift.sdc``
+     - The block's constraints by mode
+
+Outline and pins
+----------------
+
+The outline is 283.446 x 189.000 um (53,571 um2), origin at the south-west corner. Signal pins sit
+on the edge, 0.024 um wide (the layer's minimum) and 0.4 um deep, on M4 on the west and east edges
+and on M5 on the north and south edges. Positions are the pin centres along the edge, from the
+south (west and east edges) or from the west (north and south edges).
+
+.. list-table:: Pin map (``foc.lef``, r10)
+   :header-rows: 1
+   :widths: 10 8 37 45
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - ``bin_tdata[31:0]``, ``bin_tuser[7:0]``, ``bin_tlast``, ``bin_tvalid``, ``bin_tready``
+     - 12.012 to 90.492
+   * - west
+     - M4
+     - ``ls_tdata[31:0]``, ``ls_tuser[11:0]``, ``ls_tlast``, ``ls_tvalid``, ``ls_tready``
+     - 98.508 to 182.988
+   * - east
+     - M4
+     - ``out_tdata[31:0]``, ``out_tuser[7:0]``, ``out_tlast``, ``out_tvalid``, ``out_tready``
+     - 54.492 to 134.508
+   * - north
+     - M5
+     - ``desc_tdata[63:0]``, ``desc_tlast``, ``desc_tvalid``, ``desc_tready``
+     - 181.548 to 252.972
+   * - north
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_valid``,
+       ``ring_out_data[7:0]``, ``ring_out_valid``
+     - 254.988 to 279.468
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``
+     - 2.076, 3.084
+   * - south
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 181.548 to 279.468
+   * - top
+     - M7
+     - ``VDD``: ten straps 0.544 um wide at x = 22.68 + 28.8 k; ``VSS``: ten at x = 8.28 + 28.8 k
+     - y = 1.071 to 187.929
+
+The ring is daisy-chained from one copy's ``ring_out_*`` to the next copy's ``ring_in_*``, both
+on the north edge.
+
+Layers and blockages
+--------------------
+
+Signals are routed on M2 to M7 (r10 wire length 139,432 um on M2, 214,832 on M3, 76,289 on M4,
+50,417 on M5, 71,455 on M6 and 3,101 on M7, sign-off's routing figures). The grid uses M1 and M2
+follow-pins, M5 vertical straps, M6 horizontal and M7 vertical straps. Nothing lies above M7 in
+the database or the GDS (``scripts/layer_check.py``, r10).
+
+The abstract obstructs M1 to M7 over the whole outline, and the chip's stack also ends at M7, so
+no chip route may cross the block on any layer. Chip wires reach the signal pins from outside the
+outline on the pin's own layer. Power enters only at the M7 strap pins, where the package lands
+(see Power).
+
+Clocks
+------
+
+``core_clk`` enters at the south-west corner and ``ring_clk`` on the north edge. The two are
+asynchronous, and every crossing is inside the block. Insertion is counted from the edge at the
+``core_clk`` pin, with the pin driven by the boundary driver (``BUFx2_ASAP7_75t_R``), and each
+sink's arrival is taken midway between its early and late value, so the 5% derates are not in it.
+The chip's tree should treat the pin as a sink with the insertion below and carry the block's
+skew in its own skew budget for paths that cross the boundary.
+
+.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r10)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+     - Target
+   * - Earliest sink
+     - 386.4
+     - 287.4
+     - 232.1
+     -
+   * - Mean of the registers
+     - 427.1
+     - 319.5
+     - 259.2
+     -
+   * - Insertion, latest sink (estimate)
+     - 529.6
+     - 410.3
+     - 344.2
+     - 350
+   * - Skew (estimate)
+     - 143.1
+     - 122.9
+     - 112.1
+     - 80
+   * - Port registers from the mean
+     - 87.9
+     - 73.7
+     - 66.2
+     - 45
+   * - Slew at the ``core_clk`` pin
+     - 48 to 51
+     - 31 to 34
+     - 23 to 25
+     -
+
+The latest sinks at every corner are the clock pins of reorder bank 0's macros, whose models are
+typical only, so insertion and skew are estimates. The slew at the pin is what the boundary driver
+gives into the pin's net (sign-off's path reports). A slower clock edge at the pin lengthens the
+insertion.
+
+The timing models carry the same tree as clock tree paths on the clock pins, without the driver
+(input slew 0). Their minimum and maximum rise values are 352.7 and 509.5 ps at SS, 266.2 and
+398.1 ps at TT and 217.6 and 336.8 ps at FF for ``core_clk``, and 67.7 and 76.6 ps, 51.9 and
+59.1 ps, 42.6 and 49.0 ps for ``ring_clk`` (``foc_*.lib``, r10).
+
+Port timing
+-----------
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in both modes.
+Sign-off holds the block to this boundary, so a weaker driver or a larger load is outside what
+was checked, although the models' output tables run to 92.16 fF. The budgets are the time left
+outside the block and count from the mean clock arrival at the block's registers. The SDC takes a
+register nearest that mean as the reference pin of each external delay.
+
+.. list-table:: Port budgets, func mode (``flow/constraints/func.sdc``)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Ports
+     - Clock
+     - External delay, maximum and minimum
+   * - ``bin_*`` in, ``bin_tready`` out
+     - ``core_clk``
+     - 362 ps, 0
+   * - ``ls_*`` in, ``ls_tready`` out
+     - ``core_clk``
+     - 452 ps, 0
+   * - ``desc_*`` in, ``desc_tready`` out
+     - ``core_clk``
+     - 452 ps, 0
+   * - ``out_*`` out, ``out_tready`` in
+     - ``core_clk``
+     - 407 ps, 0
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 4.0 ns, 0
+   * - ``scan_in``, ``scan_out``
+     - own chain's clock
+     - 0 (outputs 10 ps); ``scan_in`` is untimed with ``scan_en`` at 0
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - at most 904.22 ps to the synchronizers, no hold or removal check
+
+In the shift mode every port has 3.0 ns of the 10 ns period, and ``ring_*`` and chain 7's scan
+ports count against ``ring_clk``.
+
+The views are written by ``flow/scripts/write_views.tcl``, one corner a session, because with
+several corners loaded OpenSTA gives the fast model the slow corner's clock-to-output. Each
+session reads that corner's Liberty of the kit (LVT, RVT and SLVT) and the SRAM models, extracts
+the routed database, and reads a copy of the func SDC without ``set_driving_cell``, since
+``write_timing_model`` would add the driver's delay to every arc. The derates and case analysis
+(``scan_en`` and ``test_mode`` at 0) are in force. Each input has scalar setup and hold values
+against its clock, and each output one delay and slew table over its load. There is no model of
+the shift mode.
+
+Model against the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` (``scripts/compare_views.tcl``) times fifteen ports both on the routed
+block, with the func SDC and sign-off's SPEF, and on an instance of each corner's model, with the
+same clocks, driver and load and no uncertainty. The ports are ``bin_tdata[0]``, ``bin_tvalid``,
+``ls_tdata[0]``, ``ls_tvalid``, ``desc_tdata[0]``, ``desc_tvalid``, ``out_tready``,
+``ring_in_data[0]`` and ``ring_in_valid`` as inputs, and ``bin_tready``, ``ls_tready``,
+``desc_tready``, ``out_tdata[0]``, ``out_tvalid`` and ``ring_out_valid`` as outputs. The table
+gives the model's optimism, that is the model's slack less the block's on the same check. Every
+figure is positive, so the models make every compared path look better than it is.
+
+.. list-table:: Model optimism in ps, range over the ports (``views_compare_*.rpt``, r10)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` inputs, setup
+     - 20.7 to 46.2
+     - 16.5 to 34.4
+     - 13.8 to 27.2
+   * - ``core_clk`` inputs, hold
+     - 26.8 to 39.8
+     - 18.1 to 27.8
+     - 13.6 to 21.5
+   * - ``core_clk`` outputs, maximum clock-to-output
+     - 20.1 to 23.2
+     - 14.1 to 16.8
+     - 11.1 to 13.4
+   * - ``core_clk`` outputs, minimum clock-to-output
+     - 54.3 to 60.4
+     - 40.6 to 46.1
+     - 32.8 to 37.5
+   * - ``ring_clk`` inputs, setup
+     - 17.0 to 21.3
+     - 9.6 to 13.4
+     - 6.2 to 9.1
+   * - ``ring_clk`` inputs, hold
+     - 18.2 to 18.7
+     - 13.8 to 13.9
+     - 11.0 to 11.1
+   * - ``ring_out_valid``, maximum and minimum
+     - 14.3, 18.8
+     - 7.9, 15.6
+     - 4.6, 13.3
+
+The compared arcs start or end at flops and pass no macro, so they are not estimates. At SS the
+gap changes by at most 3.2 ps when the block is timed on the views' own SPEF, and it remains (29 to
+38 ps on the ``core_clk`` inputs) when the block is also timed without the driver, as the models
+were made, so it comes from the models themselves. For ``bin_tdata[0]`` at SS the model's setup
+and hold values imply a capture clock at 473.7 ps and 460.2 ps, where the derated block captures
+at 436.3 ps for setup and 496.4 ps for hold. Each output has one arc, which the chip's timer uses
+for the minimum delay too, hence the large figure there.
+
+Until the models are rebuilt, the chip should time the block's boundary flat (``foc.v`` with the
+corner's SPEF) or add the largest figure of the table to its margins on paths to and from the
+block.
+
+Timing at hand-off
+------------------
+
+``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
+corner a session, with the kit's Liberty as the views read it. Setup and the func mode's hold agree
+with sign-off to 0.1 ps. Shift-mode hold comes out 12.6 to 17.7 ps better than sign-off's,
+because sign-off drops the ``when`` condition of the clock gates' falling clock arc and so takes
+an earlier reference register for the shift mode's port budgets. We quote sign-off's figure.
+
+.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r10)
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold, sign-off
+     - Hold, reports
+   * - func
+     - SS
+     - +7.0
+     - +22.7
+     - +22.7
+   * - func
+     - TT
+     - +215.0
+     - +17.2
+     - +17.2
+   * - func
+     - FF
+     - +274.3
+     - +5.5
+     - +5.5
+   * - shift
+     - SS
+     - +6,494.0
+     - +7.1
+     - +24.8
+   * - shift
+     - TT
+     - +6,650.6
+     - -10.3
+     - +3.1
+   * - shift
+     - FF
+     - +6,728.5
+     - -24.6
+     - -12.0
+
+The failing hold is ``scan_in[0]`` to the first flop of chain 0 with a minimum external delay of
+0. A chip path to ``scan_in[0]`` with at least 25 ps of minimum delay beyond the boundary driver
+closes it.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time, in any order,
+alone or together. Each must stay low for at least 40 ns (four ``ring_clk`` cycles) with both
+clocks running. Each is asserted asynchronously and released through two-flop synchronizers in its
+own domain and in the other one.
+
+- Core reset alone clears the core domain. The stream ports stop accepting, data in flight is
+  lost, and a pending ring access ends with status error.
+- Ring reset alone clears the ring node and drops its bytes, while the core keeps processing.
+- In test mode the synchronizers are bypassed, so the resets act directly from their pins. A mode
+  change is made with the block in reset.
+
+The output values during reset and the cycles after the release are in the interface document
+(Resets).
+
+Scan
+----
+
+Eight chains are stitched on the placed database without lockup latches, and no chain mixes the
+two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r10). No chain ends on a
+synchronizer's first stage. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode``
+are on the south edge.
+
+The shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns. ``scan_en``
+is also the clock gates' test enable. The crossings keep their bounds of one period without clock
+latency, and the resets are bounded by one period without a hold check. In the func mode both test
+inputs are held at 0. The shift simulation (``tests/scan_shift``) flushes every chain on the ECO's
+netlist (r10).
+
+Power
+-----
+
+The grid has M1 and M2 follow-pins (0.018 um on a 0.54 um pitch), M5 vertical straps (0.12 um,
+5.4 um pitch), M6 horizontal straps (0.288 um, 10.8 um pitch) and M7 vertical straps (0.544 um,
+28.8 um pitch per rail), and the macros' M4 pins join the M5 straps. The package lands on the M7
+straps of each rail every 40 um along the strap, and these landings are the feed points of the
+static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
+pin map (``signoff/power_sources.toml``).
+
+.. list-table:: Static drop (``build/reports/ir.rpt``, r10)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - Worst drop
+     - Average drop
+     - Limit
+     - Left for the chip
+   * - VDD
+     - 16.76 mV (2.39%)
+     - 6.09 mV
+     - 21 mV (3%)
+     - 4.24 mV (0.61%)
+   * - VSS
+     - 14.12 mV (2.02%)
+     - 5.35 mV
+     - 21 mV (3%)
+     - 6.88 mV (0.98%)
+
+The analysis runs at the workload's power at TT, 81.1 mW, with 3 mW on each ``fakeram_256x128``
+and 1 mW on the ``fakeram7_128x64``, so both drops are estimates. The worst VDD drop is at reorder
+bank 0's macros, and the worst VSS drop in that bank's pin channel (x = 73 um, y = 106 um).
+
+The drops of the levels of a hierarchy add, so the specification's 3% per rail (Power grid) is
+shared between the block and the chip. With the block at 2.39% and 2.02% measured from the feed
+points, the chip's grid and package above the feed points have the last column of the table left.
+A chip that lands on the straps at other points, or farther apart, changes the block's own figure.
+
+Seven-layer technology
+----------------------
+
+``flow/platform/make_platform.py`` derives the platform (``build/platform/asap7_m7``) from the
+installed kit at build time. It removes V7, M8, V8, M9, V9 and the pad layer from the technology
+LEF together with every via and via rule that names them, drops the lines that name those layers
+from the RC, track and global-route settings, keeps the extraction rules of metals 1 to 7, and
+takes the removed layers out of the KLayout layer map, connections and layer properties (GDS
+layers 75 to 95). Every other file of the kit is linked unchanged, so nothing is added and the
+kit's DRC and LVS decks run as installed. The script's ``--check`` finds no layer above M7 in the
+derived files.
+
+Estimates and open points
+-------------------------
+
+- The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
+  drop and the clock insertion and skew rest on them.
+- The timing models are optimistic at every compared port, and only fifteen ports were compared.
+  No model covers the shift mode.
+- The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
+- Not checked: the drop of the chip's own grid, current density (the solver's per-segment currents
+  are in sign-off's ``ir/`` folder), crosstalk, pin access by the chip's router, and the chip's
+  clock tree with the block's pin as a sink.
+- r10 built the flow at 6639486 and the ECO, sign-off, views and checks at 6970678. The reports
+  and the model comparison quoted here were made afterwards from r10's files with
+  ``make reports``.
