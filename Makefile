@@ -79,5 +79,67 @@ signoff-run:
 -include flow/eco.mk
 
 # CONTINUOUS INTEGRATION
-# Function first, then the flow through global placement with its checks and signoff's early run.
-ci: model-check bench mutants coverage own-tests flow-ci floorplan-check flow-early
+# The function checks run beside the flow through global placement, with CI_CORES split between
+# the two lanes. The checks on the placed database wait for both lanes and then share the cores,
+# so that CI stays within CI_CORES threads.
+CI_CORES ?= 15
+CI_FLOW_CORES = $(shell expr \( $(CI_CORES) + 1 \) / 2)
+CI_TEST_CORES = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
+CI_EARLY_CORES = $(shell expr $(CI_CORES) - 3)
+CI_LOGS := build/ci
+
+CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
+CI_FLOW := synth floorplan global-place
+CI_PLACED := flow-check-func flow-check-shift floorplan-check flow-early
+CI_LANE = $(MAKE) --no-print-directory ci-lane
+
+.PHONY: ci-lane ci-bench ci-mutants ci-coverage
+
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: $(CI_CORES) cores, $(CI_FLOW_CORES) for the flow and $(CI_TEST_CORES) for the function checks"
+	@start=$$(date +%s); status=0; \
+	$(CI_LANE) PARTS='$(CI_FUNCTION)' NUM_CORES=$(CI_TEST_CORES) & function=$$!; \
+	$(CI_LANE) PARTS='$(CI_FLOW)' NUM_CORES=$(CI_FLOW_CORES) CI_STOP=1 & flow=$$!; \
+	wait $$function || status=1; \
+	if wait $$flow; then \
+		$(CI_LANE) PARTS=flow-check-func NUM_CORES=1 & func=$$!; \
+		$(CI_LANE) PARTS=flow-check-shift NUM_CORES=1 & shift=$$!; \
+		$(CI_LANE) PARTS=floorplan-check NUM_CORES=1 & floorplan=$$!; \
+		$(CI_LANE) PARTS=flow-early NUM_CORES=$(CI_EARLY_CORES) & early=$$!; \
+		for job in $$func $$shift $$floorplan $$early; do wait $$job || status=1; done; \
+	else \
+		status=1; \
+	fi; \
+	echo "ci: parts, verdicts and seconds"; \
+	for part in $(CI_FUNCTION) $(CI_FLOW) $(CI_PLACED); do \
+		printf '  %-18s %s\n' $$part "$$(cat $(CI_LOGS)/$$part.result 2>/dev/null || echo 'not run')"; \
+	done; \
+	echo "ci: $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A lane runs its parts in turn, each into build/ci/PART.log, which is printed whole when the
+# part ends so that lanes side by side do not mix their lines. With CI_STOP=1 the lane stops at
+# the first failure, because each flow stage reads the one before.
+ci-lane:
+	@failed=0; \
+	for part in $(PARTS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1 && verdict=passed || verdict=FAILED; \
+		echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$part.result; \
+		echo "ci: $$part $$(cat $(CI_LOGS)/$$part.result) s (NUM_CORES=$(NUM_CORES))" >> $(CI_LOGS)/$$part.log; \
+		flock $(CI_LOGS) cat $(CI_LOGS)/$$part.log; \
+		[ $$verdict = passed ] || failed=1; \
+		[ $$failed = 0 ] || [ -z "$(CI_STOP)" ] || break; \
+	done; \
+	exit $$failed
+
+# Signoff's function groups as in bench, mutants and coverage, with a pinned thread count.
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(OUT)/bench
+
+ci-mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only mutants --out $(OUT)/mutants
+
+ci-coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only coverage --out $(OUT)/coverage

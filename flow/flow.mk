@@ -82,18 +82,20 @@ FLOW_CHECK_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS
 # With scan enable held at 1, OpenSTA passes no rising edge through the ICG cells and leaves
 # every gated register untimed, so shift mode is checked for its names only. Sign-off times it.
 flow-ci: global-place
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_SDC=$(FLOW_ROOT)/flow/constraints/func.sdc
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_SDC=$(FLOW_ROOT)/flow/constraints/shift.sdc \
-		FLOW_CHECK_TIMING=0
+	$(MAKE) --no-print-directory flow-check-func flow-check-shift
 
-.PHONY: flow-check
-flow-check:
+.PHONY: flow-check flow-check-func flow-check-shift
+flow-check-func: FLOW_CHECK_SDC = $(FLOW_ROOT)/flow/constraints/func.sdc
+flow-check-shift: FLOW_CHECK_SDC = $(FLOW_ROOT)/flow/constraints/shift.sdc
+flow-check-shift: FLOW_CHECK_TIMING = 0
+
+flow-check flow-check-func flow-check-shift:
 	$(FLOW_CHECK)
 
 FLOW_EARLY_ODB ?= $(FLOW_CHECK_ODB)
 
 flow-early:
-	signoff run signoff/foc.toml --early $(FLOW_EARLY_ODB) --out build/signoff/early
+	signoff run signoff/foc.toml -j $(NUM_CORES) --early $(FLOW_EARLY_ODB) --out build/signoff/early
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/foc/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/foc/$(FLOW_VARIANT) \
