@@ -80,17 +80,18 @@ signoff-run:
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow through global placement, with CI_CORES split between
-# the two lanes. The checks on the placed database wait for both lanes and then share the cores,
-# so that CI stays within CI_CORES threads.
+# the two lanes. The checks on the placed database wait for both lanes, so that CI stays within
+# CI_CORES threads. The early run, the longest of them, then gets all cores but the one that the
+# project's own three checks share.
 CI_CORES ?= 15
 CI_FLOW_CORES = $(shell expr \( $(CI_CORES) + 1 \) / 2)
 CI_TEST_CORES = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
-CI_EARLY_CORES = $(shell expr $(CI_CORES) - 3)
+CI_EARLY_CORES = $(shell expr $(CI_CORES) - 1)
 CI_LOGS := build/ci
 
 CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
 CI_FLOW := synth floorplan global-place
-CI_PLACED := flow-check-func flow-check-shift floorplan-check flow-early
+CI_CHECKS := flow-check-func flow-check-shift floorplan-check
 CI_LANE = $(MAKE) --no-print-directory ci-lane
 
 .PHONY: ci-lane ci-bench ci-mutants ci-coverage
@@ -103,16 +104,15 @@ ci:
 	$(CI_LANE) PARTS='$(CI_FLOW)' NUM_CORES=$(CI_FLOW_CORES) CI_STOP=1 & flow=$$!; \
 	wait $$function || status=1; \
 	if wait $$flow; then \
-		$(CI_LANE) PARTS=flow-check-func NUM_CORES=1 & func=$$!; \
-		$(CI_LANE) PARTS=flow-check-shift NUM_CORES=1 & shift=$$!; \
-		$(CI_LANE) PARTS=floorplan-check NUM_CORES=1 & floorplan=$$!; \
+		$(CI_LANE) PARTS='$(CI_CHECKS)' NUM_CORES=1 & checks=$$!; \
 		$(CI_LANE) PARTS=flow-early NUM_CORES=$(CI_EARLY_CORES) & early=$$!; \
-		for job in $$func $$shift $$floorplan $$early; do wait $$job || status=1; done; \
+		wait $$checks || status=1; \
+		wait $$early || status=1; \
 	else \
 		status=1; \
 	fi; \
 	echo "ci: parts, verdicts and seconds"; \
-	for part in $(CI_FUNCTION) $(CI_FLOW) $(CI_PLACED); do \
+	for part in $(CI_FUNCTION) $(CI_FLOW) $(CI_CHECKS) flow-early; do \
 		printf '  %-18s %s\n' $$part "$$(cat $(CI_LOGS)/$$part.result 2>/dev/null || echo 'not run')"; \
 	done; \
 	echo "ci: $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
