@@ -81,12 +81,12 @@ signoff-run:
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow through global placement, with CI_CORES split between
 # the two lanes. The checks on the placed database wait for both lanes, so that CI stays within
-# CI_CORES threads. The early run, the longest of them, then gets all cores but the one that the
-# project's own three checks share.
+# CI_CORES threads. The early run, the longest of them, then gets all cores but two: one for the
+# project's own three checks and one for the short jobs that signoff runs outside its -j count.
 CI_CORES ?= 15
 CI_FLOW_CORES = $(shell expr \( $(CI_CORES) + 1 \) / 2)
 CI_TEST_CORES = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
-CI_EARLY_CORES = $(shell expr $(CI_CORES) - 1)
+CI_EARLY_CORES = $(shell expr $(CI_CORES) - 2)
 CI_LOGS := build/ci
 
 CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
