@@ -110,6 +110,16 @@ four-state reset tests, the flow through global placement with its constraint, m
 checks, the floorplan and scan check, and `signoff --early` on the placed database. `.ci/run` calls
 it.
 
+The function checks run beside the flow on `CI_CORES` threads (15 by default). The flow gets half
+of them, rounded up, and the function checks get the rest. The checks on the placed database start
+when both are done, the project's own three on one thread and the early run on all but two. Each
+part writes `build/ci/PART.log`, which is printed when the part ends, and a failed part fails CI
+after the others have run. The last lines list every part with its verdict and time.
+
+A fresh clone at 02bf6c9 passed in 29.7 minutes with `CI_CORES=7` while the machine ran other
+flows. Synthesis, floorplan and global placement follow each other and took 26.5 minutes of
+this, so they set the length of CI. The function checks took 15.6 minutes beside them.
+
 ## Sign-off build
 
     make signoff
