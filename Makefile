@@ -92,6 +92,10 @@ CI_FLOW_CORES = $(shell expr \( $(CI_CORES) + 1 \) / 2)
 CI_TEST_CORES = $(shell expr $(CI_CORES) - $(CI_FLOW_CORES))
 CI_EARLY_CORES = $(shell expr $(CI_CORES) - 2)
 CI_LOGS := build/ci
+# CI places without the timing- and routability-driven modes of the sign-off flow. Its checks
+# (constraints, macros, supplies, floorplan and scan, the early run) do not depend on them, and
+# they took two thirds of global placement's 18 minutes.
+CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
 CI_FLOW := synth floorplan global-place
@@ -105,7 +109,7 @@ ci:
 	@echo "ci: $(CI_CORES) cores, $(CI_FLOW_CORES) for the flow and $(CI_TEST_CORES) for the function checks"
 	@start=$$(date +%s); status=0; \
 	$(CI_LANE) PARTS='$(CI_FUNCTION)' NUM_CORES=$(CI_TEST_CORES) & function=$$!; \
-	$(CI_LANE) PARTS='$(CI_FLOW)' NUM_CORES=$(CI_FLOW_CORES) CI_STOP=1 & flow=$$!; \
+	$(CI_LANE) PARTS='$(CI_FLOW)' NUM_CORES=$(CI_FLOW_CORES) CI_STOP=1 $(CI_PLACE) & flow=$$!; \
 	wait $$function || status=1; \
 	if wait $$flow; then \
 		$(CI_LANE) PARTS='$(CI_CHECKS)' NUM_CORES=1 & checks=$$!; \
