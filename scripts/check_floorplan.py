@@ -266,10 +266,11 @@ def main():
     scan_enable = block.findBTerm("scan_en").getNet()
 
     def source_of(net):
-        # Follows the net back through buffers to the net that a port or a logic cell drives.
+        # Follows the net back through buffers and delay cells to the net that a port or a logic
+        # cell drives.
         while net is not None:
             drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-            if not drivers or not re.match(r"BUFx", drivers[0].getInst().getMaster().getName()):
+            if not drivers or not re.match(r"(BUFx|HB\d)", drivers[0].getInst().getMaster().getName()):
                 return net
             inputs = [term for term in drivers[0].getInst().getITerms() if term.isInputSignal()]
             net = inputs[0].getNet()
