@@ -145,3 +145,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 6 M4 spacing (router), deck clean
      - 111,941 / 13,764
+   * - r11_clock_tree
+     - d893494
+     - own tree in SLVT on r07's placement: tree stage, scratch global route, CTS stage with repair
+     - -28.4 (after the CTS repair, placement parasitics)
+     - not recorded
+     - not judged
+     - 317.8 (tree stage, M6 estimate)
+     - 60.1 (tree stage)
+     - 10,628 (CTS stage)
+     - 0 (scratch global route)
+     - not run
+     - 478 tree cells
