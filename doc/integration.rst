@@ -204,24 +204,43 @@ The views are written by ``flow/scripts/write_views.tcl``, one corner a session,
 several corners loaded OpenSTA gives the fast model the slow corner's clock-to-output. Each
 session reads that corner's Liberty of the kit (LVT, RVT and SLVT) and the SRAM models, extracts
 the routed database, and reads a copy of the func SDC without ``set_driving_cell``, since
-``write_timing_model`` would add the driver's delay to every arc. The derates and case analysis
-(``scan_en`` and ``test_mode`` at 0) are in force. Each input has scalar setup and hold values
-against its clock, and each output one delay and slew table over its load. There is no model of
-the shift mode.
+``write_timing_model`` would add the driver's delay to every arc. Case analysis holds ``scan_en``
+and ``test_mode`` at 0. Each input has scalar setup and hold values against its clock, and each
+output one delay and slew table over its load. There is no model of the shift mode.
+
+``write_timing_model`` sets the SDC's derates aside while it times the block, so the values it
+writes are nominal and miss 5% of the data path and 5% of the clock path on each side of a check.
+The script therefore times every setup, hold and clock-to-output value of the model again, with
+the derates, the port exceptions and the boundary driver in force and without uncertainty, and
+writes the result over the tool's value:
+
+- The driver's delay up to the pin's loads is taken off, because the chip's timer adds its own.
+  It is taken off at its early figure and added back at its late one, so the spread between the
+  two is left in the values on the safe side.
+- An output's table is looked up at the external load plus the pin's own capacitance (up to
+  37 fF), and the script fits the table to the block at no external load and at the table's
+  largest load.
+- The reset ports' setup values carry the SDC's bound of one core period from the port, with
+  the clock latency left out (241.6 ps against ``core_clk`` for ``core_rst_n`` at SS), instead
+  of a recovery check against the tree.
+
+The clock tree paths on the clock pins stay as the tool writes them. The extra timing takes
+about 140 s a corner, and ``make views`` took 17 minutes on two threads for the r10 database.
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-compare`` (``scripts/compare_views.tcl``) times fifteen ports both on the routed
 block, with the func SDC and sign-off's SPEF, and on an instance of each corner's model, with the
-same clocks, driver and load and no uncertainty. The ports are ``bin_tdata[0]``, ``bin_tvalid``,
-``ls_tdata[0]``, ``ls_tvalid``, ``desc_tdata[0]``, ``desc_tvalid``, ``out_tready``,
-``ring_in_data[0]`` and ``ring_in_valid`` as inputs, and ``bin_tready``, ``ls_tready``,
-``desc_tready``, ``out_tdata[0]``, ``out_tvalid`` and ``ring_out_valid`` as outputs. The table
-gives the model's optimism, that is the model's slack less the block's on the same check. Every
-figure is positive, so the models make every compared path look better than it is.
+same clocks, driver and load and no uncertainty. OpenSTA puts the driver's delay on the port's
+net, where the block's net derates reach it, so the wrapper's nets carry the same derates. The
+ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``desc_tdata[0]``,
+``desc_tvalid``, ``out_tready``, ``ring_in_data[0]`` and ``ring_in_valid`` as inputs, and
+``bin_tready``, ``ls_tready``, ``desc_tready``, ``out_tdata[0]``, ``out_tvalid`` and
+``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
+less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``views_compare_*.rpt``, r10)
+.. list-table:: Model optimism in ps, range over the ports (``views_compare_*.rpt``, views rebuilt from r10's database)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -230,45 +249,48 @@ figure is positive, so the models make every compared path look better than it i
      - TT
      - FF
    * - ``core_clk`` inputs, setup
-     - 20.7 to 46.2
-     - 16.5 to 34.4
-     - 13.8 to 27.2
+     - -5.9 to -4.1
+     - -4.6 to -3.4
+     - -4.0 to -3.1
    * - ``core_clk`` inputs, hold
-     - 26.8 to 39.8
-     - 18.1 to 27.8
-     - 13.6 to 21.5
+     - -4.3 to -1.3
+     - -2.3 to -0.2
+     - -1.2 to +0.6
    * - ``core_clk`` outputs, maximum clock-to-output
-     - 20.1 to 23.2
-     - 14.1 to 16.8
-     - 11.1 to 13.4
+     - -16.7 to -13.3
+     - -10.1 to -7.7
+     - -6.4 to -4.6
    * - ``core_clk`` outputs, minimum clock-to-output
-     - 54.3 to 60.4
-     - 40.6 to 46.1
-     - 32.8 to 37.5
+     - +88.9 to +97.4
+     - +63.7 to +71.2
+     - +49.2 to +56.2
    * - ``ring_clk`` inputs, setup
-     - 17.0 to 21.3
-     - 9.6 to 13.4
-     - 6.2 to 9.1
+     - -7.2 to -6.7
+     - -4.8 to -4.1
+     - -3.2 to -2.3
    * - ``ring_clk`` inputs, hold
-     - 18.2 to 18.7
-     - 13.8 to 13.9
-     - 11.0 to 11.1
+     - -8.6 to -8.3
+     - -5.9 to -5.8
+     - -4.9
    * - ``ring_out_valid``, maximum and minimum
-     - 14.3, 18.8
-     - 7.9, 15.6
-     - 4.6, 13.3
+     - -10.9, +41.2
+     - -5.8, +27.7
+     - -2.9, +19.7
 
-The compared arcs start or end at flops and pass no macro, so they are not estimates. At SS the
-gap changes by at most 3.2 ps when the block is timed on the views' own SPEF, and it remains (29 to
-38 ps on the ``core_clk`` inputs) when the block is also timed without the driver, as the models
-were made, so it comes from the models themselves. For ``bin_tdata[0]`` at SS the model's setup
-and hold values imply a capture clock at 473.7 ps and 460.2 ps, where the derated block captures
-at 436.3 ps for setup and 496.4 ps for hold. Each output has one arc, which the chip's timer uses
-for the minimum delay too, hence the large figure there.
+The compared arcs start or end at flops and pass no macro, so they are not estimates. The models
+that r10 wrote with the tool's values alone were optimistic on every compared check, by 19.6 to
+44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS with the
+comparison above. The one figure that is still above zero for setup or hold, ``out_tready`` hold
+at FF (+0.6 ps), lies within the difference between the views' own extraction and sign-off's
+SPEF, which moved the figures by up to 3.2 ps at SS. The maximum clock-to-output is 3 to 17 ps
+on the safe side, mostly where the fitted table departs from the block at 5 fF.
 
-Until the models are rebuilt, the chip should time the block's boundary flat (``foc.v`` with the
-corner's SPEF) or add the largest figure of the table to its margins on paths to and from the
-block.
+Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
+the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
+OpenSTA did not take the smaller of two parallel arcs in the wrapper. The chip should therefore
+time hold on paths from the block's outputs with the minimum clock-to-output taken 98 ps below the
+model's arc at SS, 72 ps at TT and 57 ps at FF, or time that boundary flat (``foc.v`` with the
+corner's SPEF).
 
 Timing at hand-off
 ------------------

@@ -46,7 +46,7 @@ $(VIEWS_DIR)/foc_%.lib $(VIEWS_DIR)/foc_%.spef: $(VIEWS_ODB) $(VIEWS_SCRIPT) \
 	VIEWS_LIB=$(VIEWS_DIR)/foc_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/foc_$*.spef \
 	$(VIEWS_SESSION) > $(VIEWS_DIR)/logs/foc_$*.log 2>&1 || \
 	{ tail -20 $(VIEWS_DIR)/logs/foc_$*.log; rm -f $(VIEWS_DIR)/foc_$*.lib $(VIEWS_DIR)/foc_$*.spef; exit 1; }
-	grep -E '^(constraints|parasitics|worst|timing model|elapsed)' $(VIEWS_DIR)/logs/foc_$*.log
+	grep -E '^(constraints|parasitics|worst|derated|timing model|elapsed)' $(VIEWS_DIR)/logs/foc_$*.log
 
 # ABSTRACT AND NETLIST
 # Any corner's Liberty tells which cells are physical only.

@@ -22,8 +22,7 @@ if { $side eq "block" } {
 }
 
 # TIMING MODEL
-# An instance of the model in a wrapper with the same clocks, driver and load. The model was
-# written with the block's derates in force, so none is set here.
+# An instance of the model in a wrapper with the same clocks, driver and load.
 if { $side eq "model" } {
   set lib $::env(COMPARE_LIB)
   read_liberty $lib
@@ -59,6 +58,11 @@ if { $side eq "model" } {
   set_propagated_clock [all_clocks]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
   set_load 5.0 [all_outputs]
+
+  # OpenSTA puts the boundary driver's delay on the port's net, where the block's net derates
+  # reach it, so the wrapper's nets get the same derates. The model's arcs are cell arcs.
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
 }
 
 # PORT ARCS

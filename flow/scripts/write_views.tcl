@@ -133,7 +133,9 @@ set ::clock_tree_built 1
 set stream [open $::env(VIEWS_SDC)]
 set text [read $stream]
 close $stream
-set dropped [regsub -all -line {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$} $text {} text]
+set driver_pattern {^[ \t]*set_driving_cell\M(?:[^\n]*\\\n)*[^\n]*$}
+set drivers [regexp -all -inline -line $driver_pattern $text]
+set dropped [regsub -all -line $driver_pattern $text {} text]
 set view_sdc $::env(VIEWS_WORK)/views_$::env(VIEWS_CORNER).sdc
 set stream [open $view_sdc w]
 puts -nonewline $stream $text
@@ -146,6 +148,186 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set lib $::env(VIEWS_LIB)
 write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $lib
+
+# DERATED ARCS
+# write_timing_model sets the SDC's derates aside while it times the block, so every setup,
+# hold and clock-to-output value it writes is nominal, short by 5% of both the data and the
+# clock path. Each is timed again here with the derates, the port exceptions and the boundary
+# driver in force, from or to the edge at the clock pin and without uncertainty, and written
+# over the tool's value. The reset ports' setup values then carry their one-period bound
+# rather than a recovery check.
+set stream [open $lib]
+set text [read $stream]
+close $stream
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+foreach command $drivers {
+  eval [string map {"\\\n" " "} $command]
+}
+
+# Timing groups with their pin, clock pin and type. The tool writes no group deeper than one
+# level.
+set pins [regexp -all -indices -inline {pin\("([^"]+)"\)} $text]
+set arcs {}
+foreach span [regexp -all -indices -inline {timing\(\) \{(?:[^{}]|\{[^{}]*\})*\}} $text] {
+  lassign $span first last
+  while { [llength $pins] > 2 && [lindex $pins 2 0] < $first } {
+    set pins [lrange $pins 2 end]
+  }
+  set group [string range $text $first $last]
+  regexp {related_pin : "([^"]+)"} $group -> related
+  regexp {timing_type : (\w+)} $group -> type
+  if { $type in {setup_rising hold_rising rising_edge} } {
+    regexp -start [lindex $pins 0 1] {capacitance : ([0-9.]+)} $text -> capacitance
+    lappend arcs [list $first $last [string range $text {*}[lindex $pins 1]] $related $type \
+      $capacitance]
+  }
+}
+
+# Port budgets from the edge at the clock pin
+proc pin_clock {pin} {
+  foreach clock [all_clocks] {
+    if { [get_full_name [get_property $clock sources]] eq $pin } {
+      return $clock
+    }
+  }
+  utl::error FLW 944 "no clock is defined at $pin"
+}
+set budgets {}
+foreach arc $arcs {
+  lassign $arc - - pin related type
+  if { [dict exists $budgets $pin $related] } {
+    continue
+  }
+  set add [expr { [dict exists $budgets $pin] ? "-add_delay" : "" }]
+  if { $type eq "rising_edge" } {
+    set_output_delay 0 -clock [pin_clock $related] {*}$add [get_ports $pin]
+  } else {
+    set_input_delay 0 -clock [pin_clock $related] {*}$add [get_ports $pin]
+  }
+  dict set budgets $pin $related 1
+}
+
+# The chip's timer adds the driver's delay up to the model's pin, so the arrival at the pin's
+# loads is taken off each value. It is taken off at its early figure and added back at its
+# late one, which leaves the values a few ps on the safe side. A port without early paths, such
+# as a reset with no hold check, has its late figure used for both.
+proc pin_arrival {pin side edge} {
+  set loads [get_pins -of_objects [get_nets $pin] -filter "direction==input"]
+  foreach try [list $side [expr { $side eq "min" ? "max" : "min" }]] {
+    set times {}
+    foreach load $loads {
+      set time [get_property $load arrival_${try}_$edge]
+      if { abs($time) < 1e6 } {
+        lappend times $time
+      }
+    }
+    if { $times ne {} } {
+      return [tcl::mathfunc::$side {*}$times]
+    }
+  }
+  utl::error FLW 946 "no arrival at the loads of $pin"
+}
+
+proc arc_time {pin clock type edge side} {
+  if { $type eq "rising_edge" } {
+    set paths [find_timing_paths -from $clock -${edge}_to [get_ports $pin] -path_delay $side]
+  } else {
+    set paths [find_timing_paths -${edge}_from [get_ports $pin] -to $clock -path_delay $side]
+  }
+  if { $paths eq {} } {
+    utl::error FLW 945 "no $side path for the $type arc of $pin"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set source [get_full_name [get_property $clock sources]]
+  if { $type eq "rising_edge" } {
+    return [expr { [get_property $clock period] - $slack - [pin_arrival $source min rise] }]
+  }
+  if { $type eq "setup_rising" } {
+    return [expr { [get_property $clock period] - $slack - [pin_arrival $pin min $edge] \
+      + [pin_arrival $source max rise] }]
+  }
+  return [expr { -$slack - [pin_arrival $source min rise] + [pin_arrival $pin max $edge] }]
+}
+
+# Clock to output
+# A timer looks the table up at the external load plus the pin's own capacitance. Each output
+# is timed without external load and at the table's largest load less that capacitance, and the
+# tool's table is stretched between the two. There is one arc, the late one, so the early clock-to-output is not in the
+# model.
+set table_pattern {(cell_EDGE\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\(")([^"]+)}
+set outputs [lsearch -all -inline -index 4 $arcs rising_edge]
+regexp [string map {EDGE rise} $table_pattern] $text -> - index
+set loads [split [string map {" " ""} $index] ,]
+set times {}
+foreach step {0 1} {
+  foreach arc $outputs {
+    lassign $arc first last pin related type capacitance
+    set_load [expr { $step * ([lindex $loads end] - $capacitance) }] [get_ports $pin]
+  }
+  foreach arc $outputs {
+    lassign $arc first last pin related type
+    set group [string range $text $first $last]
+    foreach edge {rise fall} {
+      if { [regexp [string map [list EDGE $edge] $table_pattern] $group] } {
+        dict lappend times [list $first $edge] [arc_time $pin [pin_clock $related] $type $edge max]
+      }
+    }
+  }
+}
+
+proc table_value {loads values load} {
+  set index 1
+  while { $index < [llength $loads] - 1 && [lindex $loads $index] < $load } {
+    incr index
+  }
+  lassign [lrange $loads [expr { $index - 1 }] $index] x0 x1
+  lassign [lrange $values [expr { $index - 1 }] $index] y0 y1
+  return [expr { $y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0) }]
+}
+
+# Rewritten from the end of the file, so that the spans still to come stay in place
+set constraint_pattern {(EDGE_constraint\(scalar\) \{\s*values\(")([-0-9.]+)}
+set shifts {}
+foreach arc [lreverse $arcs] {
+  lassign $arc first last pin related type capacitance
+  set group [string range $text $first $last]
+  foreach edge {rise fall} {
+    if { $type eq "rising_edge" } {
+      if { ![dict exists $times [list $first $edge]] } {
+        continue
+      }
+      set pattern [string map [list EDGE $edge] $table_pattern]
+      regexp $pattern $group -> - index values
+      set values [split [string map {" " ""} $values] ,]
+      lassign [dict get $times [list $first $edge]] low high
+      set base [table_value $loads $values $capacitance]
+      set scale [expr { ($high - $low) / ([lindex $values end] - $base) }]
+      set scaled [lmap value $values { format %.5f [expr { $low + ($value - $base) * $scale }] }]
+      regsub $pattern $group "\\1[join $scaled ,]" group
+      dict lappend shifts "clock to output" [expr { $low - $base }]
+    } else {
+      set pattern [string map [list EDGE $edge] $constraint_pattern]
+      if { [regexp $pattern $group -> - old] } {
+        set check [lindex [split $type _] 0]
+        set side [expr { $check eq "setup" ? "max" : "min" }]
+        set new [arc_time $pin [pin_clock $related] $type $edge $side]
+        regsub $pattern $group "\\1[format %.5f $new]" group
+        dict lappend shifts $check [expr { $new - $old }]
+      }
+    }
+  }
+  set text [string replace $text $first $last $group]
+}
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream
+set summary {}
+dict for {name values} $shifts {
+  set values [lsort -real $values]
+  lappend summary [format "%s %+.1f to %+.1f ps" $name [lindex $values 0] [lindex $values end]]
+}
+puts "derated arcs: [llength $arcs] retimed, [join $summary {, }]"
 
 # SUPPLY PINS
 # write_timing_model gives the supply ports as signal inputs. They are rewritten as pg_pin
