@@ -116,9 +116,12 @@ when both are done, the project's own three on one thread and the early run on a
 part writes `build/ci/PART.log`, which is printed when the part ends, and a failed part fails CI
 after the others have run. The last lines list every part with its verdict and time.
 
-A fresh clone at 02bf6c9 passed in 29.7 minutes with `CI_CORES=7` while the machine ran other
-flows. Synthesis, floorplan and global placement follow each other and took 26.5 minutes of
-this, so they set the length of CI. The function checks took 15.6 minutes beside them.
+CI places without the timing- and routability-driven modes of the sign-off flow, since its
+checks do not depend on them. A fresh clone at 38fe404 with an empty HOME passed in 18.1 minutes
+with `CI_CORES=7` while the machine ran a sign-off flow beside it: synthesis 3.3, floorplan 4.2
+and global placement 5.2 minutes, then the placed-database checks 3.4 minutes (the early run),
+with the function checks (mutants 10.6 minutes) beside the flow. CI with all 15 cores has not been
+timed.
 
 ## Sign-off build
 
