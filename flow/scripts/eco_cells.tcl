@@ -27,7 +27,7 @@ remove_fillers
 # What the swaps left is sized up. Buffering and cloning rebuild nets from global routes, which
 # a routed database lacks (RSZ-0074).
 set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -clock M4-M7
+set_routing_layers -clock M6-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup \
