@@ -59,9 +59,6 @@ export MAX_ROUTING_LAYER = M7
 -include $(FOC_FLOW_DIR)/floorplan.mk
 
 # PLACEMENT
-# Ports get the plain buffer that the flow used before the HB delay cells were freed; buffer_ports
-# would otherwise take HB3xp67, about 80 ps slower at SS, for all of them.
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 # The density follows the core, which is resized with every synthesis.
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
