@@ -204,7 +204,8 @@ Layout review
 
 The own clock tree, made the default for the closure runs, and the gap between the macros of a
 column were reviewed by reading the tree script, the flow settings and the floorplan script
-against the requirements and the specification, before the whole run r12.
+against the requirements and the specification, before the whole run r12 (L1 to L6). L7 and L8
+were found by r12 and a CI rehearsal after it.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,19 @@ against the requirements and the specification, before the whole run r12.
        tracks, and fails on r10's abutting columns. The seam blockage stays, as it keeps the
        channel sites free.
      - r11 floorplan check; r12 floorplan check and routing group.
+   * - L7
+     - With the HB delay cells free, ``buffer_ports`` takes ``HB3xp67``, about 80 ps slower than
+       ``BUFx2`` at SS, for all 183 port buffers, which eats into the port budgets. The floorplan
+       check followed the scan enable only through ``BUFx`` cells and failed on such a buffer in a
+       CI placement.
+     - minor
+     - Kept, since sign-off's port budgets and setup pass with them in r12. The floorplan check
+       follows HB cells too.
+     - r12: signoff slack and constrained groups; CI rehearsal at ``38fe404``.
+   * - L8
+     - The resized clock gates have no behavioural model in ``tb/models``, so the scan shift
+       simulation cannot compile the final netlist.
+     - serious
+     - Models of ``ICGx4_ASAP7_75t_SL`` and ``ICGx8DC_ASAP7_75t_SL``, as of the synthesized gate.
+     - r12's scan shift simulation failed to compile; the same simulation with the models on
+       r12's netlist (runs/r12_signoff.rst).

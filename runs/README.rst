@@ -157,3 +157,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0 (scratch global route)
      - not run
      - 478 tree cells
+   * - r12_signoff
+     - d893494
+     - ``make signoff`` from a clean checkout at one commit, whole sign-off run
+     - +6.3 (extracted, signoff)
+     - 0
+     - +10.2 (FF, func and shift)
+     - 308.5
+     - 58.4
+     - 10,808
+     - 0
+     - 0 (router), deck clean
+     - 102,886 / 13,228
