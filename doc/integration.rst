@@ -8,11 +8,13 @@ below into ``build/views/`` and the reports quoted here into ``build/reports/`` 
 ``build/own_checks/``. The ports, formats and registers are in the interface document, and the
 structure and the floorplan in the specification.
 
-Every figure in these notes comes from run r10 (``runs/r10_signoff.rst``), the last whole
-``make signoff``, on the ECO's database ``7_eco.odb``. The tables name the report that gave them,
-so that a later run replaces them table by table. The block is not signed off: the clock tree
-misses its insertion and skew targets, shift-mode hold misses on ``scan_in[0]``, and the router
-left six M4 spacing markers where macro pins meet the abutting macro.
+Every figure in these notes comes from run r12 (``runs/r12_signoff.rst``), a whole
+``make signoff`` from a clean checkout of ``d893494``, on the ECO's database ``7_eco.odb``. The
+tables name the report that gave them, so that a later run replaces them table by table. r12 meets
+every clock tree target, setup and hold pass in both modes at every corner, and the router left no
+marker. Its sign-off command failed only because the pending list and the recorded figures were
+still r10's. Both were renewed from r12's database, but the command has not run again since, so
+the block is not yet signed off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -41,7 +43,7 @@ on the edge, 0.024 um wide (the layer's minimum) and 0.4 um deep, on M4 on the w
 and on M5 on the north and south edges. Positions are the pin centres along the edge, from the
 south (west and east edges) or from the west (north and south edges).
 
-.. list-table:: Pin map (``foc.lef``, r10)
+.. list-table:: Pin map (``foc.lef``, r12)
    :header-rows: 1
    :widths: 10 8 37 45
 
@@ -89,10 +91,10 @@ on the north edge.
 Layers and blockages
 --------------------
 
-Signals are routed on M2 to M7 (r10 wire length 139,432 um on M2, 214,832 on M3, 76,289 on M4,
-50,417 on M5, 71,455 on M6 and 3,101 on M7, sign-off's routing figures). The grid uses M1 and M2
+Signals are routed on M2 to M7 (r12 wire length 142,010 um on M2, 215,970 on M3, 71,043 on M4,
+40,326 on M5, 71,102 on M6 and 4,889 on M7, sign-off's routing figures). The grid uses M1 and M2
 follow-pins, M5 vertical straps, M6 horizontal and M7 vertical straps. Nothing lies above M7 in
-the database or the GDS (``scripts/layer_check.py``, r10).
+the database or the GDS (``scripts/layer_check.py``, r12).
 
 The abstract obstructs M1 to M7 over the whole outline, and the chip's stack also ends at M7, so
 no chip route may cross the block on any layer. Chip wires reach the signal pins from outside the
