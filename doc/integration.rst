@@ -105,13 +105,17 @@ Clocks
 ------
 
 ``core_clk`` enters at the south-west corner and ``ring_clk`` on the north edge. The two are
-asynchronous, and every crossing is inside the block. Insertion is counted from the edge at the
+asynchronous, and every crossing is inside the block. The ``core_clk`` tree is the block's own
+(specification, Clock tree), with its spine of SLVT repeaters routed on M6 and M7 from the pin
+through the estimator, bank 0 and bank 1 channels to the east region. In r12, 97.5% of the
+474.4 um of trunk wire lies on M6 and M7 (the clock tree check of ``cf9bf1c`` and later, read on
+r12's database). Insertion is counted from the edge at the
 ``core_clk`` pin, with the pin driven by the boundary driver (``BUFx2_ASAP7_75t_R``), and each
 sink's arrival is taken midway between its early and late value, so the 5% derates are not in it.
 The chip's tree should treat the pin as a sink with the insertion below and carry the block's
 skew in its own skew budget for paths that cross the boundary.
 
-.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r10)
+.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r12)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -121,45 +125,51 @@ skew in its own skew budget for paths that cross the boundary.
      - FF
      - Target
    * - Earliest sink
-     - 386.4
-     - 287.4
-     - 232.1
+     - 250.1
+     - 197.4
+     - 169.5
      -
    * - Mean of the registers
-     - 427.1
-     - 319.5
-     - 259.2
+     - 274.5
+     - 216.4
+     - 186.2
      -
-   * - Insertion, latest sink (estimate)
-     - 529.6
-     - 410.3
-     - 344.2
+   * - Insertion, latest sink
+     - 308.5
+     - 242.2
+     - 208.5
      - 350
-   * - Skew (estimate)
-     - 143.1
-     - 122.9
-     - 112.1
+   * - Skew
+     - 58.4
+     - 44.8
+     - 39.1
      - 80
    * - Port registers from the mean
-     - 87.9
-     - 73.7
-     - 66.2
+     - 20.4
+     - 13.5
+     - 15.6
      - 45
+   * - Slew, worst pin of the tree
+     - 61.9
+     - 59.4
+     - 60.3
+     - 60 at TT
    * - Slew at the ``core_clk`` pin
-     - 48 to 51
-     - 31 to 34
-     - 23 to 25
+     - 34 to 38
+     - 22 to 25
+     - 17 to 19
      -
 
-The latest sinks at every corner are the clock pins of reorder bank 0's macros, whose models are
-typical only, so insertion and skew are estimates. The slew at the pin is what the boundary driver
-gives into the pin's net (sign-off's path reports). A slower clock edge at the pin lengthens the
-insertion.
+The earliest and the latest sinks at every corner are registers, so insertion and skew do not
+rest on the SRAM views. The twelve macro clock pins lie within that range, but their own arrivals
+depend on the macros' typical-only views and are estimates. The slew at the pin is what the
+boundary driver gives into the pin's net, which carries only the first spine repeater
+(sign-off's path reports). A slower clock edge at the pin lengthens the insertion.
 
 The timing models carry the same tree as clock tree paths on the clock pins, without the driver
-(input slew 0). Their minimum and maximum rise values are 352.7 and 509.5 ps at SS, 266.2 and
-398.1 ps at TT and 217.6 and 336.8 ps at FF for ``core_clk``, and 67.7 and 76.6 ps, 51.9 and
-59.1 ps, 42.6 and 49.0 ps for ``ring_clk`` (``foc_*.lib``, r10).
+(input slew 0). Their minimum and maximum rise values are 223.8 and 291.0 ps at SS, 179.8 and
+232.1 ps at TT and 156.7 and 202.2 ps at FF for ``core_clk``, and 65.5 and 73.3 ps, 49.6 and
+56.1 ps, 40.3 and 46.2 ps for ``ring_clk`` (``foc_*.lib``, r12).
 
 Port timing
 -----------
@@ -220,14 +230,15 @@ writes the result over the tool's value:
   It is taken off at its early figure and added back at its late one, so the spread between the
   two is left in the values on the safe side.
 - An output's table is looked up at the external load plus the pin's own capacitance (up to
-  37 fF), and the script fits the table to the block at no external load and at the table's
+  38 fF), and the script fits the table to the block at no external load and at the table's
   largest load.
 - The reset ports' setup values carry the SDC's bound of one core period from the port, with
-  the clock latency left out (241.6 ps against ``core_clk`` for ``core_rst_n`` at SS), instead
+  the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r12), instead
   of a recovery check against the tree.
 
-The clock tree paths on the clock pins stay as the tool writes them. The extra timing takes
-about 140 s a corner, and ``make views`` took 17 minutes on two threads for the r10 database.
+The clock tree paths on the clock pins stay as the tool writes them. On two threads a corner's
+session took about five minutes for r12's database, extraction included (297 s at SS, 313 s at
+TT and 323 s at FF, ``views/logs``).
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,12 +309,12 @@ Timing at hand-off
 ------------------
 
 ``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
-corner a session, with the kit's Liberty as the views read it. Setup and the func mode's hold agree
-with sign-off to 0.1 ps. Shift-mode hold comes out 12.6 to 17.7 ps better than sign-off's,
-because sign-off drops the ``when`` condition of the clock gates' falling clock arc and so takes
-an earlier reference register for the shift mode's port budgets. We quote sign-off's figure.
+corner a session, with the kit's Liberty as the views read it. On r10's database setup and the
+func mode's hold agreed with sign-off to 0.1 ps. Shift-mode hold came out 12.6 to 17.7 ps better
+than sign-off's, because sign-off drops the ``when`` condition of the clock gates' falling clock
+arc and so takes an earlier reference register for the shift mode's port budgets. We quote sign-off's figure.
 
-.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r10)
+.. list-table:: Worst slack in ps (sign-off, r12, and ``build/reports/timing_*.rpt``, r10)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -311,41 +322,42 @@ an earlier reference register for the shift mode's port budgets. We quote sign-o
      - Corner
      - Setup
      - Hold, sign-off
-     - Hold, reports
+     - Hold, reports (r10)
    * - func
      - SS
-     - +7.0
-     - +22.7
+     - +6.3
+     - +37.9
      - +22.7
    * - func
      - TT
-     - +215.0
-     - +17.2
+     - +172.2
+     - +25.7
      - +17.2
    * - func
      - FF
-     - +274.3
-     - +5.5
+     - +237.7
+     - +10.2
      - +5.5
    * - shift
      - SS
-     - +6,494.0
-     - +7.1
+     - +6,415.3
+     - +31.8
      - +24.8
    * - shift
      - TT
-     - +6,650.6
-     - -10.3
+     - +6,597.1
+     - +22.5
      - +3.1
    * - shift
      - FF
-     - +6,728.5
-     - -24.6
+     - +6,695.7
+     - +10.2
      - -12.0
 
-The failing hold is ``scan_in[0]`` to the first flop of chain 0 with a minimum external delay of
-0. A chip path to ``scan_in[0]`` with at least 25 ps of minimum delay beyond the boundary driver
-closes it.
+The reports on r12's database were not yet written, so the last column is still r10's and is not
+comparable with the sign-off columns. The worst shift-mode hold at SS and TT is still
+``scan_in[0]`` to the first flop of chain 0 with a minimum external delay of 0, and it now passes
+with no delay beyond the boundary driver.
 
 Resets
 ------
@@ -369,7 +381,7 @@ Scan
 
 Eight chains are stitched on the placed database without lockup latches, and no chain mixes the
 two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
-79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r10). No chain ends on a
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r12). No chain ends on a
 synchronizer's first stage. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode``
 are on the south edge.
 
@@ -389,7 +401,7 @@ straps of each rail every 40 um along the strap, and these landings are the feed
 static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
 pin map (``signoff/power_sources.toml``).
 
-.. list-table:: Static drop (``build/reports/ir.rpt``, r10)
+.. list-table:: Static drop (sign-off's ``ir/VDD.log`` and ``ir/VSS.log``, r12)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -399,22 +411,24 @@ pin map (``signoff/power_sources.toml``).
      - Limit
      - Left for the chip
    * - VDD
-     - 16.76 mV (2.39%)
-     - 6.09 mV
+     - 16.63 mV (2.38%)
+     - 5.64 mV
      - 21 mV (3%)
-     - 4.24 mV (0.61%)
+     - 4.37 mV (0.62%)
    * - VSS
-     - 14.12 mV (2.02%)
-     - 5.35 mV
+     - 14.45 mV (2.06%)
+     - 4.95 mV
      - 21 mV (3%)
-     - 6.88 mV (0.98%)
+     - 6.55 mV (0.94%)
 
-The analysis runs at the workload's power at TT, 81.1 mW, with 3 mW on each ``fakeram_256x128``
-and 1 mW on the ``fakeram7_128x64``, so both drops are estimates. The worst VDD drop is at reorder
-bank 0's macros, and the worst VSS drop in that bank's pin channel (x = 73 um, y = 106 um).
+The analysis runs at the workload's power at TT, 77.4 mW in r12 (4.4 mW of it in the clock
+tree), with 3 mW on each ``fakeram_256x128`` and 1 mW on the ``fakeram7_128x64``. The power and
+both drops rest on the macros' typical views, so they are estimates. The worst VDD drop is at
+reorder bank 0's upper west macro (x = 62 um, y = 146 um), and the worst VSS drop in that bank's
+pin channel (x = 86 um, y = 86 um).
 
 The drops of the levels of a hierarchy add, so the specification's 3% per rail (Power grid) is
-shared between the block and the chip. With the block at 2.39% and 2.02% measured from the feed
+shared between the block and the chip. With the block at 2.38% and 2.06% measured from the feed
 points, the chip's grid and package above the feed points have the last column of the table left.
 A chip that lands on the straps at other points, or farther apart, changes the block's own figure.
 
@@ -434,13 +448,17 @@ Estimates and open points
 -------------------------
 
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
-  drop and the clock insertion and skew rest on them.
-- The timing models are optimistic at every compared port, and only fifteen ports were compared.
-  No model covers the shift mode.
+  drop and the clock arrivals at the macro pins rest on them.
+- The derated timing models are on the safe side on every compared setup and hold arc, or within
+  the difference between the views' extraction and sign-off's SPEF. Only the minimum
+  clock-to-output is optimistic (see Model against the routed block). Only fifteen ports were
+  compared, and no model covers the shift mode.
 - The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
 - Not checked: the drop of the chip's own grid, current density (the solver's per-segment currents
   are in sign-off's ``ir/`` folder), crosstalk, pin access by the chip's router, and the chip's
   clock tree with the block's pin as a sink.
-- r10 built the flow at 6639486 and the ECO, sign-off, views and checks at 6970678. The reports
-  and the model comparison quoted here were made afterwards from r10's files with
-  ``make reports``.
+- r12 ran the flow, the ECO, sign-off and the own checks at ``d893494`` in a fresh clone. Its
+  floorplan check there failed on that commit's script, which followed the scan enable only
+  through ``BUFx`` cells, while the port buffers are now ``HB3xp67``. The check of ``38fe404``
+  and later follows HB cells too and passes on the same database. The views, the reports and the
+  model comparison quoted here were made after the run, at ``72df41c`` from r12's database.
