@@ -236,9 +236,11 @@ writes the result over the tool's value:
   the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r12), instead
   of a recovery check against the tree.
 
-The clock tree paths on the clock pins stay as the tool writes them. On two threads a corner's
-session took about five minutes for r12's database, extraction included (297 s at SS, 313 s at
-TT and 323 s at FF, ``views/logs``).
+For r12's database the retiming moved the tool's values by +27.1 to +82.0 ps on the
+clock-to-output and +19.9 to +36.0 ps on hold at SS, and by +9.4 to +38.9 ps and +9.7 to
++19.6 ps at FF. The clock tree paths on the clock pins stay as the tool writes them. On two
+threads a corner's session took about five minutes, extraction included (297 s at SS, 313 s at
+TT and 323 s at FF, ``views/logs``, r12).
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
