@@ -11,8 +11,8 @@ structure and the floorplan in the specification.
 Every figure in these notes comes from run r12 (``runs/r12_signoff.rst``), a whole
 ``make signoff`` from a clean checkout of ``d893494``, on the ECO's database ``7_eco.odb``. The
 tables name the report that gave them, so that a later run replaces them table by table. r12 meets
-every clock tree target, setup and hold pass in both modes at every corner, and the router left no
-marker. Its sign-off command failed only because the pending list and the recorded figures were
+every clock tree target, and setup and hold pass in both modes at every corner. The router left
+no marker, since the two macros of a column now stand 0.96 um apart. Its sign-off command failed only because the pending list and the recorded figures were
 still r10's. Both were renewed from r12's database, but the command has not run again since, so
 the block is not yet signed off.
 
@@ -106,14 +106,15 @@ Clocks
 
 ``core_clk`` enters at the south-west corner and ``ring_clk`` on the north edge. The two are
 asynchronous, and every crossing is inside the block. The ``core_clk`` tree is the block's own
-(specification, Clock tree), with its spine of SLVT repeaters routed on M6 and M7 from the pin
-through the estimator, bank 0 and bank 1 channels to the east region. In r12, 97.5% of the
-474.4 um of trunk wire lies on M6 and M7 (the clock tree check of ``cf9bf1c`` and later, read on
-r12's database). Insertion is counted from the edge at the
-``core_clk`` pin, with the pin driven by the boundary driver (``BUFx2_ASAP7_75t_R``), and each
-sink's arrival is taken midway between its early and late value, so the 5% derates are not in it.
-The chip's tree should treat the pin as a sink with the insertion below and carry the block's
-skew in its own skew budget for paths that cross the boundary.
+(specification, Clock tree). Its spine of SLVT repeaters runs on M6 and M7 from the pin through
+the estimator, bank 0 and bank 1 channels to the east region, and 97.5% of the 474.4 um of trunk
+wire lies on those layers (clock tree check of ``cf9bf1c`` on r12's database, in the run record).
+
+Insertion is counted from the edge at the ``core_clk`` pin, with the pin driven by the boundary
+driver (``BUFx2_ASAP7_75t_R``), and each sink's arrival is taken midway between its early and late
+value, so the 5% derates are not in it. The chip's tree should treat the pin as a sink with the
+insertion below and carry the block's skew in its own skew budget for paths that cross the
+boundary.
 
 .. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r12)
    :header-rows: 1
