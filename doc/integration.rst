@@ -12,9 +12,9 @@ Every figure in these notes comes from run r12 (``runs/r12_signoff.rst``), a who
 ``make signoff`` from a clean checkout of ``d893494``, on the ECO's database ``7_eco.odb``. The
 tables name the report that gave them, so that a later run replaces them table by table. r12 meets
 every clock tree target, and setup and hold pass in both modes at every corner. The router left
-no marker, since the two macros of a column now stand 0.96 um apart. Its sign-off command failed only because the pending list and the recorded figures were
-still r10's. Both were renewed from r12's database, but the command has not run again since, so
-the block is not yet signed off.
+no marker, since the two macros of a column now stand 0.96 um apart. Its sign-off command failed
+only because the pending list and the recorded figures were still r10's. Both were renewed from
+r12's database, but the command has not run again since, so the block is not yet signed off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
