@@ -256,7 +256,7 @@ ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``de
 ``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
 less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``views_compare_*.rpt``, views rebuilt from r10's database)
+.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -265,48 +265,53 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - TT
      - FF
    * - ``core_clk`` inputs, setup
-     - -5.9 to -4.1
-     - -4.6 to -3.4
-     - -4.0 to -3.1
+     - -5.0 to -3.3
+     - -3.6 to -2.2
+     - -2.9 to -1.6
    * - ``core_clk`` inputs, hold
-     - -4.3 to -1.3
-     - -2.3 to -0.2
-     - -1.2 to +0.6
+     - -5.3 to -1.4
+     - -3.6 to -0.8
+     - -2.6 to -0.3
    * - ``core_clk`` outputs, maximum clock-to-output
-     - -16.7 to -13.3
-     - -10.1 to -7.7
-     - -6.4 to -4.6
+     - -291.4 to -15.7
+     - -187.6 to -9.9
+     - -130.1 to -6.6
    * - ``core_clk`` outputs, minimum clock-to-output
-     - +88.9 to +97.4
-     - +63.7 to +71.2
-     - +49.2 to +56.2
+     - +71.3 to +301.4
+     - +50.3 to +212.9
+     - +39.2 to +160.5
    * - ``ring_clk`` inputs, setup
-     - -7.2 to -6.7
-     - -4.8 to -4.1
-     - -3.2 to -2.3
+     - -6.4
+     - -4.0 to -3.1
+     - -2.3 to -1.1
    * - ``ring_clk`` inputs, hold
-     - -8.6 to -8.3
-     - -5.9 to -5.8
-     - -4.9
+     - -11.3 to -7.2
+     - -8.6 to -5.2
+     - -7.7 to -4.4
    * - ``ring_out_valid``, maximum and minimum
-     - -10.9, +41.2
-     - -5.8, +27.7
-     - -2.9, +19.7
+     - -11.4, +43.7
+     - -6.3, +29.1
+     - -3.4, +21.0
 
-The compared arcs start or end at flops and pass no macro, so they are not estimates. The models
-that r10 wrote with the tool's values alone were optimistic on every compared check, by 19.6 to
-44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS with the
-comparison above. The one figure that is still above zero for setup or hold, ``out_tready`` hold
-at FF (+0.6 ps), lies within the difference between the views' own extraction and sign-off's
-SPEF, which moved the figures by up to 3.2 ps at SS. The maximum clock-to-output is 3 to 17 ps
-on the safe side, mostly where the fitted table departs from the block at 5 fF.
+The compared arcs start or end at flops and pass no macro, so they are not estimates. Every setup
+and hold figure is below zero, so the derated models are on the safe side on every compared setup
+and hold arc. The closest, ``out_tready`` hold at FF (-0.3 ps), is smaller than the difference
+between the views' own extraction and sign-off's SPEF (0.8 ps on the worst setup path at SS).
+Models with the tool's values alone were optimistic on every compared check in r10's comparison,
+by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS.
+
+The maximum clock-to-output is 7 to 16 ps on the safe side on ``bin_tready`` and
+``ring_out_valid``. On ``ls_tready``, ``desc_tready``, ``out_tdata[0]`` and ``out_tvalid`` the
+model's arc is 78 to 291 ps later than the block, far more than the fit of the table at 5 fF
+explains, and the cause has not been found. The chip's setup on paths from those outputs is
+pessimistic by that amount, and in r10 it was not.
 
 Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
 the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
 OpenSTA did not take the smaller of two parallel arcs in the wrapper. The chip should therefore
-time hold on paths from the block's outputs with the minimum clock-to-output taken 98 ps below the
-model's arc at SS, 72 ps at TT and 57 ps at FF, or time that boundary flat (``foc.v`` with the
-corner's SPEF).
+time hold on paths from the block's outputs with the minimum clock-to-output taken 302 ps below
+the model's arc at SS, 213 ps at TT and 161 ps at FF (72, 51 and 40 ps on ``bin_tready``), or
+time that boundary flat (``foc.v`` with the corner's SPEF).
 
 Timing at hand-off
 ------------------
