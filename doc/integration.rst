@@ -177,9 +177,10 @@ Port timing
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in both modes.
 Sign-off holds the block to this boundary, so a weaker driver or a larger load is outside what
-was checked, although the models' output tables run to 92.16 fF. The budgets are the time left
-outside the block and count from the mean clock arrival at the block's registers. The SDC takes a
-register nearest that mean as the reference pin of each external delay.
+was checked, although the models' output tables run to 92.16 fF (to 23.04 fF for 45 of the 62
+outputs in r12). The budgets are the time left outside the block and count from the mean clock
+arrival at the block's registers. The SDC takes a register nearest that mean as the reference pin
+of each external delay.
 
 .. list-table:: Port budgets, func mode (``flow/constraints/func.sdc``)
    :header-rows: 1
@@ -302,9 +303,10 @@ by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on thei
 
 The maximum clock-to-output is 7 to 16 ps on the safe side on ``bin_tready`` and
 ``ring_out_valid``. On ``ls_tready``, ``desc_tready``, ``out_tdata[0]`` and ``out_tvalid`` the
-model's arc is 78 to 291 ps later than the block, far more than the fit of the table at 5 fF
-explains, and the cause has not been found. The chip's setup on paths from those outputs is
-pessimistic by that amount, and in r10 it was not.
+model's arc is 78 to 291 ps later than the block, and the cause has not been found. These four
+are among the 45 outputs whose tables run only to 23.04 fF, and at SS the table of ``ls_tready``
+rises by about 27 ps per fF. The chip's setup on paths from those outputs is pessimistic by that amount, and in r10
+it was not.
 
 Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
 the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
