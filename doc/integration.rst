@@ -301,12 +301,12 @@ between the views' own extraction and sign-off's SPEF (0.8 ps on the worst setup
 Models with the tool's values alone were optimistic on every compared check in r10's comparison,
 by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS.
 
-The maximum clock-to-output is 7 to 16 ps on the safe side on ``bin_tready`` and
+The maximum clock-to-output is 3 to 16 ps on the safe side on ``bin_tready`` and
 ``ring_out_valid``. On ``ls_tready``, ``desc_tready``, ``out_tdata[0]`` and ``out_tvalid`` the
 model's arc is 78 to 291 ps later than the block, and the cause has not been found. These four
 are among the 45 outputs whose tables run only to 23.04 fF, and at SS the table of ``ls_tready``
-rises by about 27 ps per fF. The chip's setup on paths from those outputs is pessimistic by that amount, and in r10
-it was not.
+rises by about 27 ps per fF. The chip's setup on paths from those outputs is pessimistic by that
+amount, and in r10 it was not.
 
 Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
 the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
@@ -319,12 +319,14 @@ Timing at hand-off
 ------------------
 
 ``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
-corner a session, with the kit's Liberty as the views read it. On r10's database setup and the
-func mode's hold agreed with sign-off to 0.1 ps. Shift-mode hold came out 12.6 to 17.7 ps better
-than sign-off's, because sign-off drops the ``when`` condition of the clock gates' falling clock
-arc and so takes an earlier reference register for the shift mode's port budgets. We quote sign-off's figure.
+corner a session, with the kit's Liberty as the views read it. On r12's database setup and the
+func mode's hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.7 to 12.2 ps better
+than sign-off's. On r10's database that difference was traced to sign-off dropping the ``when``
+condition of the clock gates' falling clock arc, so that it takes an earlier reference register
+for the shift mode's port budgets. It has not been traced again on r12's. We quote sign-off's
+figure.
 
-.. list-table:: Worst slack in ps (sign-off, r12, and ``build/reports/timing_*.rpt``, r10)
+.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r12)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -332,42 +334,40 @@ arc and so takes an earlier reference register for the shift mode's port budgets
      - Corner
      - Setup
      - Hold, sign-off
-     - Hold, reports (r10)
+     - Hold, reports
    * - func
      - SS
      - +6.3
      - +37.9
-     - +22.7
+     - +37.9
    * - func
      - TT
      - +172.2
      - +25.7
-     - +17.2
+     - +25.7
    * - func
      - FF
      - +237.7
      - +10.2
-     - +5.5
+     - +10.2
    * - shift
      - SS
      - +6,415.3
      - +31.8
-     - +24.8
+     - +44.0
    * - shift
      - TT
      - +6,597.1
      - +22.5
-     - +3.1
+     - +29.2
    * - shift
      - FF
      - +6,695.7
      - +10.2
-     - -12.0
+     - +15.9
 
-The reports on r12's database were not yet written, so the last column is still r10's and is not
-comparable with the sign-off columns. The worst shift-mode hold at SS and TT is still
-``scan_in[0]`` to the first flop of chain 0 with a minimum external delay of 0, and it now passes
-with no delay beyond the boundary driver.
+Sign-off's worst shift-mode hold at SS and TT is still ``scan_in[0]`` to the first flop of chain 0
+with a minimum external delay of 0, and it now passes with no delay beyond the boundary driver.
 
 Resets
 ------
