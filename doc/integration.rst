@@ -411,7 +411,7 @@ straps of each rail every 40 um along the strap, and these landings are the feed
 static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
 pin map (``signoff/power_sources.toml``).
 
-.. list-table:: Static drop (sign-off's ``ir/VDD.log`` and ``ir/VSS.log``, r12)
+.. list-table:: Static drop (``build/reports/ir.rpt``, r12)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -459,10 +459,10 @@ Estimates and open points
 
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
   drop and the clock arrivals at the macro pins rest on them.
-- The derated timing models are on the safe side on every compared setup and hold arc, or within
-  the difference between the views' extraction and sign-off's SPEF. Only the minimum
-  clock-to-output is optimistic (see Model against the routed block). Only fifteen ports were
-  compared, and no model covers the shift mode.
+- The derated timing models are on the safe side on every compared setup and hold arc. Only the
+  minimum clock-to-output is optimistic, and the maximum clock-to-output of four compared outputs
+  is 78 to 291 ps too late for a reason not yet found (see Model against the routed block). Only
+  fifteen ports were compared, and no model covers the shift mode.
 - The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
 - Not checked: the drop of the chip's own grid, current density (the solver's per-segment currents
   are in sign-off's ``ir/`` folder), crosstalk, pin access by the chip's router, and the chip's
