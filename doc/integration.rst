@@ -8,11 +8,13 @@ below into ``build/views/`` and the reports quoted here into ``build/reports/`` 
 ``build/own_checks/``. The ports, formats and registers are in the interface document, and the
 structure and the floorplan in the specification.
 
-Every figure in these notes comes from run r10 (``runs/r10_signoff.rst``), the last whole
-``make signoff``, on the ECO's database ``7_eco.odb``. The tables name the report that gave them,
-so that a later run replaces them table by table. The block is not signed off: the clock tree
-misses its insertion and skew targets, shift-mode hold misses on ``scan_in[0]``, and the router
-left six M4 spacing markers where macro pins meet the abutting macro.
+Every figure in these notes comes from run r12 (``runs/r12_signoff.rst``), a whole
+``make signoff`` from a clean checkout of ``d893494``, on the ECO's database ``7_eco.odb``. The
+tables name the report that gave them, so that a later run replaces them table by table. r12 meets
+every clock tree target, and setup and hold pass in both modes at every corner. The router left
+no marker, since the two macros of a column now stand 0.96 um apart. Its sign-off command failed
+only because the pending list and the recorded figures were still r10's. Both were renewed from
+r12's database, but the command has not run again since, so the block is not yet signed off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -41,7 +43,7 @@ on the edge, 0.024 um wide (the layer's minimum) and 0.4 um deep, on M4 on the w
 and on M5 on the north and south edges. Positions are the pin centres along the edge, from the
 south (west and east edges) or from the west (north and south edges).
 
-.. list-table:: Pin map (``foc.lef``, r10)
+.. list-table:: Pin map (``foc.lef``, r12)
    :header-rows: 1
    :widths: 10 8 37 45
 
@@ -89,10 +91,10 @@ on the north edge.
 Layers and blockages
 --------------------
 
-Signals are routed on M2 to M7 (r10 wire length 139,432 um on M2, 214,832 on M3, 76,289 on M4,
-50,417 on M5, 71,455 on M6 and 3,101 on M7, sign-off's routing figures). The grid uses M1 and M2
+Signals are routed on M2 to M7 (r12 wire length 142,010 um on M2, 215,970 on M3, 71,043 on M4,
+40,326 on M5, 71,102 on M6 and 4,889 on M7, sign-off's routing figures). The grid uses M1 and M2
 follow-pins, M5 vertical straps, M6 horizontal and M7 vertical straps. Nothing lies above M7 in
-the database or the GDS (``scripts/layer_check.py``, r10).
+the database or the GDS (``scripts/layer_check.py``, r12).
 
 The abstract obstructs M1 to M7 over the whole outline, and the chip's stack also ends at M7, so
 no chip route may cross the block on any layer. Chip wires reach the signal pins from outside the
@@ -103,13 +105,18 @@ Clocks
 ------
 
 ``core_clk`` enters at the south-west corner and ``ring_clk`` on the north edge. The two are
-asynchronous, and every crossing is inside the block. Insertion is counted from the edge at the
-``core_clk`` pin, with the pin driven by the boundary driver (``BUFx2_ASAP7_75t_R``), and each
-sink's arrival is taken midway between its early and late value, so the 5% derates are not in it.
-The chip's tree should treat the pin as a sink with the insertion below and carry the block's
-skew in its own skew budget for paths that cross the boundary.
+asynchronous, and every crossing is inside the block. The ``core_clk`` tree is the block's own
+(specification, Clock tree). Its spine of SLVT repeaters runs on M6 and M7 from the pin through
+the estimator, bank 0 and bank 1 channels to the east region, and 97.5% of the 474.4 um of trunk
+wire lies on those layers (clock tree check of ``cf9bf1c`` on r12's database, in the run record).
 
-.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r10)
+Insertion is counted from the edge at the ``core_clk`` pin, with the pin driven by the boundary
+driver (``BUFx2_ASAP7_75t_R``), and each sink's arrival is taken midway between its early and late
+value, so the 5% derates are not in it. The chip's tree should treat the pin as a sink with the
+insertion below and carry the block's skew in its own skew budget for paths that cross the
+boundary.
+
+.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r12)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -119,54 +126,61 @@ skew in its own skew budget for paths that cross the boundary.
      - FF
      - Target
    * - Earliest sink
-     - 386.4
-     - 287.4
-     - 232.1
+     - 250.1
+     - 197.4
+     - 169.5
      -
    * - Mean of the registers
-     - 427.1
-     - 319.5
-     - 259.2
+     - 274.5
+     - 216.4
+     - 186.2
      -
-   * - Insertion, latest sink (estimate)
-     - 529.6
-     - 410.3
-     - 344.2
+   * - Insertion, latest sink
+     - 308.5
+     - 242.2
+     - 208.5
      - 350
-   * - Skew (estimate)
-     - 143.1
-     - 122.9
-     - 112.1
+   * - Skew
+     - 58.4
+     - 44.8
+     - 39.1
      - 80
    * - Port registers from the mean
-     - 87.9
-     - 73.7
-     - 66.2
+     - 20.4
+     - 13.5
+     - 15.6
      - 45
+   * - Slew, worst pin of the tree
+     - 61.9
+     - 59.4
+     - 60.3
+     - 60 at TT
    * - Slew at the ``core_clk`` pin
-     - 48 to 51
-     - 31 to 34
-     - 23 to 25
+     - 34 to 38
+     - 22 to 25
+     - 17 to 19
      -
 
-The latest sinks at every corner are the clock pins of reorder bank 0's macros, whose models are
-typical only, so insertion and skew are estimates. The slew at the pin is what the boundary driver
-gives into the pin's net (sign-off's path reports). A slower clock edge at the pin lengthens the
-insertion.
+The earliest and the latest sinks at every corner are registers, so insertion and skew do not
+rest on the SRAM views. The twelve macro clock pins lie within that range, but their own arrivals
+depend on the macros' typical-only views and are estimates. The slew at the pin is what the
+boundary driver gives into the pin's net, which carries only the first spine repeater
+(sign-off's path reports). A slower clock edge at the pin lengthens the insertion.
 
 The timing models carry the same tree as clock tree paths on the clock pins, without the driver
-(input slew 0). Their minimum and maximum rise values are 352.7 and 509.5 ps at SS, 266.2 and
-398.1 ps at TT and 217.6 and 336.8 ps at FF for ``core_clk``, and 67.7 and 76.6 ps, 51.9 and
-59.1 ps, 42.6 and 49.0 ps for ``ring_clk`` (``foc_*.lib``, r10).
+(input slew 0). Their minimum and maximum rise values are 223.8 and 291.0 ps at SS, 179.8 and
+232.1 ps at TT and 156.7 and 202.2 ps at FF for ``core_clk``, and 65.5 and 73.3 ps, 49.6 and
+56.1 ps, 40.3 and 46.2 ps for ``ring_clk`` (``foc_*.lib``, r12).
 
 Port timing
 -----------
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in both modes.
 Sign-off holds the block to this boundary, so a weaker driver or a larger load is outside what
-was checked, although the models' output tables run to 92.16 fF. The budgets are the time left
-outside the block and count from the mean clock arrival at the block's registers. The SDC takes a
-register nearest that mean as the reference pin of each external delay.
+was checked, although the models' output tables run to 92.16 fF (to 23.04 fF for 45 of the 62
+outputs in r12). The budgets are the time left outside the block and count from the mean clock
+arrival at the block's registers. The SDC takes a register nearest that mean as the reference pin
+of each external delay.
 
 .. list-table:: Port budgets, func mode (``flow/constraints/func.sdc``)
    :header-rows: 1
@@ -218,14 +232,17 @@ writes the result over the tool's value:
   It is taken off at its early figure and added back at its late one, so the spread between the
   two is left in the values on the safe side.
 - An output's table is looked up at the external load plus the pin's own capacitance (up to
-  37 fF), and the script fits the table to the block at no external load and at the table's
+  38 fF), and the script fits the table to the block at no external load and at the table's
   largest load.
 - The reset ports' setup values carry the SDC's bound of one core period from the port, with
-  the clock latency left out (241.6 ps against ``core_clk`` for ``core_rst_n`` at SS), instead
+  the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r12), instead
   of a recovery check against the tree.
 
-The clock tree paths on the clock pins stay as the tool writes them. The extra timing takes
-about 140 s a corner, and ``make views`` took 17 minutes on two threads for the r10 database.
+For r12's database the retiming moved the tool's values by +27.1 to +82.0 ps on the
+clock-to-output and +19.9 to +36.0 ps on hold at SS, and by +9.4 to +38.9 ps and +9.7 to
++19.6 ps at FF. The clock tree paths on the clock pins stay as the tool writes them. On two
+threads a corner's session took about five minutes, extraction included (297 s at SS, 313 s at
+TT and 323 s at FF, ``views/logs``, r12).
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +257,7 @@ ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``de
 ``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
 less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``views_compare_*.rpt``, views rebuilt from r10's database)
+.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -249,59 +266,67 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - TT
      - FF
    * - ``core_clk`` inputs, setup
-     - -5.9 to -4.1
-     - -4.6 to -3.4
-     - -4.0 to -3.1
+     - -5.0 to -3.3
+     - -3.6 to -2.2
+     - -2.9 to -1.6
    * - ``core_clk`` inputs, hold
-     - -4.3 to -1.3
-     - -2.3 to -0.2
-     - -1.2 to +0.6
+     - -5.3 to -1.4
+     - -3.6 to -0.8
+     - -2.6 to -0.3
    * - ``core_clk`` outputs, maximum clock-to-output
-     - -16.7 to -13.3
-     - -10.1 to -7.7
-     - -6.4 to -4.6
+     - -291.4 to -15.7
+     - -187.6 to -9.9
+     - -130.1 to -6.6
    * - ``core_clk`` outputs, minimum clock-to-output
-     - +88.9 to +97.4
-     - +63.7 to +71.2
-     - +49.2 to +56.2
+     - +71.3 to +301.4
+     - +50.3 to +212.9
+     - +39.2 to +160.5
    * - ``ring_clk`` inputs, setup
-     - -7.2 to -6.7
-     - -4.8 to -4.1
-     - -3.2 to -2.3
+     - -6.4
+     - -4.0 to -3.1
+     - -2.3 to -1.1
    * - ``ring_clk`` inputs, hold
-     - -8.6 to -8.3
-     - -5.9 to -5.8
-     - -4.9
+     - -11.3 to -7.2
+     - -8.6 to -5.2
+     - -7.7 to -4.4
    * - ``ring_out_valid``, maximum and minimum
-     - -10.9, +41.2
-     - -5.8, +27.7
-     - -2.9, +19.7
+     - -11.4, +43.7
+     - -6.3, +29.1
+     - -3.4, +21.0
 
-The compared arcs start or end at flops and pass no macro, so they are not estimates. The models
-that r10 wrote with the tool's values alone were optimistic on every compared check, by 19.6 to
-44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS with the
-comparison above. The one figure that is still above zero for setup or hold, ``out_tready`` hold
-at FF (+0.6 ps), lies within the difference between the views' own extraction and sign-off's
-SPEF, which moved the figures by up to 3.2 ps at SS. The maximum clock-to-output is 3 to 17 ps
-on the safe side, mostly where the fitted table departs from the block at 5 fF.
+The compared arcs start or end at flops and pass no macro, so they are not estimates. Every setup
+and hold figure is below zero, so the derated models are on the safe side on every compared setup
+and hold arc. The closest, ``out_tready`` hold at FF (-0.3 ps), is smaller than the difference
+between the views' own extraction and sign-off's SPEF (0.8 ps on the worst setup path at SS).
+Models with the tool's values alone were optimistic on every compared check in r10's comparison,
+by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS.
+
+The maximum clock-to-output is 3 to 16 ps on the safe side on ``bin_tready`` and
+``ring_out_valid``. On ``ls_tready``, ``desc_tready``, ``out_tdata[0]`` and ``out_tvalid`` the
+model's arc is 78 to 291 ps later than the block, and the cause has not been found. These four
+are among the 45 outputs whose tables run only to 23.04 fF, and at SS the table of ``ls_tready``
+rises by about 27 ps per fF. The chip's setup on paths from those outputs is pessimistic by that
+amount, and in r10 it was not.
 
 Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
 the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
 OpenSTA did not take the smaller of two parallel arcs in the wrapper. The chip should therefore
-time hold on paths from the block's outputs with the minimum clock-to-output taken 98 ps below the
-model's arc at SS, 72 ps at TT and 57 ps at FF, or time that boundary flat (``foc.v`` with the
-corner's SPEF).
+time hold on paths from the block's outputs with the minimum clock-to-output taken 302 ps below
+the model's arc at SS, 213 ps at TT and 161 ps at FF (72, 51 and 40 ps on ``bin_tready``), or
+time that boundary flat (``foc.v`` with the corner's SPEF).
 
 Timing at hand-off
 ------------------
 
 ``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
-corner a session, with the kit's Liberty as the views read it. Setup and the func mode's hold agree
-with sign-off to 0.1 ps. Shift-mode hold comes out 12.6 to 17.7 ps better than sign-off's,
-because sign-off drops the ``when`` condition of the clock gates' falling clock arc and so takes
-an earlier reference register for the shift mode's port budgets. We quote sign-off's figure.
+corner a session, with the kit's Liberty as the views read it. On r12's database setup and the
+func mode's hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.7 to 12.2 ps better
+than sign-off's. On r10's database that difference was traced to sign-off dropping the ``when``
+condition of the clock gates' falling clock arc, so that it takes an earlier reference register
+for the shift mode's port budgets. It has not been traced again on r12's. We quote sign-off's
+figure.
 
-.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r10)
+.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r12)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -312,38 +337,37 @@ an earlier reference register for the shift mode's port budgets. We quote sign-o
      - Hold, reports
    * - func
      - SS
-     - +7.0
-     - +22.7
-     - +22.7
+     - +6.3
+     - +37.9
+     - +37.9
    * - func
      - TT
-     - +215.0
-     - +17.2
-     - +17.2
+     - +172.2
+     - +25.7
+     - +25.7
    * - func
      - FF
-     - +274.3
-     - +5.5
-     - +5.5
+     - +237.7
+     - +10.2
+     - +10.2
    * - shift
      - SS
-     - +6,494.0
-     - +7.1
-     - +24.8
+     - +6,415.3
+     - +31.8
+     - +44.0
    * - shift
      - TT
-     - +6,650.6
-     - -10.3
-     - +3.1
+     - +6,597.1
+     - +22.5
+     - +29.2
    * - shift
      - FF
-     - +6,728.5
-     - -24.6
-     - -12.0
+     - +6,695.7
+     - +10.2
+     - +15.9
 
-The failing hold is ``scan_in[0]`` to the first flop of chain 0 with a minimum external delay of
-0. A chip path to ``scan_in[0]`` with at least 25 ps of minimum delay beyond the boundary driver
-closes it.
+Sign-off's worst shift-mode hold at SS and TT is still ``scan_in[0]`` to the first flop of chain 0
+with a minimum external delay of 0, and it now passes with no delay beyond the boundary driver.
 
 Resets
 ------
@@ -367,15 +391,17 @@ Scan
 
 Eight chains are stitched on the placed database without lockup latches, and no chain mixes the
 two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
-79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r10). No chain ends on a
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r12). No chain ends on a
 synchronizer's first stage. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode``
 are on the south edge.
 
 The shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns. ``scan_en``
 is also the clock gates' test enable. The crossings keep their bounds of one period without clock
 latency, and the resets are bounded by one period without a hold check. In the func mode both test
-inputs are held at 0. The shift simulation (``tests/scan_shift``) flushes every chain on the ECO's
-netlist (r10).
+inputs are held at 0. The shift simulation (``tests/scan_shift``) flushed every chain on r10's ECO
+netlist. On r12's it did not run, because the simulation's cell models lack the SLVT clock gates
+of the own tree (``ICGx4_ASAP7_75t_SL`` and ``ICGx8DC_ASAP7_75t_SL``), so the shift of r12's
+netlist is not checked.
 
 Power
 -----
@@ -387,7 +413,7 @@ straps of each rail every 40 um along the strap, and these landings are the feed
 static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
 pin map (``signoff/power_sources.toml``).
 
-.. list-table:: Static drop (``build/reports/ir.rpt``, r10)
+.. list-table:: Static drop (``build/reports/ir.rpt``, r12)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -397,22 +423,24 @@ pin map (``signoff/power_sources.toml``).
      - Limit
      - Left for the chip
    * - VDD
-     - 16.76 mV (2.39%)
-     - 6.09 mV
+     - 16.63 mV (2.38%)
+     - 5.64 mV
      - 21 mV (3%)
-     - 4.24 mV (0.61%)
+     - 4.37 mV (0.62%)
    * - VSS
-     - 14.12 mV (2.02%)
-     - 5.35 mV
+     - 14.45 mV (2.06%)
+     - 4.95 mV
      - 21 mV (3%)
-     - 6.88 mV (0.98%)
+     - 6.55 mV (0.94%)
 
-The analysis runs at the workload's power at TT, 81.1 mW, with 3 mW on each ``fakeram_256x128``
-and 1 mW on the ``fakeram7_128x64``, so both drops are estimates. The worst VDD drop is at reorder
-bank 0's macros, and the worst VSS drop in that bank's pin channel (x = 73 um, y = 106 um).
+The analysis runs at the workload's power at TT, 77.4 mW in r12 (4.4 mW of it in the clock
+tree), with 3 mW on each ``fakeram_256x128`` and 1 mW on the ``fakeram7_128x64``. The power and
+both drops rest on the macros' typical views, so they are estimates. The worst VDD drop is at
+reorder bank 0's upper west macro (x = 62 um, y = 146 um), and the worst VSS drop in that bank's
+pin channel (x = 86 um, y = 86 um).
 
 The drops of the levels of a hierarchy add, so the specification's 3% per rail (Power grid) is
-shared between the block and the chip. With the block at 2.39% and 2.02% measured from the feed
+shared between the block and the chip. With the block at 2.38% and 2.06% measured from the feed
 points, the chip's grid and package above the feed points have the last column of the table left.
 A chip that lands on the straps at other points, or farther apart, changes the block's own figure.
 
@@ -432,13 +460,18 @@ Estimates and open points
 -------------------------
 
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
-  drop and the clock insertion and skew rest on them.
-- The timing models are optimistic at every compared port, and only fifteen ports were compared.
-  No model covers the shift mode.
+  drop and the clock arrivals at the macro pins rest on them.
+- The derated timing models are on the safe side on every compared setup and hold arc. Only the
+  minimum clock-to-output is optimistic, and the maximum clock-to-output of four compared outputs
+  is 78 to 291 ps too late for a reason not yet found (see Model against the routed block). Only
+  fifteen ports were compared, and no model covers the shift mode.
 - The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
-- Not checked: the drop of the chip's own grid, current density (the solver's per-segment currents
-  are in sign-off's ``ir/`` folder), crosstalk, pin access by the chip's router, and the chip's
-  clock tree with the block's pin as a sink.
-- r10 built the flow at 6639486 and the ECO, sign-off, views and checks at 6970678. The reports
-  and the model comparison quoted here were made afterwards from r10's files with
-  ``make reports``.
+- Not checked: the scan shift on r12's netlist (see Scan), the drop of the chip's own grid,
+  current density (the solver's per-segment currents are in sign-off's ``ir/`` folder),
+  crosstalk, pin access by the chip's router, and the chip's clock tree with the block's pin as a
+  sink.
+- r12 ran the flow, the ECO, sign-off and the own checks at ``d893494`` in a fresh clone. Its
+  floorplan check there failed on that commit's script, which followed the scan enable only
+  through ``BUFx`` cells, while the port buffers are now ``HB3xp67``. The check of ``38fe404``
+  and later follows HB cells too and passes on the same database. The views, the reports and the
+  model comparison quoted here were made after the run, at ``72df41c`` from r12's database.
