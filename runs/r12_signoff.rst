@@ -58,8 +58,7 @@ The sign-off run ended::
     SIGNOFF FAIL foc (not signed off): 25 passed; failed: routing, slack, clocks, record
 
 Both files were renewed after the run: the rows are gone from ``signoff/pending``, and
-``runs/signoff.csv`` was written by ``signoff run --record`` on r12's database at ``72df41c``
-(see below). The flow's inputs at that commit are those of ``d893494``, so a ``make signoff`` there
+``runs/signoff.csv`` was written by ``signoff run --record`` on r12's database at ``72df41c``. The flow's inputs at that commit are those of ``d893494``, so a ``make signoff`` there
 rebuilds r12's database; that run has not been made.
 
 .. list-table::
@@ -100,6 +99,15 @@ rebuilds r12's database; that run has not been made.
      - 2.38
 
 Power and IR rest on the macros' typical views and are estimates.
+
+After the run, ``signoff run signoff/foc.toml -j 7 --record`` at ``72df41c`` (pending list empty)
+on r12's ECO database and GDS wrote ``runs/signoff.csv`` and ended::
+
+    figures: ... cell_area_um2=13228 wire_length_um=5.4534e+05 power_mw=77.439 period_ns=0.90422
+      setup_slack_ns=0.006337 hold_slack_ns=0.01015 timed_endpoints=49302 ...
+    SIGNOFF PASS foc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That verdict is on r12's database at a later commit, not on a ``make signoff`` of its own.
 
 Clock tree
 ----------
