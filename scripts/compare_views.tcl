@@ -110,6 +110,9 @@ if { $side eq "block" } {
   close $stream
   exit
 }
+set optimism_max 2.0
+set pessimism_max 20.0
+set misses {}
 set stream [open $::env(COMPARE_BLOCK)]
 set block [read $stream]
 close $stream
@@ -123,5 +126,19 @@ dict for {port arcs} $figures {
     set routed [dict get $block $port $arc]
     set optimism [expr { $arc eq "clock_to_output_min" ? $model - $routed : $routed - $model }]
     puts [format "%-16s %-20s %10.1f %10.1f %+10.1f" $port $arc $routed $model $optimism]
+    if { $arc ne "clock_to_output_min" && ($optimism > $optimism_max || $optimism < -$pessimism_max) } {
+      lappend misses "$port $arc [format %+.1f $optimism]"
+    }
   }
 }
+
+# JUDGEMENT
+# Setup, hold and the late clock-to-output must lie on the safe side, less an allowance for the
+# views' own extraction against sign-off's SPEF, and no further than the pessimism bound from
+# the routed block. The early clock-to-output is printed only: the model has one arc, the late
+# one, which the integration notes describe.
+if { $misses ne {} } {
+  puts "views-compare: FAIL, [llength $misses] arcs outside +$optimism_max to -$pessimism_max ps: [join $misses {, }]"
+  exit 1
+}
+puts "views-compare: PASS, setup, hold and late clock-to-output within +$optimism_max to -$pessimism_max ps"

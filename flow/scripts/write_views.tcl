@@ -165,6 +165,16 @@ foreach command $drivers {
   eval [string map {"\\\n" " "} $command]
 }
 
+# OpenSTA keeps each net's reduced parasitics, with the port loads and drivers that were set
+# when they were first reduced. A set_load or set_driving_cell given after the first timing
+# update then changes nothing, or changes only part of the load: on r12's ls_tready, set_load 0
+# still timed the SDC's 5 fF and set_load 17.39 timed 17.4 fF of the 23.0 it meant. The
+# parasitics are read again after every such change, which took the loads as set.
+proc refresh_parasitics {} {
+  read_spef $::spef
+}
+refresh_parasitics
+
 # Timing groups with their pin, clock pin and type. The tool writes no group deeper than one
 # level.
 set pins [regexp -all -indices -inline {pin\("([^"]+)"\)} $text]
@@ -252,19 +262,25 @@ proc arc_time {pin clock type edge side} {
 
 # Clock to output
 # A timer looks the table up at the external load plus the pin's own capacitance. Each output
-# is timed without external load and at the table's largest load less that capacitance, and the
-# tool's table is stretched between the two. There is one arc, the late one, so the early clock-to-output is not in the
-# model.
+# is timed without external load and at its own table's largest load less that capacitance,
+# and the tool's table is stretched between the two. The tables' load index follows the
+# output's driver (it ends at 23.04 fF behind an HB3xp67 and at 46.08 fF or more behind larger
+# buffers), so each output takes the index of its own table. There is one arc, the late one, so
+# the early clock-to-output is not in the model.
 set table_pattern {(cell_EDGE\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\(")([^"]+)}
 set outputs [lsearch -all -inline -index 4 $arcs rising_edge]
-regexp [string map {EDGE rise} $table_pattern] $text -> - index
-set loads [split [string map {" " ""} $index] ,]
+proc table_loads {group} {
+  regexp [string map {EDGE rise} $::table_pattern] $group -> - index
+  return [split [string map {" " ""} $index] ,]
+}
 set times {}
 foreach step {0 1} {
   foreach arc $outputs {
     lassign $arc first last pin related type capacitance
+    set loads [table_loads [string range $text $first $last]]
     set_load [expr { $step * ([lindex $loads end] - $capacitance) }] [get_ports $pin]
   }
+  refresh_parasitics
   foreach arc $outputs {
     lassign $arc first last pin related type
     set group [string range $text $first $last]
@@ -299,6 +315,7 @@ foreach arc [lreverse $arcs] {
       }
       set pattern [string map [list EDGE $edge] $table_pattern]
       regexp $pattern $group -> - index values
+      set loads [split [string map {" " ""} $index] ,]
       set values [split [string map {" " ""} $values] ,]
       lassign [dict get $times [list $first $edge]] low high
       set base [table_value $loads $values $capacitance]
