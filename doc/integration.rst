@@ -8,13 +8,12 @@ below into ``build/views/`` and the reports quoted here into ``build/reports/`` 
 ``build/own_checks/``. The ports, formats and registers are in the interface document, and the
 structure and the floorplan in the specification.
 
-Every figure in these notes comes from run r12 (``runs/r12_signoff.rst``), a whole
-``make signoff`` from a clean checkout of ``d893494``, on the ECO's database ``7_eco.odb``. The
-tables name the report that gave them, so that a later run replaces them table by table. r12 meets
-every clock tree target, and setup and hold pass in both modes at every corner. The router left
-no marker, since the two macros of a column now stand 0.96 um apart. Its sign-off command failed
-only because the pending list and the recorded figures were still r10's. Both were renewed from
-r12's database, but the command has not run again since, so the block is not yet signed off.
+Every figure in these notes comes from run r13 (``runs/r13_release.rst``), a whole
+``make signoff`` from a clean checkout of ``b0982bb``, on the ECO's database ``7_eco.odb``. The
+tables name the report that gave them, so that a later run replaces them table by table. r13
+passed sign-off and every own check. It meets every clock tree target, setup and hold pass in
+both modes at every corner, and the router left no marker. Its flow inputs are those of r12, and
+its ECO database is the same file as r12's.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -43,7 +42,7 @@ on the edge, 0.024 um wide (the layer's minimum) and 0.4 um deep, on M4 on the w
 and on M5 on the north and south edges. Positions are the pin centres along the edge, from the
 south (west and east edges) or from the west (north and south edges).
 
-.. list-table:: Pin map (``foc.lef``, r12)
+.. list-table:: Pin map (``foc.lef``, r13)
    :header-rows: 1
    :widths: 10 8 37 45
 
@@ -91,10 +90,10 @@ on the north edge.
 Layers and blockages
 --------------------
 
-Signals are routed on M2 to M7 (r12 wire length 142,010 um on M2, 215,970 on M3, 71,043 on M4,
+Signals are routed on M2 to M7 (r13 wire length 142,010 um on M2, 215,970 on M3, 71,043 on M4,
 40,326 on M5, 71,102 on M6 and 4,889 on M7, sign-off's routing figures). The grid uses M1 and M2
 follow-pins, M5 vertical straps, M6 horizontal and M7 vertical straps. Nothing lies above M7 in
-the database or the GDS (``scripts/layer_check.py``, r12).
+the database or the GDS (``scripts/layer_check.py``, r13).
 
 The abstract obstructs M1 to M7 over the whole outline, and the chip's stack also ends at M7, so
 no chip route may cross the block on any layer. Chip wires reach the signal pins from outside the
@@ -108,7 +107,7 @@ Clocks
 asynchronous, and every crossing is inside the block. The ``core_clk`` tree is the block's own
 (specification, Clock tree). Its spine of SLVT repeaters runs on M6 and M7 from the pin through
 the estimator, bank 0 and bank 1 channels to the east region, and 97.5% of the 474.4 um of trunk
-wire lies on those layers (clock tree check of ``cf9bf1c`` on r12's database, in the run record).
+wire lies on those layers (``scripts/clock_tree_check.tcl``, r13).
 
 Insertion is counted from the edge at the ``core_clk`` pin, with the pin driven by the boundary
 driver (``BUFx2_ASAP7_75t_R``), and each sink's arrival is taken midway between its early and late
@@ -116,7 +115,7 @@ value, so the 5% derates are not in it. The chip's tree should treat the pin as 
 insertion below and carry the block's skew in its own skew budget for paths that cross the
 boundary.
 
-.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r12)
+.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r13)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -170,7 +169,7 @@ boundary driver gives into the pin's net, which carries only the first spine rep
 The timing models carry the same tree as clock tree paths on the clock pins, without the driver
 (input slew 0). Their minimum and maximum rise values are 223.8 and 291.0 ps at SS, 179.8 and
 232.1 ps at TT and 156.7 and 202.2 ps at FF for ``core_clk``, and 65.5 and 73.3 ps, 49.6 and
-56.1 ps, 40.3 and 46.2 ps for ``ring_clk`` (``foc_*.lib``, r12).
+56.1 ps, 40.3 and 46.2 ps for ``ring_clk`` (``foc_*.lib``, r13).
 
 Port timing
 -----------
@@ -178,7 +177,7 @@ Port timing
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in both modes.
 Sign-off holds the block to this boundary, so a weaker driver or a larger load is outside what
 was checked, although the models' output tables run to 92.16 fF (to 23.04 fF for 45 of the 62
-outputs in r12). The budgets are the time left outside the block and count from the mean clock
+outputs in r13). The budgets are the time left outside the block and count from the mean clock
 arrival at the block's registers. The SDC takes a register nearest that mean as the reference pin
 of each external delay.
 
@@ -232,17 +231,20 @@ writes the result over the tool's value:
   It is taken off at its early figure and added back at its late one, so the spread between the
   two is left in the values on the safe side.
 - An output's table is looked up at the external load plus the pin's own capacitance (up to
-  38 fF), and the script fits the table to the block at no external load and at the table's
-  largest load.
+  38 fF), and the script fits the table to the block at no external load and at the largest load
+  of that output's own table. The SPEF is read again after every change of the ports' loads or
+  drivers, because OpenSTA keeps each net's reduced parasitics with the loads that were set when
+  it first timed the block.
 - The reset ports' setup values carry the SDC's bound of one core period from the port, with
-  the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r12), instead
-  of a recovery check against the tree.
+  the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r13), instead
+  of a recovery check against the tree. Against the 10 ns ``ring_clk`` the same bound reads as a
+  setup value of 9.37 ns for ``core_rst_n`` and 9.25 ns for ``ring_rst_n`` at SS.
 
-For r12's database the retiming moved the tool's values by +27.1 to +82.0 ps on the
-clock-to-output and +19.9 to +36.0 ps on hold at SS, and by +9.4 to +38.9 ps and +9.7 to
-+19.6 ps at FF. The clock tree paths on the clock pins stay as the tool writes them. On two
-threads a corner's session took about five minutes, extraction included (297 s at SS, 313 s at
-TT and 323 s at FF, ``views/logs``, r12).
+In r13 the retiming moved the tool's values by -13.7 to +21.1 ps on the clock-to-output and
++19.9 to +36.0 ps on hold at SS, and by -13.9 to +9.5 ps and +9.7 to +19.6 ps at FF. The clock
+tree paths on the clock pins stay as the tool writes them. On eight threads a corner's session
+took about five minutes, extraction included (309 s at SS, 310 s at
+TT and 326 s at FF, ``views/logs``, r13).
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +259,7 @@ ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``de
 ``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
 less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r12)
+.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r13)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -274,13 +276,13 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - -3.6 to -0.8
      - -2.6 to -0.3
    * - ``core_clk`` outputs, maximum clock-to-output
-     - -291.4 to -15.7
-     - -187.6 to -9.9
-     - -130.1 to -6.6
+     - -3.6 to -2.6
+     - -2.0 to -1.2
+     - -1.2 to -0.5
    * - ``core_clk`` outputs, minimum clock-to-output
-     - +71.3 to +301.4
-     - +50.3 to +212.9
-     - +39.2 to +160.5
+     - +61.1 to +76.0
+     - +42.9 to +54.6
+     - +33.5 to +43.2
    * - ``ring_clk`` inputs, setup
      - -6.4
      - -4.0 to -3.1
@@ -290,43 +292,48 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - -8.6 to -5.2
      - -7.7 to -4.4
    * - ``ring_out_valid``, maximum and minimum
-     - -11.4, +43.7
-     - -6.3, +29.1
-     - -3.4, +21.0
+     - -1.1, +35.5
+     - +0.4, +23.6
+     - +1.0, +17.2
 
-The compared arcs start or end at flops and pass no macro, so they are not estimates. Every setup
-and hold figure is below zero, so the derated models are on the safe side on every compared setup
-and hold arc. The closest, ``out_tready`` hold at FF (-0.3 ps), is smaller than the difference
-between the views' own extraction and sign-off's SPEF (0.8 ps on the worst setup path at SS).
-Models with the tool's values alone were optimistic on every compared check in r10's comparison,
-by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on their hold at SS.
+The compared arcs start or end at flops and pass no macro, so they are not estimates. The
+comparison fails when a setup, hold or maximum clock-to-output figure is more than 2 ps
+optimistic, the allowance for the views' own extraction against sign-off's SPEF (0.8 ps on the
+worst setup path at SS), or more than 20 ps pessimistic. All three corners pass. Every setup and
+hold figure is below zero, so the models are on the safe side there. The closest is
+``out_tready`` hold at FF (-0.3 ps). The maximum clock-to-output lies within 3.6 ps of the block
+at every corner, and ``ring_out_valid`` is 0.4 ps (TT) and 1.0 ps (FF) on the optimistic side,
+inside the allowance. Models with the tool's values alone were optimistic on every compared check
+in r10's comparison, by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on
+their hold at SS.
 
-The maximum clock-to-output is 3 to 16 ps on the safe side on ``bin_tready`` and
-``ring_out_valid``. On ``ls_tready``, ``desc_tready``, ``out_tdata[0]`` and ``out_tvalid`` the
-model's arc is 78 to 291 ps later than the block, and the cause has not been found. These four
-are among the 45 outputs whose tables run only to 23.04 fF, and at SS the table of ``ls_tready``
-rises by about 27 ps per fF. The chip's setup on paths from those outputs is pessimistic by that
-amount, and in r10 it was not.
+Up to r12 the view script fitted every output's table between the loads of the first table in the
+file (up to 92.16 fF) and set those loads after the first timing update, which OpenSTA's reduced
+parasitics did not follow. The maximum clock-to-output of ``ls_tready``, ``desc_tready``,
+``out_tdata[0]`` and ``out_tvalid``, whose tables end at 23.04 fF, then came out 174 to 291 ps
+late at SS. ``b0982bb`` fits each table over its own loads and reads the SPEF again after every
+load change, and the comparison now fails on such a model (it fails on r12's SS model at four
+arcs).
 
 Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
 the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
 OpenSTA did not take the smaller of two parallel arcs in the wrapper. The chip should therefore
-time hold on paths from the block's outputs with the minimum clock-to-output taken 302 ps below
-the model's arc at SS, 213 ps at TT and 161 ps at FF (72, 51 and 40 ps on ``bin_tready``), or
+time hold on paths from the block's outputs with the minimum clock-to-output taken 76 ps below
+the model's arc at SS, 55 ps at TT and 43 ps at FF (36, 24 and 17 ps on ``ring_out_valid``), or
 time that boundary flat (``foc.v`` with the corner's SPEF).
 
 Timing at hand-off
 ------------------
 
 ``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
-corner a session, with the kit's Liberty as the views read it. On r12's database setup and the
-func mode's hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.7 to 12.2 ps better
+corner a session, with the kit's Liberty as the views read it. In r13 setup and the func mode's
+hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.7 to 12.2 ps better
 than sign-off's. On r10's database that difference was traced to sign-off dropping the ``when``
 condition of the clock gates' falling clock arc, so that it takes an earlier reference register
-for the shift mode's port budgets. It has not been traced again on r12's. We quote sign-off's
+for the shift mode's port budgets. It has not been traced again since. We quote sign-off's
 figure.
 
-.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r12)
+.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r13)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -391,18 +398,16 @@ Scan
 
 Eight chains are stitched on the placed database without lockup latches, and no chain mixes the
 two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
-79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r12). No chain ends on a
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r13). No chain ends on a
 synchronizer's first stage. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode``
 are on the south edge.
 
 The shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns. ``scan_en``
 is also the clock gates' test enable. The crossings keep their bounds of one period without clock
 latency, and the resets are bounded by one period without a hold check. In the func mode both test
-inputs are held at 0. In r12's run the shift simulation (``tests/scan_shift``) could not compile
-the netlist, because the cell models lacked the SLVT clock gates of the own tree
-(``ICGx4_ASAP7_75t_SL`` and ``ICGx8DC_ASAP7_75t_SL``). With the models added at ``1536f57`` it
-walked a one through all eight chains of r12's ECO netlist without error, and failed on a copy
-with one cut chain.
+inputs are held at 0. In r13 the shift simulation (``tests/scan_shift``) walked a one through
+all eight chains of the ECO netlist without error, and failed on a copy with one cut chain, as it
+must.
 
 Power
 -----
@@ -414,7 +419,7 @@ straps of each rail every 40 um along the strap, and these landings are the feed
 static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
 pin map (``signoff/power_sources.toml``).
 
-.. list-table:: Static drop (``build/reports/ir.rpt``, r12)
+.. list-table:: Static drop (``build/reports/ir.rpt``, r13)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -434,7 +439,7 @@ pin map (``signoff/power_sources.toml``).
      - 21 mV (3%)
      - 6.55 mV (0.94%)
 
-The analysis runs at the workload's power at TT, 77.4 mW in r12 (4.4 mW of it in the clock
+The analysis runs at the workload's power at TT, 77.4 mW in r13 (4.4 mW of it in the clock
 tree), with 3 mW on each ``fakeram_256x128`` and 1 mW on the ``fakeram7_128x64``. The power and
 both drops rest on the macros' typical views, so they are estimates. The worst VDD drop is at
 reorder bank 0's upper west macro (x = 62 um, y = 146 um), and the worst VSS drop in that bank's
@@ -462,15 +467,15 @@ Estimates and open points
 
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
   drop and the clock arrivals at the macro pins rest on them.
-- The derated timing models are on the safe side on every compared setup and hold arc. Only the
-  minimum clock-to-output is optimistic, and the maximum clock-to-output of four compared outputs
-  is 78 to 291 ps too late for a reason not yet found (see Model against the routed block). Only
-  fifteen ports were compared, and no model covers the shift mode.
+- The derated timing models are on the safe side on every compared setup and hold arc, and their
+  maximum clock-to-output lies within 3.6 ps of the block (1.0 ps optimistic at most). The
+  minimum clock-to-output is optimistic by up to 76 ps at SS, since a model has one arc per
+  output (see Model against the routed block). Only fifteen ports were compared, and no model
+  covers the shift mode.
 - The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
 - Not checked: the drop of the chip's own grid,
   current density (the solver's per-segment currents are in sign-off's ``ir/`` folder),
   crosstalk, pin access by the chip's router, and the chip's clock tree with the block's pin as a
   sink.
-- r12 ran the flow, the ECO, sign-off and the own checks at ``d893494`` in a fresh clone. The
-  views, the reports and the model comparison quoted here were made after the run, at
-  ``72df41c``, from r12's database, and the scan shift simulation at ``1536f57``.
+- r13 ran the flow, the ECO, sign-off, the own checks, the views and the reports at ``b0982bb``
+  in a fresh clone.

@@ -169,3 +169,27 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (router), deck clean
      - 102,886 / 13,228
+   * - probe_scan_order
+     - c7b686d (probe), r12's tree stage
+     - scan chains re-stitched by clock leaf on r12's ``4_cts.odb``, the flow's repair, placement parasitics
+     - -13.56 by leaf, -13.72 by location (after repair)
+     - -0.097 by leaf, -0.100 by location
+     - -3.04 (FF, first flop of chain 2, both orders)
+     - not run
+     - not run
+     - 10,329 by leaf, 10,595 by location (396 and 963 at a 0 ps margin)
+     - not run
+     - not run
+     - not recorded
+   * - r13_release
+     - b0982bb
+     - ``make signoff`` from a clean checkout at one commit, whole sign-off run, then ``--release``
+     - +6.3 (extracted, signoff)
+     - 0
+     - +10.2 (FF, func and shift)
+     - 308.5
+     - 58.4
+     - 10,808
+     - 0
+     - 0 (router), deck clean
+     - 102,886 / 13,228

@@ -7,45 +7,43 @@ one subcarrier per cycle. It also tracks every user's offset from the channel es
 estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
 macros, `ITERATIONS` = 1.
 
-The block is routed to GDS, and `make signoff` rebuilt it from a clean checkout at one commit
-(run r12, d893494). On r12's database every design check of `signoff` and every own check
-passes. The block is still **not signed off**: r12's own sign-off verdict was FAIL, because the
-commit it ran at still listed r10's misses in `signoff/pending` and r10's figures in
-`runs/signoff.csv`, and its scan shift simulation had no model of the resized clock gates. All
-three are fixed in later commits, but no `make signoff` has run at one of them (see Release 1.0).
+The block is routed to GDS and signed off. `make signoff` from a clean checkout at b0982bb
+(run r13) ended in SIGNOFF PASS, and every own check passed. `signoff run signoff/foc.toml
+--release` on the same database and commit ended in SIGNOFF PASS as well. This is release 1.0.
 
-![Routed block, run r12](runs/r12_signoff_small.png)
+![Routed block, run r13](runs/r13_release_small.png)
 
 ## Targets and results
 
-Figures from r12 (`make signoff` from a clean checkout at d893494, RTL of 953fd2f) unless the row
+Figures from r13 (`make signoff` from a clean checkout at b0982bb, RTL of 953fd2f) unless the row
 says otherwise. Power, IR and the clock figures at the macro pins rest on the macros' typical
 views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff, r12, d893494 |
-| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r12, d893494 |
-| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +6.3 / +172.2 / +237.7 ps | signoff, r12, d893494 |
-| hold slack, func, SS / TT / FF | 0 ps | +37.9 / +25.7 / +10.2 ps | signoff, r12, d893494 |
-| hold slack, shift, SS / TT / FF | 0 ps | +31.8 / +22.5 / +10.2 ps | signoff, r12, d893494 |
-| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 308.5 / 242.2 / 208.5 ps | scripts/clock_tree_check.tcl, r12, d893494 |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff, r13, b0982bb |
+| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r13, b0982bb |
+| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +6.3 / +172.2 / +237.7 ps | signoff, r13, b0982bb |
+| hold slack, func, SS / TT / FF | 0 ps | +37.9 / +25.7 / +10.2 ps | signoff, r13, b0982bb |
+| hold slack, shift, SS / TT / FF | 0 ps | +31.8 / +22.5 / +10.2 ps | signoff, r13, b0982bb |
+| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 308.5 / 242.2 / 208.5 ps | scripts/clock_tree_check.tcl, r13, b0982bb |
 | clock skew, SS / TT / FF | 80 ps | 58.4 / 44.8 / 39.1 ps | same |
-| port registers from the mean arrival, SS / TT / FF | 45 ps | 20.4 / 13.5 / 15.6 ps (own script); 20.5 ps at SS (signoff) | r12, d893494 |
-| slew on the clock tree at TT | 60 ps | 59.4 ps on every pin of the tree (own script), 59.0 ps on clock pins (signoff) | r12, d893494 |
-| clock trunk on M6 and M7 | the spine's long runs | 97.5% of 474.4 um of spine wire | scripts/clock_tree_check.tcl at cf9bf1c on r12's database |
-| placed standard cells | about 90,000 before hold repair (planned at 50,000 originally) | 102,886, of them 10,808 hold cells; 92,078 without them | signoff, scripts/hold_buffers.tcl, r12 |
-| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um) | signoff, r12, d893494 |
-| starting utilization | 52% | 52.7% at floorplan | scripts/check_floorplan.py, r12 |
-| SLVT share | at most 32% of cells | 15.5% (15,925 of 102,886) | scripts/cell_check.py, r12, d893494 |
-| static IR drop | 3% per rail | 2.38% VDD | signoff, r12, d893494 |
-| power, workload at TT | | 77.4 mW, of it 4.4 mW in the clock tree | signoff, r12, d893494 |
-| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r12, d893494 |
-| DRC, LVS | clean | deck clean, LVS pass, no router marker | signoff, r12, d893494 |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the six survivors change nothing observable (below) | signoff, r12, d893494 |
-| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r12, d893494 |
-| scan shift, every chain | flushes | in r12's `make signoff` it could not compile the netlist (no model of the resized gates); with the models of 1536f57, pass on r12's ECO netlist, all 8 chains, and fail with one cut chain | tests/scan_shift, r12's netlist |
-| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff, r12, d893494 |
+| port registers from the mean arrival, SS / TT / FF | 45 ps | 20.4 / 13.5 / 15.6 ps (own script); 20.5 ps at SS (signoff) | r13, b0982bb |
+| slew on the clock tree at TT | 60 ps | 59.4 ps on every pin of the tree (own script), 59.0 ps on clock pins (signoff) | r13, b0982bb |
+| clock trunk on M6 and M7 | the spine's long runs | 97.5% of 474.4 um of spine wire | scripts/clock_tree_check.tcl, r13, b0982bb |
+| placed standard cells | about 90,000 before hold repair (planned at 50,000 originally) | 102,886, of them 10,808 hold cells; 92,078 without them | signoff and scripts/hold_buffers.tcl, r13, b0982bb |
+| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um) | signoff, r13, b0982bb |
+| starting utilization | 52% | 52.7% at floorplan | scripts/check_floorplan.py, r13, b0982bb |
+| SLVT share | at most 32% of cells | 15.5% (15,925 of 102,886) | scripts/cell_check.py, r13, b0982bb |
+| static IR drop | 3% per rail | 2.38% VDD | signoff, r13, b0982bb |
+| power, workload at TT | | 77.4 mW, of it 4.4 mW in the clock tree | signoff, r13, b0982bb |
+| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r13, b0982bb |
+| DRC, LVS | clean | deck clean, LVS pass, no router marker | signoff, r13, b0982bb |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the six survivors change nothing observable (below) | signoff, r13, b0982bb |
+| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r13, b0982bb |
+| scan shift, every chain | flushes | pass: all 8 chains of the ECO netlist flush a walking one; the copy with one cut chain fails | tests/scan_shift, r13, b0982bb |
+| Liberty models against the routed block | setup, hold and late clock-to-output within +2 / -20 ps | pass at SS, TT and FF; worst +1.0 ps (ring_out_valid, FF) | make reports, r13, b0982bb |
+| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff, r13, b0982bb |
 
 The planned size was corrected from the requirements' estimate of 50,000 placed instances to the
 measured one, about 90,000 before hold repair (84,168 synthesized, 91,412 placed; unit counts in
@@ -53,32 +51,24 @@ runs/r01). Hold cells are counted apart in every run.
 
 ## Release 1.0
 
-The release run is r12: `make signoff` from a clean checkout at d893494, eight threads, started
-with an empty `build/` and not touched while it ran (runs/r12_signoff.rst). It ended in
-SIGNOFF FAIL with 25 groups passed. What failed, and what was done about it:
+The release run is r13: `make signoff` from a clean checkout at b0982bb, eight threads, started
+with an empty `build/` and not touched while it ran (runs/r13_release.rst). `signoff` ended in
+SIGNOFF PASS with 29 groups passed (frozen, antenna, rebuilt, levels and faults not
+applicable), and the own checks, the hand-off views and the reports passed in the same run.
+`signoff/pending` is empty. The flow repeated r12 exactly: the ECO's database is the same file,
+so every figure of `runs/signoff.csv` (written by `signoff run --record` on r12's database at
+72df41c) is r13's figure, and the record group passed on it. `make signoff` runs the command
+without `--record`, and `signoff` takes `--record` only in a run of its own.
 
-- `slack`, `clocks`, `routing`: every item of the design passed, and each group failed only
-  because `signoff/pending` at d893494 still held r10's rows for shift hold, port skew, clock-pin
-  slew and the six M4 markers, which r12 no longer has. The rows were removed at 72df41c.
-- `record`: cell area (13,228 against 13,764 um2), hold slack (+10.2 against -24.6 ps) and power
-  (77.4 against 81.1 mW) moved beyond 2% of r10's figures in `runs/signoff.csv`.
-  `signoff run --record` on r12's database at 72df41c renewed the file. That run, with the
-  emptied pending list, ended in SIGNOFF PASS (28 groups passed; record, frozen, antenna,
-  rebuilt, levels and faults not applicable), but it judged r12's database at a later commit,
-  not a `make signoff` of its own, so it does not sign the block off.
-- Own scan shift simulation: Icarus could not compile r12's netlist, because `tb/models` modelled
-  only the synthesized `ICGx1_ASAP7_75t_R` and the tree resizes the gates to `ICGx4` and
-  `ICGx8DC` in SLVT. The models came at 1536f57; on r12's netlist that simulation
-  flushes all eight chains, and fails on the copy with one cut chain, as it must.
-  Every other own check passed in the run.
+`signoff run signoff/foc.toml --release -j 7` ran in a second clone of b0982bb on copies of
+r13's ECO database, GDS and synthesized netlist, beside r13's own sign-off run, and ended in
+SIGNOFF PASS under the release bars with nothing open (29 groups passed, the same five not
+applicable). Block `foc` is signed off at b0982bb as release 1.0. Every target of the table above
+is met; the open points below are limits of the hand-off views and of the flow, not misses.
 
-`signoff run --release` was not run, since no whole run has passed. `signoff/pending` is empty.
-The flow's inputs at the current commit are those of d893494, so the next `make signoff`
-should rebuild r12's database with the renewed files; that run is the one that can sign the
-block off. The hand-off views in `build/views/` of r12 were written by the view script of
-d893494. The views, the IR and timing reports and the integration notes quoted in
-`doc/integration.rst` were made afterwards from r12's database with the scripts of 72df41c
-(`make views`, `make reports`), whose Liberty models carry the constraints' derates.
+The hand-off views, the IR and timing reports and the comparison of the Liberty models with the
+routed block in `doc/integration.rst` come from r13 (`build/views/`, `build/reports/`, excerpts
+in runs/r13_release.rst).
 
 ## RTL freeze
 
@@ -105,16 +95,18 @@ project. The other four rest on reading alone.
 
 ## What is open
 
-- No `make signoff` has passed at one commit (Release 1.0 above).
-- Clock-to-output of the Liberty models: a model has one arc per output, and on r12, whose port
-  buffers are all `HB3xp67`, that arc is 120 to 290 ps above the block at SS on most outputs, so
-  the minimum is that much too kind (runs/r12_reports.rst). The chip must time the outputs flat
-  until the port buffers (for example `BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L`) or
-  the model's output tables are mended; input setup and hold are conservative by 1 to 11 ps.
+- Each output of the Liberty models has one arc, the late clock-to-output, which the chip's timer
+  also takes as the early one. On r13 the early clock-to-output of the compared outputs is 36 to
+  76 ps below the model's arc at SS, so the chip must time hold on paths from the block's outputs
+  with that margin or flat (doc/integration.rst, Model against the routed block). Up to r12 the
+  view script also stretched four compared outputs' tables 174 to 291 ps too high (one load index
+  for all outputs, and loads set after the first timing update); b0982bb mended it.
+- Hold repair works to a 20 ps margin, and that margin, not the clock skew, sets most of the
+  10,808 hold cells: on r12's tree the flow's repair inserted 10,595 at 20 ps and 963 at 0 ps
+  (runs/probe_scan_order.rst). Ordering the scan chains by the tree's leaves saved only 266 cells
+  at 20 ps. Neither change is in the flow.
 - The ECO's cell path (`ECO_CELLS=1`) still does not route clean: on r12's database the router
-  swung between 3 and 11 markers after 36 iterations (runs/r12_signoff.rst). r12 needed no cell.
-- Nine in ten hold cells sit on scan paths (9,867 of 10,808). Ordering the chains by the tree's
-  leaves was not tried.
+  swung between 3 and 11 markers after 36 iterations (runs/r12_signoff.rst). r13 needed no cell.
 - CI with all 15 cores has not been timed (18.1 minutes with seven, below).
 
 ## Repository
@@ -178,7 +170,7 @@ the hand-off views (`build/views/`: LEF, GDS, netlist, Liberty and SPEF at SS, T
 SDCs) and the hand-off reports (`make reports`, `build/reports/`: static IR drop per rail with
 its worst instances and feed points, worst setup and hold paths and a summary per mode and
 corner, and the Liberty models timed against the routed block). Every step after the ECO runs
-even when an earlier one misses, and the target fails if any did. r12 took 4 hours 36 minutes:
-3 hours 27 minutes of flow, 5 minutes of ECO, 42 minutes of sign-off and about 20 minutes of own
-checks and views; the reports were not part of its commit. `doc/integration.rst` holds the notes
-for the chip team, and runs/r12_reports.rst short excerpts of the reports.
+even when an earlier one misses, and the target fails if any did. r13 took 5 hours 7 minutes:
+3 hours 17 minutes of flow, 4 minutes of ECO, 54 minutes of sign-off (beside the release run on
+seven cores) and 53 minutes of own checks, views and reports. `doc/integration.rst` holds the
+notes for the chip team, and runs/r13_release.rst short excerpts of the reports.
