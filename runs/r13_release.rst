@@ -55,7 +55,12 @@ The command passed every group::
 Every figure of ``runs/signoff.csv`` equals this run's figure, since the file was written by
 ``signoff run --record`` on r12's database, which is the same file as r13's. ``make signoff`` runs
 the command without ``--record``, and ``signoff`` refuses ``--record`` together with
-``--release``.
+``--release``. ``signoff run signoff/foc.toml --record -j 6`` then ran on its own from 00:56 to
+01:49, in the release run's clone of ``b0982bb`` on the same copies, and wrote a
+``runs/signoff.csv`` identical to the committed one::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS foc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Release
 -------

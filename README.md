@@ -57,8 +57,9 @@ SIGNOFF PASS with 29 groups passed (frozen, antenna, rebuilt, levels and faults 
 applicable), and the own checks, the hand-off views and the reports passed in the same run.
 `signoff/pending` is empty. The flow repeated r12 exactly: the ECO's database is the same file,
 so every figure of `runs/signoff.csv` (written by `signoff run --record` on r12's database at
-72df41c) is r13's figure, and the record group passed on it. `make signoff` runs the command
-without `--record`, and `signoff` takes `--record` only in a run of its own.
+72df41c) is r13's figure, and the record group passed on it. `signoff` takes `--record` only in
+a run of its own: `signoff run --record` at b0982bb on copies of r13's database ended in
+SIGNOFF PASS and wrote the same file again.
 
 `signoff run signoff/foc.toml --release -j 7` ran in a second clone of b0982bb on copies of
 r13's ECO database, GDS and synthesized netlist, beside r13's own sign-off run, and ended in
