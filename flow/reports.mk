@@ -61,9 +61,10 @@ $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS), \
 
 # LIBERTY VIEWS AGAINST THE BLOCK
 # The routed block and the view's model are timed on a few port arcs with the same clocks,
-# driver and load, the block in one session and the model in another.
+# driver and load, the block in one session and the model with its min view in another.
 define reports_compare
-$(REPORTS_DIR)/views_compare_$(1).rpt: $(REPORTS_VIEWS)/foc_$(2).lib $(REPORTS_ODB) \
+$(REPORTS_DIR)/views_compare_$(1).rpt: $(REPORTS_VIEWS)/foc_$(2).lib $(REPORTS_VIEWS)/foc_$(2)_min.lib \
+		$(REPORTS_ODB) \
 		$(REPORTS_SIGNOFF)/parasitics/$(1).spef $(REPORTS_CONSTRAINTS)/func.sdc $(REPORTS_COMPARE_SCRIPT)
 	mkdir -p $(REPORTS_DIR)/logs $(REPORTS_DIR)/work
 	COMPARE_SIDE=block COMPARE_CORNER=$(1) COMPARE_PLATFORM=$(VIEWS_PLATFORM) \
@@ -75,6 +76,7 @@ $(REPORTS_DIR)/views_compare_$(1).rpt: $(REPORTS_VIEWS)/foc_$(2).lib $(REPORTS_O
 		{ tail -20 $(REPORTS_DIR)/logs/views_compare_$(1)_block.log; exit 1; }
 	COMPARE_SIDE=model COMPARE_CORNER=$(1) COMPARE_PLATFORM=$(VIEWS_PLATFORM) \
 	COMPARE_LIBS='$(call views_libs,$(1))' COMPARE_LIB=$(REPORTS_VIEWS)/foc_$(2).lib \
+	COMPARE_MIN_LIB=$(REPORTS_VIEWS)/foc_$(2)_min.lib \
 	COMPARE_WORK=$(REPORTS_DIR)/work COMPARE_BLOCK=$(REPORTS_DIR)/work/compare_block_$(1).txt \
 	sta -no_init -no_splash -exit $(REPORTS_COMPARE_SCRIPT) \
 		> $(REPORTS_DIR)/logs/views_compare_$(1)_model.log 2>&1 || \

@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 VIEWS_CORNERS := ss tt ff
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/foc,.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner)_min.lib _$(corner).spef))
 
 # LIBERTY BY CORNER
 # The kit's file names and dates as the platform lists them, in every flavour the flow uses.
@@ -36,17 +36,23 @@ views-check:
 
 # TIMING VIEWS
 # One corner a session, since with several loaded the fast view would get the slow corner's
-# clock-to-output.
-$(VIEWS_DIR)/foc_%.lib $(VIEWS_DIR)/foc_%.spef: $(VIEWS_ODB) $(VIEWS_SCRIPT) \
-		$(VIEWS_CONSTRAINTS)/func.sdc
+# clock-to-output. Each session writes the corner's model, its min view (the same model with the
+# early clock-to-output) and its SPEF.
+define views_timing
+$(VIEWS_DIR)/foc_$(1).lib $(VIEWS_DIR)/foc_$(1)_min.lib $(VIEWS_DIR)/foc_$(1).spef &: $(VIEWS_ODB) \
+		$(VIEWS_SCRIPT) $(VIEWS_CONSTRAINTS)/func.sdc
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_CORNER=$* \
-	VIEWS_LIBS='$(call views_libs,$(shell echo $* | tr a-z A-Z))' \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_PLATFORM=$(VIEWS_PLATFORM) VIEWS_CORNER=$(1) \
+	VIEWS_LIBS='$$(call views_libs,$(2))' \
 	VIEWS_SDC=$(VIEWS_CONSTRAINTS)/func.sdc VIEWS_WORK=$(VIEWS_DIR)/work \
-	VIEWS_LIB=$(VIEWS_DIR)/foc_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/foc_$*.spef \
-	$(VIEWS_SESSION) > $(VIEWS_DIR)/logs/foc_$*.log 2>&1 || \
-	{ tail -20 $(VIEWS_DIR)/logs/foc_$*.log; rm -f $(VIEWS_DIR)/foc_$*.lib $(VIEWS_DIR)/foc_$*.spef; exit 1; }
-	grep -E '^(constraints|parasitics|worst|derated|timing model|elapsed)' $(VIEWS_DIR)/logs/foc_$*.log
+	VIEWS_LIB=$(VIEWS_DIR)/foc_$(1).lib VIEWS_MIN_LIB=$(VIEWS_DIR)/foc_$(1)_min.lib \
+	VIEWS_SPEF=$(VIEWS_DIR)/foc_$(1).spef \
+	$(VIEWS_SESSION) > $(VIEWS_DIR)/logs/foc_$(1).log 2>&1 || \
+	{ tail -20 $(VIEWS_DIR)/logs/foc_$(1).log; \
+	  rm -f $(VIEWS_DIR)/foc_$(1).lib $(VIEWS_DIR)/foc_$(1)_min.lib $(VIEWS_DIR)/foc_$(1).spef; exit 1; }
+	grep -E '^(constraints|parasitics|worst|derated|timing model|elapsed)' $(VIEWS_DIR)/logs/foc_$(1).log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
 
 # ABSTRACT AND NETLIST
 # Any corner's Liberty tells which cells are physical only.

@@ -152,6 +152,50 @@ def sdc_misses(path, ports):
     return misses
 
 
+# A corner's min view is its model with the early clock-to-output: the two files may differ only
+# in the library's name and in the values of the clock-to-output tables, and no early value may
+# lie above the late one at the same index.
+def min_view_faults(model_path, min_path, corner):
+    model = model_path.read_text().splitlines()
+    early = min_path.read_text().splitlines()
+    name = min_path.name
+    if len(model) != len(early):
+        return [f"{name}: {len(early)} lines against {len(model)} in {model_path.name}"], ""
+    faults, tables, gaps = [], 0, []
+    group = None
+    for number, (late_line, early_line) in enumerate(zip(model, early), start=1):
+        opening = re.match(r"\s*(\w+)\s*\(.*\)\s*\{\s*$", late_line)
+        if opening:
+            group = opening.group(1)
+        if late_line == early_line:
+            continue
+        if (number == 1 and late_line == f"library ({DESIGN}_{corner}) {{"
+                and early_line == f"library ({DESIGN}_{corner}_min) {{"):
+            continue
+        late_values = re.fullmatch(r'\s*values\("([^"]+)"\);', late_line)
+        early_values = re.fullmatch(r'\s*values\("([^"]+)"\);', early_line)
+        if group not in ("cell_rise", "cell_fall") or not late_values or not early_values:
+            faults.append(f"{name}: line {number} differs from {model_path.name} outside "
+                          f"the clock-to-output tables")
+            continue
+        late = [float(value) for value in late_values.group(1).split(",")]
+        low = [float(value) for value in early_values.group(1).split(",")]
+        if len(late) != len(low):
+            faults.append(f"{name}: line {number} has {len(low)} values against {len(late)}")
+            continue
+        above = [index for index in range(len(late)) if low[index] > late[index] + 1e-3]
+        if above:
+            faults.append(f"{name}: line {number} has early clock-to-output above the late one "
+                          f"at index {above[0] + 1}")
+        tables += 1
+        gaps += [late[index] - low[index] for index in range(len(late))]
+    if not tables:
+        faults.append(f"{name}: no clock-to-output table differs from {model_path.name}")
+    summary = (f"{name}: min view of {model_path.name}, {tables} clock-to-output tables, "
+               f"early {min(gaps):.1f} to {max(gaps):.1f} ps below late") if gaps else ""
+    return faults, summary
+
+
 def compare(label, ports, reference):
     faults = []
     missing = sorted(set(reference) - set(ports))
@@ -175,7 +219,8 @@ def main():
 
     names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_func.sdc",
              f"{DESIGN}_shift.sdc"]
-    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{DESIGN}_{corner}{kind}" for corner in CORNERS
+              for kind in (".lib", "_min.lib", ".spef")]
     faults = []
     present = set()
     for name in names:
@@ -228,6 +273,13 @@ def main():
                       f"supplies {', '.join(sorted(supplies))}")
             except ValueError as error:
                 faults.append(f"{name}: {error}")
+        name = f"{DESIGN}_{corner}_min.lib"
+        if name in present and f"{DESIGN}_{corner}.lib" in present:
+            misses, summary = min_view_faults(folder / f"{DESIGN}_{corner}.lib", folder / name,
+                                              corner)
+            faults += misses
+            if summary:
+                print(summary)
         name = f"{DESIGN}_{corner}.spef"
         if name in present and netlist:
             try:

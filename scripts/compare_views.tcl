@@ -22,10 +22,12 @@ if { $side eq "block" } {
 }
 
 # TIMING MODEL
-# An instance of the model in a wrapper with the same clocks, driver and load.
+# An instance of the model in a wrapper with the same clocks, driver and load. The corner's
+# model serves the late paths and its min view the early ones, as a chip's timer reads them.
 if { $side eq "model" } {
   set lib $::env(COMPARE_LIB)
-  read_liberty $lib
+  read_liberty -max $lib
+  read_liberty -min $::env(COMPARE_MIN_LIB)
   set stream [open $lib]
   set text [read $stream]
   close $stream
@@ -116,7 +118,8 @@ set misses {}
 set stream [open $::env(COMPARE_BLOCK)]
 set block [read $stream]
 close $stream
-puts "views-compare: corner $corner, model [file tail $::env(COMPARE_LIB)], block $::env(COMPARE_BLOCK)"
+puts "views-compare: corner $corner, model [file tail $::env(COMPARE_LIB)],\
+  min view [file tail $::env(COMPARE_MIN_LIB)], block $::env(COMPARE_BLOCK)"
 puts [format "%-16s %-20s %10s %10s %10s" port arc "block ps" "model ps" "optimism"]
 dict for {port arcs} $figures {
   dict for {arc model} $arcs {
@@ -126,19 +129,18 @@ dict for {port arcs} $figures {
     set routed [dict get $block $port $arc]
     set optimism [expr { $arc eq "clock_to_output_min" ? $model - $routed : $routed - $model }]
     puts [format "%-16s %-20s %10.1f %10.1f %+10.1f" $port $arc $routed $model $optimism]
-    if { $arc ne "clock_to_output_min" && ($optimism > $optimism_max || $optimism < -$pessimism_max) } {
+    if { $optimism > $optimism_max || $optimism < -$pessimism_max } {
       lappend misses "$port $arc [format %+.1f $optimism]"
     }
   }
 }
 
 # JUDGEMENT
-# Setup, hold and the late clock-to-output must lie on the safe side, less an allowance for the
-# views' own extraction against sign-off's SPEF, and no further than the pessimism bound from
-# the routed block. The early clock-to-output is printed only: the model has one arc, the late
-# one, which the integration notes describe.
+# Setup, hold and the late and early clock-to-output must lie on the safe side, less an
+# allowance for the views' own extraction against sign-off's SPEF, and no further than the
+# pessimism bound from the routed block.
 if { $misses ne {} } {
   puts "views-compare: FAIL, [llength $misses] arcs outside +$optimism_max to -$pessimism_max ps: [join $misses {, }]"
   exit 1
 }
-puts "views-compare: PASS, setup, hold and late clock-to-output within +$optimism_max to -$pessimism_max ps"
+puts "views-compare: PASS, setup, hold and late and early clock-to-output within +$optimism_max to -$pessimism_max ps"

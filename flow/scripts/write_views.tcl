@@ -250,6 +250,9 @@ proc arc_time {pin clock type edge side} {
   }
   set slack [get_property [lindex $paths 0] slack]
   set source [get_full_name [get_property $clock sources]]
+  if { $type eq "rising_edge" && $side eq "min" } {
+    return [expr { $slack - [pin_arrival $source max rise] }]
+  }
   if { $type eq "rising_edge" } {
     return [expr { [get_property $clock period] - $slack - [pin_arrival $source min rise] }]
   }
@@ -265,8 +268,10 @@ proc arc_time {pin clock type edge side} {
 # is timed without external load and at its own table's largest load less that capacitance,
 # and the tool's table is stretched between the two. The tables' load index follows the
 # output's driver (it ends at 23.04 fF behind an HB3xp67 and at 46.08 fF or more behind larger
-# buffers), so each output takes the index of its own table. There is one arc, the late one, so
-# the early clock-to-output is not in the model.
+# buffers), so each output takes the index of its own table. A Liberty arc has one table, so the
+# late clock-to-output goes into the corner's model and the early one into a second model of
+# the corner (the min view), which a chip's timer reads for its minimum delays (read_liberty -min
+# in OpenSTA). The two models differ only in those tables.
 set table_pattern {(cell_EDGE\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\(")([^"]+)}
 set outputs [lsearch -all -inline -index 4 $arcs rising_edge]
 proc table_loads {group} {
@@ -286,7 +291,10 @@ foreach step {0 1} {
     set group [string range $text $first $last]
     foreach edge {rise fall} {
       if { [regexp [string map [list EDGE $edge] $table_pattern] $group] } {
-        dict lappend times [list $first $edge] [arc_time $pin [pin_clock $related] $type $edge max]
+        foreach side {max min} {
+          dict lappend times [list $first $edge $side] \
+            [arc_time $pin [pin_clock $related] $type $edge $side]
+        }
       }
     }
   }
@@ -302,27 +310,36 @@ proc table_value {loads values load} {
   return [expr { $y0 + ($load - $x0) * ($y1 - $y0) / ($x1 - $x0) }]
 }
 
-# Rewritten from the end of the file, so that the spans still to come stay in place
+# Rewritten from the end of the file, so that the spans still to come stay in place. The min
+# view starts from the same text and takes the same setup and hold values.
 set constraint_pattern {(EDGE_constraint\(scalar\) \{\s*values\(")([-0-9.]+)}
 set shifts {}
+set min_text $text
 foreach arc [lreverse $arcs] {
   lassign $arc first last pin related type capacitance
   set group [string range $text $first $last]
+  set min_group $group
   foreach edge {rise fall} {
     if { $type eq "rising_edge" } {
-      if { ![dict exists $times [list $first $edge]] } {
+      if { ![dict exists $times [list $first $edge max]] } {
         continue
       }
       set pattern [string map [list EDGE $edge] $table_pattern]
       regexp $pattern $group -> - index values
       set loads [split [string map {" " ""} $index] ,]
       set values [split [string map {" " ""} $values] ,]
-      lassign [dict get $times [list $first $edge]] low high
       set base [table_value $loads $values $capacitance]
-      set scale [expr { ($high - $low) / ([lindex $values end] - $base) }]
-      set scaled [lmap value $values { format %.5f [expr { $low + ($value - $base) * $scale }] }]
-      regsub $pattern $group "\\1[join $scaled ,]" group
-      dict lappend shifts "clock to output" [expr { $low - $base }]
+      foreach side {max min} name {"clock to output" "early clock to output"} {
+        lassign [dict get $times [list $first $edge $side]] low high
+        set scale [expr { ($high - $low) / ([lindex $values end] - $base) }]
+        set scaled [lmap value $values { format %.5f [expr { $low + ($value - $base) * $scale }] }]
+        if { $side eq "max" } {
+          regsub $pattern $group "\\1[join $scaled ,]" group
+        } else {
+          regsub $pattern $min_group "\\1[join $scaled ,]" min_group
+        }
+        dict lappend shifts $name [expr { $low - $base }]
+      }
     } else {
       set pattern [string map [list EDGE $edge] $constraint_pattern]
       if { [regexp $pattern $group -> - old] } {
@@ -330,15 +347,24 @@ foreach arc [lreverse $arcs] {
         set side [expr { $check eq "setup" ? "max" : "min" }]
         set new [arc_time $pin [pin_clock $related] $type $edge $side]
         regsub $pattern $group "\\1[format %.5f $new]" group
+        regsub $pattern $min_group "\\1[format %.5f $new]" min_group
         dict lappend shifts $check [expr { $new - $old }]
       }
     }
   }
   set text [string replace $text $first $last $group]
+  set min_text [string replace $min_text $first $last $min_group]
 }
-set stream [open $lib w]
-puts -nonewline $stream $text
-close $stream
+set min_lib $::env(VIEWS_MIN_LIB)
+set library ${design}_$::env(VIEWS_CORNER)
+if { ![regsub "^library \\($library\\)" $min_text "library (${library}_min)" min_text] } {
+  utl::error FLW 947 "timing model does not open with library ($library)"
+}
+foreach {path content} [list $lib $text $min_lib $min_text] {
+  set stream [open $path w]
+  puts -nonewline $stream $content
+  close $stream
+}
 set summary {}
 dict for {name values} $shifts {
   set values [lsort -real $values]
@@ -349,32 +375,34 @@ puts "derated arcs: [llength $arcs] retimed, [join $summary {, }]"
 # SUPPLY PINS
 # write_timing_model gives the supply ports as signal inputs. They are rewritten as pg_pin
 # groups at the library's voltage, so that the model's signal pins are the netlist's ports.
-set stream [open $lib]
-set text [read $stream]
-close $stream
-regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-set voltage_maps ""
-foreach bterm [$block getBTerms] {
-  set type [$bterm getSigType]
-  if { $type ni {POWER GROUND} } {
-    continue
+foreach path [list $lib $min_lib] {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+  set voltage_maps ""
+  foreach bterm [$block getBTerms] {
+    set type [$bterm getSigType]
+    if { $type ni {POWER GROUND} } {
+      continue
+    }
+    set name [$bterm getName]
+    if { $type eq "POWER" } {
+      append voltage_maps "  voltage_map (\"$name\", $voltage);\n"
+      set pg_type primary_power
+    } else {
+      append voltage_maps "  voltage_map (\"$name\", 0.0);\n"
+      set pg_type primary_ground
+    }
+    set group "pg_pin(\"$name\") {\n      voltage_name : \"$name\";\n      pg_type : $pg_type;\n    }"
+    if { ![regsub "pin\\(\"$name\"\\) \\{\[^{}\]*\\}" $text $group text] } {
+      utl::error FLW 943 "timing model has no pin $name"
+    }
   }
-  set name [$bterm getName]
-  if { $type eq "POWER" } {
-    append voltage_maps "  voltage_map (\"$name\", $voltage);\n"
-    set pg_type primary_power
-  } else {
-    append voltage_maps "  voltage_map (\"$name\", 0.0);\n"
-    set pg_type primary_ground
-  }
-  set group "pg_pin(\"$name\") {\n      voltage_name : \"$name\";\n      pg_type : $pg_type;\n    }"
-  if { ![regsub "pin\\(\"$name\"\\) \\{\[^{}\]*\\}" $text $group text] } {
-    utl::error FLW 943 "timing model has no pin $name"
-  }
+  regsub {nom_voltage[^\n]*\n} $text "&$voltage_maps" text
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
 }
-regsub {nom_voltage[^\n]*\n} $text "&$voltage_maps" text
-set stream [open $lib w]
-puts -nonewline $stream $text
-close $stream
-puts "timing model: $lib"
+puts "timing model: $lib, min view $min_lib"
 puts "elapsed: [expr { [clock seconds] - $start }] s"
