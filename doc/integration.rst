@@ -15,6 +15,11 @@ passed sign-off and every own check. It meets every clock tree target, setup and
 both modes at every corner, and the router left no marker. Its flow inputs are those of r12, and
 its ECO database is the same file as r12's.
 
+The min views (``foc_*_min.lib``) are not from r13: they come from run r14
+(``runs/r14_min_views.rst``), ``make views`` and ``make views-compare`` at ``b7ba33a`` on r13's
+ECO database and sign-off SPEF. In r14 the other timing models, the abstract and the netlist came
+out byte for byte as r13's, and the SPEF files differ from r13's only in their date line.
+
 .. list-table:: Hand-off views
    :header-rows: 1
    :widths: 30 70
@@ -29,6 +34,8 @@ its ECO database is the same file as r12's.
      - Netlist without fill, decap and tap cells
    * - ``foc_ss.lib``, ``foc_tt.lib``, ``foc_ff.lib``
      - Timing models, func mode, one corner each
+   * - ``foc_ss_min.lib``, ``foc_tt_min.lib``, ``foc_ff_min.lib``
+     - Min views: each corner's model with the early clock-to-output, for the minimum delays
    * - ``foc_ss.spef``, ``foc_tt.spef``, ``foc_ff.spef``
      - Extracted parasitics (ASAP7 has one rule set, so the three carry the same values)
    * - ``foc_func.sdc``, ``foc_shift.sdc``
@@ -221,6 +228,16 @@ the routed database, and reads a copy of the func SDC without ``set_driving_cell
 and ``test_mode`` at 0. Each input has scalar setup and hold values against its clock, and each
 output one delay and slew table over its load. There is no model of the shift mode.
 
+A Liberty arc holds one delay table, so each session writes two files: the corner's model, whose
+clock-to-output tables carry the late paths, and its min view, the same file with the early
+paths in those tables and the library named ``foc_<corner>_min``. Setup, hold, slew and every
+other line are the same in both, which ``scripts/check_views.py`` checks, together with no early
+value above the late one at the same load. The chip's timer reads the model for its maximum
+delays and the min view for its minimum ones, in OpenSTA with ``read_liberty -max foc_ff.lib``
+and ``read_liberty -min foc_ff_min.lib`` in each corner; a timer that reads the model alone
+takes the late clock-to-output for its hold checks too, and the margins under Model against the
+routed block then apply.
+
 ``write_timing_model`` sets the SDC's derates aside while it times the block, so the values it
 writes are nominal and miss 5% of the data path and 5% of the clock path on each side of a check.
 The script therefore times every setup, hold and clock-to-output value of the model again, with
@@ -229,7 +246,8 @@ writes the result over the tool's value:
 
 - The driver's delay up to the pin's loads is taken off, because the chip's timer adds its own.
   It is taken off at its early figure and added back at its late one, so the spread between the
-  two is left in the values on the safe side.
+  two is left in the values on the safe side. On the min view's early clock-to-output it is
+  taken off at its late figure, which is the safe side there.
 - An output's table is looked up at the external load plus the pin's own capacitance (up to
   38 fF), and the script fits the table to the block at no external load and at the largest load
   of that output's own table. The SPEF is read again after every change of the ports' loads or
@@ -241,7 +259,10 @@ writes the result over the tool's value:
   setup value of 9.37 ns for ``core_rst_n`` and 9.25 ns for ``ring_rst_n`` at SS.
 
 In r13 the retiming moved the tool's values by -13.7 to +21.1 ps on the clock-to-output and
-+19.9 to +36.0 ps on hold at SS, and by -13.9 to +9.5 ps and +9.7 to +19.6 ps at FF. The clock
++19.9 to +36.0 ps on hold at SS, and by -13.9 to +9.5 ps and +9.7 to +19.6 ps at FF. The min
+views' early clock-to-output lies 22.2 to 82.5 ps below the tool's values at SS and 17.0 to
+46.1 ps below at FF, and 26.7 to 92.3 ps (SS), 15.9 to 73.0 ps (TT) and 9.6 to 64.5 ps (FF) below
+the model's table entries (``views/logs`` and ``check_views.py``, r14). The clock
 tree paths on the clock pins stay as the tool writes them. On eight threads a corner's session
 took about five minutes, extraction included (309 s at SS, 310 s at
 TT and 326 s at FF, ``views/logs``, r13).
@@ -250,8 +271,9 @@ Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-compare`` (``scripts/compare_views.tcl``) times fifteen ports both on the routed
-block, with the func SDC and sign-off's SPEF, and on an instance of each corner's model, with the
-same clocks, driver and load and no uncertainty. OpenSTA puts the driver's delay on the port's
+block, with the func SDC and sign-off's SPEF, and on an instance of each corner's model, read
+with ``-max`` beside its min view read with ``-min``, with the same clocks, driver and load and
+no uncertainty. OpenSTA puts the driver's delay on the port's
 net, where the block's net derates reach it, so the wrapper's nets carry the same derates. The
 ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``desc_tdata[0]``,
 ``desc_tvalid``, ``out_tready``, ``ring_in_data[0]`` and ``ring_in_valid`` as inputs, and
@@ -259,7 +281,7 @@ ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``de
 ``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
 less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r13)
+.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r14; every row but the minimum clock-to-output also r13's)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -279,10 +301,10 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - -3.6 to -2.6
      - -2.0 to -1.2
      - -1.2 to -0.5
-   * - ``core_clk`` outputs, minimum clock-to-output
-     - +61.1 to +76.0
-     - +42.9 to +54.6
-     - +33.5 to +43.2
+   * - ``core_clk`` outputs, minimum clock-to-output (min view)
+     - -2.5 to -1.3
+     - -2.1 to -1.2
+     - -1.8 to -1.2
    * - ``ring_clk`` inputs, setup
      - -6.4
      - -4.0 to -3.1
@@ -291,13 +313,13 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - -11.3 to -7.2
      - -8.6 to -5.2
      - -7.7 to -4.4
-   * - ``ring_out_valid``, maximum and minimum
-     - -1.1, +35.5
-     - +0.4, +23.6
-     - +1.0, +17.2
+   * - ``ring_out_valid``, maximum and minimum (min view)
+     - -1.1, -5.8
+     - +0.4, -4.6
+     - +1.0, -3.9
 
 The compared arcs start or end at flops and pass no macro, so they are not estimates. The
-comparison fails when a setup, hold or maximum clock-to-output figure is more than 2 ps
+comparison fails when a setup, hold, maximum or minimum clock-to-output figure is more than 2 ps
 optimistic, the allowance for the views' own extraction against sign-off's SPEF (0.8 ps on the
 worst setup path at SS), or more than 20 ps pessimistic. All three corners pass. Every setup and
 hold figure is below zero, so the models are on the safe side there. The closest is
@@ -315,12 +337,15 @@ late at SS. ``b0982bb`` fits each table over its own loads and reads the SPEF ag
 load change, and the comparison now fails on such a model (it fails on r12's SS model at four
 arcs).
 
-Each output has one arc, which carries the late clock-to-output, and the chip's timer uses it for
-the minimum delay too. The Liberty has no place for a second, early table on the same arc, and
-OpenSTA did not take the smaller of two parallel arcs in the wrapper. The chip should therefore
-time hold on paths from the block's outputs with the minimum clock-to-output taken 76 ps below
-the model's arc at SS, 55 ps at TT and 43 ps at FF (36, 24 and 17 ps on ``ring_out_valid``), or
-time that boundary flat (``foc.v`` with the corner's SPEF).
+Up to r13 each output had one arc, the late clock-to-output, and the wrapper's timer used it for
+the minimum delay too; it was 61.1 to 76.0 ps optimistic at SS, 42.9 to 54.6 at TT and 33.5 to
+43.2 at FF (35.5, 23.6 and 17.2 ps on ``ring_out_valid``, r13). The comparison judged only the
+late side then. A Liberty arc has no place for a second, early table, and OpenSTA did not take the
+smaller of two parallel arcs in the wrapper, so ``b7ba33a`` writes the early tables into the min
+view, and the comparison judges the minimum clock-to-output as well. Read with r13's model in
+place of the min view, it fails at SS on all six outputs (+35.5 to +76.0 ps, r14). A chip timer
+that reads the model alone, without the min view, must still time hold on paths from the block's
+outputs with those margins, or time that boundary flat (``foc.v`` with the corner's SPEF).
 
 Timing at hand-off
 ------------------
@@ -468,14 +493,16 @@ Estimates and open points
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
   drop and the clock arrivals at the macro pins rest on them.
 - The derated timing models are on the safe side on every compared setup and hold arc, and their
-  maximum clock-to-output lies within 3.6 ps of the block (1.0 ps optimistic at most). The
-  minimum clock-to-output is optimistic by up to 76 ps at SS, since a model has one arc per
-  output (see Model against the routed block). Only fifteen ports were compared, and no model
-  covers the shift mode.
+  maximum clock-to-output lies within 3.6 ps of the block (1.0 ps optimistic at most). The min
+  views' minimum clock-to-output lies 1.2 to 5.8 ps on the safe side (r14). A timer that reads
+  the model without its min view is optimistic by up to 76 ps at SS on the minimum
+  clock-to-output (see Model against the routed block). Only fifteen ports were compared, and no
+  model covers the shift mode.
 - The reports' shift-mode hold differs from sign-off's as described under Timing at hand-off.
 - Not checked: the drop of the chip's own grid,
   current density (the solver's per-segment currents are in sign-off's ``ir/`` folder),
   crosstalk, pin access by the chip's router, and the chip's clock tree with the block's pin as a
   sink.
 - r13 ran the flow, the ECO, sign-off, the own checks, the views and the reports at ``b0982bb``
-  in a fresh clone.
+  in a fresh clone. The min views and their comparison ran at ``b7ba33a`` on r13's database
+  (r14), not in a whole ``make signoff``.

@@ -193,3 +193,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (router), deck clean
      - 102,886 / 13,228
+   * - r14_min_views
+     - b7ba33a
+     - ``make views`` and ``make views-compare`` on r13's ECO database and sign-off SPEF (min views added)
+     - not run (r13's database)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,808 (r13's database)
+     - not run
+     - not run
+     - 102,886 / 13,228 (r13's database)

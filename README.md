@@ -43,6 +43,7 @@ views and are estimates.
 | coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r13, b0982bb |
 | scan shift, every chain | flushes | pass: all 8 chains of the ECO netlist flush a walking one; the copy with one cut chain fails | tests/scan_shift, r13, b0982bb |
 | Liberty models against the routed block | setup, hold and late clock-to-output within +2 / -20 ps | pass at SS, TT and FF; worst +1.0 ps (ring_out_valid, FF) | make reports, r13, b0982bb |
+| min views against the routed block | early clock-to-output within +2 / -20 ps | pass at SS, TT and FF; -1.2 to -5.8 ps, on the safe side | make views views-compare on r13's database, r14, b7ba33a |
 | port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff, r13, b0982bb |
 
 The planned size was corrected from the requirements' estimate of 50,000 placed instances to the
@@ -71,6 +72,14 @@ The hand-off views, the IR and timing reports and the comparison of the Liberty 
 routed block in `doc/integration.rst` come from r13 (`build/views/`, `build/reports/`, excerpts
 in runs/r13_release.rst).
 
+After the release, b7ba33a added a min view to each corner (`foc_ss_min.lib`, `foc_tt_min.lib`,
+`foc_ff_min.lib`): the corner's model with the early clock-to-output, for the chip timer's
+minimum delays. Run r14 built the views and their comparison at b7ba33a on r13's database
+(runs/r14_min_views.rst). The three models, the abstract and the netlist came out byte for byte
+as r13's, the check passed on 14 views, and the early clock-to-output of the min views lies 1.2
+to 5.8 ps on the safe side at every corner, where the model alone was up to 76 ps optimistic.
+The min views did not come from a whole `make signoff`; the next one builds them with the rest.
+
 ## RTL freeze
 
 The RTL is frozen at 953fd2f. A later change under `rtl/` needs a reason from a report, a review
@@ -96,12 +105,14 @@ project. The other four rest on reading alone.
 
 ## What is open
 
-- Each output of the Liberty models has one arc, the late clock-to-output, which the chip's timer
-  also takes as the early one. On r13 the early clock-to-output of the compared outputs is 36 to
-  76 ps below the model's arc at SS, so the chip must time hold on paths from the block's outputs
-  with that margin or flat (doc/integration.rst, Model against the routed block). Up to r12 the
-  view script also stretched four compared outputs' tables 174 to 291 ps too high (one load index
-  for all outputs, and loads set after the first timing update); b0982bb mended it.
+- A Liberty arc has one table, so the early clock-to-output is in the min views (r14), not in the
+  models. A chip timer that reads a model without its min view takes the late clock-to-output as
+  the early one, which is 36 to 76 ps optimistic at SS on the compared outputs; it must then time
+  hold on paths from the block's outputs with that margin or flat (doc/integration.rst, Model
+  against the routed block). The min views come from r14 on r13's database, not from a whole
+  `make signoff`. Up to r12 the view script also stretched four compared outputs' tables 174 to
+  291 ps too high (one load index for all outputs, and loads set after the first timing update);
+  b0982bb mended it.
 - Hold repair works to a 20 ps margin, and that margin, not the clock skew, sets most of the
   10,808 hold cells: on r12's tree the flow's repair inserted 10,595 at 20 ps and 963 at 0 ps
   (runs/probe_scan_order.rst). Ordering the scan chains by the tree's leaves saved only 266 cells
@@ -167,8 +178,8 @@ timed.
 This runs the flow from synthesis to GDS with eight threads, then the timing ECO
 (`flow/eco.mk`: cells of failing setup paths swapped to SLVT, no wire changed), then
 `signoff run signoff/foc.toml` on both modes on the ECO's database and GDS, the own checks above,
-the hand-off views (`build/views/`: LEF, GDS, netlist, Liberty and SPEF at SS, TT and FF, and the
-SDCs) and the hand-off reports (`make reports`, `build/reports/`: static IR drop per rail with
+the hand-off views (`build/views/`: LEF, GDS, netlist, Liberty with its min view and SPEF at SS,
+TT and FF, and the SDCs) and the hand-off reports (`make reports`, `build/reports/`: static IR drop per rail with
 its worst instances and feed points, worst setup and hold paths and a summary per mode and
 corner, and the Liberty models timed against the routed block). Every step after the ECO runs
 even when an earlier one misses, and the target fails if any did. r13 took 5 hours 7 minutes:
