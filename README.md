@@ -165,11 +165,13 @@ part writes `build/ci/PART.log`, which is printed when the part ends, and a fail
 after the others have run. The last lines list every part with its verdict and time.
 
 CI places without the timing- and routability-driven modes of the sign-off flow, since its
-checks do not depend on them. A fresh clone at 38fe404 with an empty HOME passed in 18.1 minutes
-with `CI_CORES=7` while the machine ran a sign-off flow beside it: synthesis 3.3, floorplan 4.2
-and global placement 5.2 minutes, then the placed-database checks 3.4 minutes (the early run),
-with the function checks (mutants 10.6 minutes) beside the flow. CI with all 15 cores has not been
-timed.
+checks do not depend on them. A fresh clone at b7ba33a with an empty HOME and `CI=true` passed
+`.ci/run` in 947 s (15.8 minutes) with the default 15 cores on an otherwise idle machine:
+synthesis 3.3, floorplan 4.1 and global placement 4.4 minutes on eight threads, then the
+placed-database checks 3.3 minutes (the floorplan and scan check, beside the early run's 2.0),
+with the function checks (mutants 5.9 minutes, coverage 1.2, bench 0.8) beside the flow on seven.
+An earlier clone at 38fe404 passed in 18.1 minutes with `CI_CORES=7` while a sign-off flow ran
+beside it.
 
 ## Sign-off build
 
