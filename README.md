@@ -168,7 +168,7 @@ CI places without the timing- and routability-driven modes of the sign-off flow,
 checks do not depend on them. A fresh clone at b7ba33a with an empty HOME and `CI=true` passed
 `.ci/run` in 947 s (15.8 minutes) with the default 15 cores on an otherwise idle machine:
 synthesis 3.3, floorplan 4.1 and global placement 4.4 minutes on eight threads, then the
-placed-database checks 3.3 minutes (the floorplan and scan check, beside the early run's 2.0),
+placed-database checks 4.1 minutes (the project's own three in turn, beside the early run's 2.0),
 with the function checks (mutants 5.9 minutes, coverage 1.2, bench 0.8) beside the flow on seven.
 An earlier clone at 38fe404 passed in 18.1 minutes with `CI_CORES=7` while a sign-off flow ran
 beside it.
