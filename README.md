@@ -119,7 +119,6 @@ project. The other four rest on reading alone.
   at 20 ps. Neither change is in the flow.
 - The ECO's cell path (`ECO_CELLS=1`) still does not route clean: on r12's database the router
   swung between 3 and 11 markers after 36 iterations (runs/r12_signoff.rst). r13 needed no cell.
-- CI with all 15 cores has not been timed (18.1 minutes with seven, below).
 
 ## Repository
 
