@@ -18,7 +18,9 @@ its ECO database is the same file as r12's.
 The min views (``foc_*_min.lib``) are not from r13: they come from run r14
 (``runs/r14_min_views.rst``), ``make views`` and ``make views-compare`` at ``b7ba33a`` on r13's
 ECO database and sign-off SPEF. In r14 the other timing models, the abstract and the netlist came
-out byte for byte as r13's, and the SPEF files differ from r13's only in their date line.
+out byte for byte as r13's, and the SPEF files differ from r13's only in their date line. Run r15
+(``runs/r15_signoff.rst``), ``make signoff`` at ``b9f200c`` with r13's flow and ECO results up to
+date, wrote the same 14 views byte for byte and the same reports.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -505,4 +507,5 @@ Estimates and open points
   sink.
 - r13 ran the flow, the ECO, sign-off, the own checks, the views and the reports at ``b0982bb``
   in a fresh clone. The min views and their comparison ran at ``b7ba33a`` on r13's database
-  (r14), not in a whole ``make signoff``.
+  (r14), and in r15's ``make signoff`` at ``b9f200c`` on r13's flow and ECO results, not in a run
+  that started with an empty ``build/``.

@@ -205,3 +205,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not run
      - not run
      - 102,886 / 13,228 (r13's database)
+   * - r15_signoff
+     - b9f200c
+     - ``make signoff`` in a fresh clone on a copy of r13's flow and ECO results: flow and ECO up to date, every step after them run
+     - +6.3 (extracted, signoff)
+     - 0
+     - +10.2 (FF, func and shift)
+     - 308.5
+     - 58.4
+     - 10,808
+     - 0
+     - 0 (router), deck clean
+     - 102,886 / 13,228

@@ -78,7 +78,12 @@ minimum delays. Run r14 built the views and their comparison at b7ba33a on r13's
 (runs/r14_min_views.rst). The three models, the abstract and the netlist came out byte for byte
 as r13's, the check passed on 14 views, and the early clock-to-output of the min views lies 1.2
 to 5.8 ps on the safe side at every corner, where the model alone was up to 76 ps optimistic.
-The min views did not come from a whole `make signoff`; the next one builds them with the rest.
+Run r15 then ran `make signoff` at b9f200c in a fresh clone whose `build/` held a copy of r13's
+flow and ECO results: the flow and the ECO were up to date, and every step after them ran at that
+commit in 98 minutes. It ended in SIGNOFF PASS (29 groups, record 16 of 16), every own check
+passed, the 14 views are byte for byte r14's, and the reports are r13's and r14's but for paths
+and elapsed times (runs/r15_signoff.rst). No run from an empty `build/` has built the min views
+yet.
 
 ## RTL freeze
 
@@ -109,8 +114,8 @@ project. The other four rest on reading alone.
   models. A chip timer that reads a model without its min view takes the late clock-to-output as
   the early one, which is 36 to 76 ps optimistic at SS on the compared outputs; it must then time
   hold on paths from the block's outputs with that margin or flat (doc/integration.rst, Model
-  against the routed block). The min views come from r14 on r13's database, not from a whole
-  `make signoff`. Up to r12 the view script also stretched four compared outputs' tables 174 to
+  against the routed block). The min views come from r14 and r15 on r13's database, not from a
+  `make signoff` that started with an empty `build/`. Up to r12 the view script also stretched four compared outputs' tables 174 to
   291 ps too high (one load index for all outputs, and loads set after the first timing update);
   b0982bb mended it.
 - Hold repair works to a 20 ps margin, and that margin, not the clock skew, sets most of the
