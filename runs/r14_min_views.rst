@@ -23,7 +23,8 @@ read-only input (paths shortened)::
         REPORTS_ODB=<r13>/7_eco.odb REPORTS_SIGNOFF=<r13>/signoff/foc REPORTS_DIR=<r14>/reports
 
 The flow, the ECO, ``signoff run``, the own checks, the IR and timing reports were not run: the
-database is r13's, and so is the layout picture (``runs/r13_release.png``). The sessions took 297 s (SS), 322 s (TT) and 337 s (FF) on four threads.
+database is r13's, and so is the layout picture (``runs/r13_release.png``). The sessions took
+297 s (SS), 322 s (TT) and 337 s (FF) on four threads.
 
 Results
 -------
