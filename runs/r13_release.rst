@@ -53,7 +53,8 @@ The command passed every group::
     SIGNOFF PASS foc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure of ``runs/signoff.csv`` equals this run's figure, since the file was written by
-``signoff run --record`` on r12's database, which is the same file as r13's. ``make signoff`` runs
+``signoff run --record`` on r12's database, which is the same file as r13's. That recording ran
+at ``72df41c``. ``make signoff`` runs
 the command without ``--record``, and ``signoff`` refuses ``--record`` together with
 ``--release``. ``signoff run signoff/foc.toml --record -j 6`` then ran on its own from 00:56 to
 01:49, in the release run's clone of ``b0982bb`` on the same copies, and wrote a
@@ -75,7 +76,8 @@ r13's, ``cmp``), beside r13's own sign-off run::
       setup_slack_ns=0.006337 hold_slack_ns=0.01015 timed_endpoints=49302 ...
     SIGNOFF PASS foc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its report marks the run as a release run with no check left out. A first try with both
+Its report marks the run as a release run with no check left out. With this run, block ``foc`` is
+signed off at ``b0982bb`` as release 1.0. A first try with both
 ``--release`` and ``--record`` stopped at once with ``SIGNOFF ERROR: CI and releases compare
 figures with the record; write it in a run of its own``.
 
@@ -175,7 +177,8 @@ Hand-off views and reports
 --------------------------
 
 ``make views`` and ``make reports`` ran in the same ``make signoff``. The full reports are built
-under ``build/views/`` and ``build/reports/``; these are excerpts.
+under ``build/views/`` and ``build/reports/``; these are excerpts. The integration notes take their
+figures from them, except those of the min views, which come from r14.
 
 Derated arcs of the timing models (``views/logs``)::
 

@@ -1,0 +1,52 @@
+Verification of foc
+===================
+
+The testbench ``foc_tb`` is judged by the mutants group of the ``signoff`` command, which draws 30
+mutants over all logic and 20 more in control logic. A mutant is caught when a bench run fails or
+hangs with it. In r13 the testbench caught 26 of the 30 and 18 of the 20, so both rates pass.
+
+Surviving mutants
+-----------------
+
+Six mutants survive, four of those drawn over all logic and two of those in control logic. We
+read each one against the RTL and the specification and found no port or specified state that it
+can change, so none has a new test. For mutants 18 and 20 a scratch Yosys proof agreed. It showed
+that the reader's and writer's addresses stay at or below word 818, and that the derotation output
+is unchanged from cycle 4 on. These proofs are not part of the project, and the other four rest
+on reading alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why nothing observable changes
+   * - 14
+     - Reset value of ``u_coef_gen.u_gain_divider.running`` inverted
+     - After a core reset the divider shifts its unreset quotient for 15 cycles. Every start
+       reloads remainder, quotient and step count. The only quotient sample that can precede a
+       start feeds period 0's terms, whose products are first written in period 2, so no entry is
+       written from it.
+   * - 17
+     - Enable of the estimator's clock gate stuck at 1
+     - Whenever the enable would be low, every flop behind the gate keeps its value or takes one
+       that is read only under a valid flag that is 0, and no macro is enabled. The gate only
+       saves power.
+   * - 18
+     - Row bit 7 stuck at 0 on the address of ``u_bank0.u_sram3``
+     - Macro 3 of a bank holds words 768 to 1,023. The writer's word count wraps after 818 and the
+       reader stops at 818, so the macro is enabled only for rows 0 to 50, where bit 7 is 0.
+   * - 20
+     - ``u_cancel.u_derotation.slice0_re[3]`` stuck at 1
+     - Every other term of the rounding sum is 0 in bits 3 to 0, so those bits of ``slice0`` never
+       carry and are dropped by the rounding. Synthesis removes them.
+   * - 92
+     - Spacing reciprocal loaded during the slot-update pass instead of while idle
+     - The spacing changes only at a slot end, which is held back until the pass finishes, and the
+       pass spends at least three cycles before the reciprocal is first used.
+   * - 102
+     - Lane 2 of the DMRS store word loaded on every kept first-symbol estimate
+     - Kept estimates have consecutive counts, so the lane holds the right estimate at every word
+       write. It differs only in a word that ``ls_tlast`` closes early, in a lane beyond the
+       symbol's estimate count, which the second symbol never reads.

@@ -1,0 +1,65 @@
+CI timing
+=========
+
+CI calls ``make ci`` through ``.ci/run``. The target splits ``CI_CORES`` threads (15 by default)
+between two lanes. The flow through global placement gets half of them, rounded up, and the
+function checks get the rest. The checks on the placed database start when both lanes are done.
+The project's own three (the func and shift constraint checks and the floorplan and scan check)
+run in turn on one thread, and ``signoff run --early`` runs beside them on all cores but two. Each
+part writes ``build/ci/PART.log``, which is printed when the part ends. A failed part fails CI
+after the others have run, and the last lines list every part with its verdict and time.
+
+CI places without the timing- and routability-driven modes of the sign-off flow (since
+``c583c72``), because none of its checks depends on them.
+
+What ran
+--------
+
+- A fresh clone at ``b7ba33a`` with an empty HOME and ``CI=true`` ran ``.ci/run`` with the default
+  15 cores on an otherwise idle machine. It passed in 947 s (15.8 minutes).
+- An earlier clone at ``38fe404`` with an empty HOME ran with ``CI_CORES=7`` while a sign-off flow
+  ran beside it on the same machine. It passed in 18.1 minutes.
+
+.. list-table:: Minutes per part
+   :header-rows: 1
+
+   * - Part
+     - ``b7ba33a``, 15 cores
+     - ``38fe404``, ``CI_CORES=7``
+   * - Synthesis
+     - 3.3
+     - 3.3
+   * - Floorplan
+     - 4.1
+     - 4.2
+   * - Global placement
+     - 4.4
+     - 5.2
+   * - Mutants, beside the flow
+     - 5.9
+     - 10.6
+   * - Coverage, beside the flow
+     - 1.2
+     - not recorded
+   * - Bench, beside the flow
+     - 0.8
+     - not recorded
+   * - Checks on the placed database
+     - 4.1 (the own three in turn, beside the early run's 2.0)
+     - 3.4 (the early run)
+   * - Whole ``.ci/run``
+     - 15.8
+     - 18.1
+
+At 15 cores the flow ran on eight threads and the function checks on seven.
+
+Before placement dropped those modes, a fresh clone at ``02bf6c9`` passed in 29.7 minutes with
+``CI_CORES=7`` while other flows ran on the machine, and synthesis, floorplan and global placement
+took 26.5 minutes of it.
+
+Not checked
+-----------
+
+The ``38fe404`` and ``02bf6c9`` runs shared the machine with other flows, so their times do not
+measure CI alone. The times of the model's self-check, the latency test and the four-state reset
+test were not recorded in either run.
