@@ -44,8 +44,11 @@ scan-shift:
 # FLOW
 -include flow/flow.mk
 
+# The placed database has no chains yet, so CI checks the flow's scan settings only. Sign-off
+# sets FLOORPLAN_CHAINS_ODB to trace the final chains against scan_chains.rpt.
 floorplan-check:
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_CHECK_ODB)
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_CHECK_ODB) \
+		$(if $(FLOORPLAN_CHAINS_ODB),--chains $(FLOORPLAN_CHAINS_ODB))
 
 # SIGN-OFF
 # Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
@@ -63,7 +66,7 @@ signoff:
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
 		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
-	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \

@@ -282,3 +282,72 @@ were found by r12 and a CI rehearsal after it.
      - Models of ``ICGx4_ASAP7_75t_SL`` and ``ICGx8DC_ASAP7_75t_SL``, as of the synthesized gate.
      - r12's scan shift simulation failed to compile; the same simulation with the models on
        r12's netlist (runs/r12_signoff.rst).
+
+Scan re-stitch review
+---------------------
+
+The rows below cover the scan re-stitch after the tree (``flow/scripts/scan_leaf_order.tcl``,
+sourced by ``flow/post_cts.tcl``) and the move of hold repair to global route where it touches
+the chains. They were found by reading the flow scripts against the requirements and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A chain description taken before the tree step, from ``3_place.odb`` or from the report
+       of the placement stitch, no longer fits the final netlist. The tree step moves flops
+       within their chain, and a flop's position sets both the shift cycle of its bit and the
+       polarity in which it holds it (``QN`` only, so the flop at position k holds the bit from
+       ``scan_in`` inverted k - 1 times). Patterns made from it load and unload the wrong flops,
+       although each chain's length and end-to-end inversion are unchanged.
+     - minor
+     - The specification (Scan) and the integration notes (Scan) state that the order is final
+       only after the tree step and that patterns are generated from the final netlist.
+     - ``tests/scan_shift`` on the ECO netlist with the lengths of the tree step's report, in
+       r16.
+   * - C2
+     - ``make scan`` (``flow/flow.mk``) runs ``scan_stitch.tcl`` again on ``3_5_place_dp.odb``,
+       which the detailed-placement hook has already stitched. The script empties
+       ``scan_chains.rpt``, then cannot create ``scan_out_buffer_0`` because that name is taken
+       (OpenDB returns no instance), and stops. The report is left without chain rows, so the
+       shift simulation stops at ``no +length0`` until the tree step runs again. Had the script
+       finished, it would have replaced the report of the order by leaf with one of the order by
+       location.
+     - minor
+     - The standalone target, left from the stitch as a separate step, is removed from
+       ``flow/flow.mk``. The placement stitch now writes ``scan_chains_place.rpt``, and only the
+       tree step writes ``scan_chains.rpt``, so a stale placement report can no longer stand in
+       for the final one.
+     - ``tests/scan_shift``, which stops on a report without lengths and cannot pass on it.
+
+Found sound on reading:
+
+- Each chain keeps its set of flops, and the script stops on any change of chain count, flop set
+  or length. Chains 0 to 6 therefore stay on ``core_clk`` and chain 7 on ``ring_clk``. Sign-off's
+  crossings group does not judge scan paths, so this check in the script is what covers it.
+- A leaf belongs to one clock-gate branch, so the order by leaf changes branch no more often than
+  it changes leaf. The gates are open in shift, and every shift path across leaves or gates is
+  timed with ``scan_en`` free in the flow and in sign-off's shift mode, so no lockup latch is
+  needed (r16, signoff hold).
+- The last flop is kept from the placement stitch, which moves first synchronizer stages away
+  from a chain's end, and the script checks the end again. A first stage inside a chain has a
+  whole shift period to settle before the next flop samples it, and with ``scan_en`` at 0 its
+  ``SI`` path is not live.
+- The first and last flop and the ``scan_out`` buffer at the last flop stay where they were, so
+  the ``scan_in`` and ``scan_out`` paths against the 3.0 ns shift budget are unchanged (r16,
+  signoff shift-mode port timing).
+- The reset synchronizer flops stay ``DFFASRHQN``, without an ``SI`` pin, and are never traced
+  into a chain (``scripts/check_floorplan.py`` counts them as kept).
+- The report keeps the chain number and length in its first two columns, which the shift
+  simulation reads. A stale report from another synthesis gives other lengths, and the
+  simulation then fails on the walking one's latency instead of passing.
+- Longer ``SI`` wires leave ample setup in the 10 ns shift period. The extra load on ``QN`` pins
+  that also start func paths is seen by the setup repair, which now runs after the re-order in
+  the same hook (r16, signoff setup).

@@ -423,13 +423,23 @@ The output values during reset and the cycles after the release are in the inter
 Scan
 ----
 
-Eight chains are stitched on the placed database without lockup latches, and no chain mixes the
-two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
-79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r13). No chain ends on a
-synchronizer's first stage. ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode``
-are on the south edge.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` without lockup latches, and no chain mixes
+the two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r13). These are release
+1.0's figures. The lengths follow from the flop counts alone, so the order by clock leaf that the
+flow now adds after the tree does not change them. No chain ends on a synchronizer's first stage.
+``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode`` are on the south edge.
 
-The shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 10 ns. ``scan_en``
+The flow stitches the chains by location at detailed placement and then orders each chain again
+by clock leaf once the tree is built, keeping its first and last flop (specification, Scan). In
+release 1.0 the chains were in location order. The order inside a chain is known only from the
+final netlist (``foc.v``), and test patterns must be generated from it. Every flop inverts
+(``QN`` only), so a chain of odd length returns ``scan_in`` inverted, and a flop's position in its
+chain sets the polarity of the bit that it holds.
+
+Each ``scan_out`` is driven by a buffer at its chain's last flop. The shift mode holds ``scan_en``
+and ``test_mode`` at 1 and runs both clocks at 10 ns (100 MHz). The scan ports have 3.0 ns of the
+period each way, against ``core_clk`` for chains 0 to 6 and ``ring_clk`` for chain 7. ``scan_en``
 is also the clock gates' test enable. The crossings keep their bounds of one period without clock
 latency, and the resets are bounded by one period without a hold check. In the func mode both test
 inputs are held at 0. In r13 the shift simulation (``tests/scan_shift``) walked a one through

@@ -168,7 +168,7 @@ Per allocation a and symbol l, with psi_a = rnd(e_a x (2400 + 4384 l), 8) in 2^-
 The 2400 + 4384 l factor is psi in turns times 2^28 / e: psi = pi eps (2 n_l / N + 1), and
 2 pi eps (2400 + 4384 l) / 4096 equals it exactly.
 
-Coefficients are 12-bit with 10 fraction bits (1024 is 1.0), which covers |D| up to 1.571 at the
+Coefficients are 12-bit with 10 fraction bits (1024 is 1.0), which covers ``|D|`` up to 1.571 at the
 largest offset. An exhaustive run of the generator over all 65,536 offsets keeps g at or below
 25,735 and every coefficient within 12 bits, so the clamps above never act, and the RTL builds
 none. The table stores per allocation its first and last subcarrier and the five values:
@@ -430,9 +430,36 @@ Modes
      - 1
      - both 10 ns
 
-A mode change is made with the block in reset. Eight scan chains are stitched on the placed
-database by our own script; the ``ring_clk`` flops are on chain 7 alone, and no chain ends on a
-synchronizer's first stage.
+A mode change is made with the block in reset.
+
+Scan
+~~~~
+
+Every flop except those of the reset synchronizers is an ``SDFH`` scan flop with ``SE`` on
+``scan_en``. They form eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
+the ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes the two clocks.
+
+- At detailed placement our own script stitches the chains by location. The ``core_clk`` flops
+  are split by x into seven strips of equal count, so those chain lengths differ by at most one.
+  Each chain runs up one half of its strip and down the other, so it starts and ends at the
+  south edge, where the scan pins are, and a buffer at its last flop drives ``scan_out``. In release 1.0
+  (run r13) chains 0 to 6 held 1,628 or 1,629 flops and chain 7 held 79.
+- After the clock tree is built, every chain is ordered again by clock leaf, the cell that drives
+  a flop's clock net. Each chain keeps its ports, its first and last flop and its set of flops,
+  and with them its clock and length. No cell moves. Most shift paths then run between two flops
+  on one leaf and see no tree skew. The order inside a chain is final only after this step.
+
+No lockup latch is placed. A ``core_clk`` chain passes only between leaves of the one balanced
+tree, whose clock gates are open in shift because their ``SE`` is ``scan_en``, and every shift
+path is timed and repaired for hold with the other paths.
+
+``SDFH`` has only a ``QN`` output, so every flop inverts. A chain of odd length returns its input
+inverted, and the flop at position k holds the bit from ``scan_in`` inverted k - 1 times. Test
+patterns are therefore generated from the final netlist.
+
+No chain ends on a synchronizer's first stage, which could put a metastable value on
+``scan_out`` after a capture. The placement stitch moves such a flop away from the end, and the
+order by leaf keeps the last flop.
 
 Error cases
 -----------
@@ -525,6 +552,44 @@ and hold also at FF. With the pin budgets an input has about 515 ps (bins) or 42
 descriptors) to reach its first flop, and an output 470 ps from its last flop, less up to 45 ps of
 port-register clock offset and derate on the clock. So every output comes straight from a flop and
 every input reaches its first flop through at most one gate. SLVT is at most 32% of cells.
+
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold on estimated parasitics, so each endpoint is repaired to a margin above
+zero that covers how far the estimate can lie above the extracted hold of sign-off. That error
+depends on how much clock path the launch and capture flops do not share, so the margin is set
+per class of endpoint. We measured the error endpoint by endpoint on release 1.0's databases
+(runs/probe_hold_estimate.rst) and took, for each class, the worst error among the endpoints
+that its repair had left near the margin, at FF, where hold binds, rounded up to the next ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - After the tree, placement parasitics (ps)
+     - After global route (ps)
+   * - ``SI`` whose launch flop is on the same leaf driver
+     - 10
+     - 7
+   * - ``SI`` launched from another leaf
+     - 12
+     - 18
+   * - register data pins and clock-gate enables
+     - 13
+     - 15
+   * - macro inputs (typical-only views)
+     - 12
+     - 11
+   * - output ports and each chain's first ``SI``
+     - 57
+     - 56
+
+A same-leaf shift path shares its whole clock path, so its error is the smallest. The port class
+is timed in sign-off's shift mode against other port budgets than the flow's constraints, and its
+estimate lay up to 56 ps above sign-off's, though none of its paths came near the margin. Each
+endpoint gets the smallest delay cell (``HB1xp67`` to ``HB4xp67``) whose delay at FF covers its
+shortfall.
 
 RTL freeze
 ----------

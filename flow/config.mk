@@ -91,8 +91,34 @@ export PRE_CTS_TCL = $(FOC_FLOW_DIR)/pre_cts.tcl
 # clock_tree_built set and repairs then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FOC_FLOW_DIR)/post_cts.tcl
-# Two corners in one session mix latencies and the fakeram pins need hold buffers at every
-# corner, so hold is repaired 20 ps beyond zero.
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# HOLD REPAIR
+# Each class of hold endpoint is repaired to its own margin (ps), the worst error of the estimate,
+# rounded up, among the endpoints that r13's repairs had left near their margin, at FF, where hold
+# binds (runs/probe_hold_estimate.rst). A same-leaf shift path sees no tree skew and gets the
+# smallest. The port class (outputs and each chain's first SI pin) was estimated up to 56 ps above
+# sign-off, whose shift mode times it against other budgets, but none of its paths came near.
+# FOC_TREE_HOLD = 1 repairs in the tree step on placement parasitics as well.
+export FOC_TREE_HOLD ?= 0
+export FOC_TREE_HOLD_SAME_LEAF ?= 10
+export FOC_TREE_HOLD_CROSS_LEAF ?= 12
+export FOC_TREE_HOLD_REGISTER ?= 13
+export FOC_TREE_HOLD_MACRO ?= 12
+export FOC_TREE_HOLD_PORT ?= 57
+
+# GLOBAL ROUTE
+# The stage's own repair is skipped. post_global_route.tcl repairs design rules, setup and then
+# hold by class on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FOC_FLOW_DIR)/post_global_route.tcl
+export FOC_GRT_HOLD_SAME_LEAF ?= 7
+export FOC_GRT_HOLD_CROSS_LEAF ?= 18
+export FOC_GRT_HOLD_REGISTER ?= 15
+export FOC_GRT_HOLD_MACRO ?= 11
+export FOC_GRT_HOLD_PORT ?= 56
+
+# Delay cells by size, each with the least delay that it adds at FF on one scan input (ps).
+export FOC_HOLD_CELLS = HB1xp67_ASAP7_75t_R:12 HB2xp67_ASAP7_75t_R:19 HB3xp67_ASAP7_75t_R:26 \
+	HB4xp67_ASAP7_75t_R:33

@@ -57,23 +57,6 @@ place: floorplan
 orfs-%: platform
 	$(ORFS) $*
 
-# SCAN CHAINS
-# Stitched on the placed database outside the ORFS stages. The database is written last under a
-# temporary name, so an interrupted run leaves no 3_6_scan.odb and simply runs again.
-FLOW_REPORTS ?= $(FLOW_WORK)/reports/asap7/foc/$(FLOW_VARIANT)
-SCAN_INPUT ?= $(firstword $(wildcard $(FLOW_RESULTS)/3_5_place_dp.odb) $(FLOW_RESULTS)/3_place.odb)
-
-.PHONY: scan
-scan: $(FLOW_RESULTS)/3_6_scan.odb
-
-$(FLOW_RESULTS)/3_6_scan.odb: $(SCAN_INPUT) $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
-	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	SCAN_INPUT_ODB=$< SCAN_OUTPUT_ODB=$@.partial SCAN_VERILOG=$(FLOW_RESULTS)/3_6_scan.v \
-		SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
-		$(FLOW_ROOT)/flow/scripts/scan_stitch.tcl > $(FLOW_LOGS)/3_6_scan.log 2>&1
-	mv $@.partial $@
-
 # CONTINUOUS INTEGRATION
 FLOW_CHECK_TIMING ?= 1
 FLOW_CHECK = FLOW_CHECK_ODB=$(FLOW_CHECK_ODB) FLOW_CHECK_SDC=$(FLOW_CHECK_SDC) \

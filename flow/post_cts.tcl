@@ -116,6 +116,9 @@ foreach net $trunk {
 }
 utl::info FLW 934 "clock trunk: [llength $trunk] nets on the foc_trunk rule: [lmap n $trunk {$n getName}]"
 
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] scripts scan_leaf_order.tcl]
+
 # PORT BUDGETS FROM THE BUILT TREE
 # The SDC is read again now that the tree exists, so that at_mean_arrival gives each port delay
 # its reference register. SDC_FILE is no longer set at this stage.
@@ -124,8 +127,16 @@ read_sdc $::env(FOC_SDC_FILE)
 set_wire_rc -clock -layer $::foc_clock_layer
 estimate_parasitics -placement
 
-# REPAIR
-repair_timing_helper
+# SETUP AND HOLD REPAIR
+# With FOC_TREE_HOLD = 1 hold is repaired here by class of endpoint, with the margins that cover
+# the placement estimate's error. post_global_route.tcl repairs hold again on its own parasitics.
+repair_timing_helper -setup
+if {$::env(FOC_TREE_HOLD)} {
+    set hold_margins [dict create same_leaf $::env(FOC_TREE_HOLD_SAME_LEAF) \
+        cross_leaf $::env(FOC_TREE_HOLD_CROSS_LEAF) register $::env(FOC_TREE_HOLD_REGISTER) \
+        macro $::env(FOC_TREE_HOLD_MACRO) port $::env(FOC_TREE_HOLD_PORT)]
+    source [file join [file dirname [info script]] scripts hold_repair.tcl]
+}
 detailed_placement
 check_placement -verbose
 global_connect

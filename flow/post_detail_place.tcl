@@ -18,6 +18,6 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # SCAN CHAINS
-# Stitched by location on the legal, repaired placement, so that the tree step sees the final
-# chains and the flow repairs hold on the shift paths with scan_en free.
+# Stitched by location on the legal, repaired placement, so that the tree step sees every
+# chain. The tree step orders each chain again by clock leaf before any hold repair.
 source [file join [file dirname [info script]] scripts scan_stitch.tcl]

@@ -41,11 +41,17 @@ PIN_EDGES = {
 CORNER_PINS = ["core_clk", "core_rst_n"]
 CORNER_REACH = 10.0
 
+CHAIN_CLOCKS = ["core_clk"] * 7 + ["ring_clk"]
+REPORTS = "build/flow/reports/asap7/foc/base"
+# On the tree of release 1.0 the leaf order put 10,929 of 11,471 shift paths (95%) on a shared
+# leaf driver, against 68% for the order by location. The bar leaves room for a changed tree.
+SHARED_LEAF = 90.0
+
 results = []
 
 
 def check(name, passed, detail=""):
-    results.append(passed)
+    results.append(bool(passed))
     print(f"{'PASS' if passed else 'FAIL'} {name}" + (f": {detail}" if detail else ""))
 
 
@@ -65,12 +71,163 @@ def overlap(first, second):
     return width * height if width > 0 and height > 0 else 0.0
 
 
+def read_chain_report(path):
+    chains, unparsed = {}, []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or not fields[0].isdigit():
+            continue
+        if len(fields) < 2 or not fields[1].isdigit() or int(fields[0]) in chains:
+            unparsed.append(f"line {number}")
+            continue
+        ends = (fields[-3], fields[-1]) if len(fields) >= 5 and fields[-2] == "/" else None
+        chains[int(fields[0])] = (int(fields[1]), ends)
+    return chains, unparsed
+
+
+def scan_loads(net):
+    # Data buffers and hold delay cells are followed to the SI pins and scan outputs behind them.
+    # Clock tree buffers (clk*) share the BUF masters and are left out.
+    inputs, outputs, nets = [], [], [net]
+    while nets:
+        net = nets.pop()
+        outputs += [bterm.getName() for bterm in net.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", bterm.getName())]
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster()
+            if term.getMTerm().getName() == "SI" and master.isSequential():
+                inputs.append(term)
+            elif re.match(r"(BUF|HB)", master.getName()) and not inst.getName().startswith("clk"):
+                nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+    return inputs, outputs
+
+
+def trace_chain(block, index):
+    flops, seen = [], set()
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    while net is not None:
+        inputs, outputs = scan_loads(net)
+        found = [term.getInst().getName() for term in inputs] + outputs
+        if not found:
+            return flops, f"{net.getName()} reaches no SI pin and no scan_out"
+        if len(found) > 1:
+            return flops, f"{net.getName()} reaches {len(found)} scan loads ({', '.join(found[:3])})"
+        if outputs:
+            return flops, None if outputs[0] == f"scan_out[{index}]" else f"ends on {outputs[0]}"
+        flop = inputs[0].getInst()
+        if flop.getId() in seen:
+            return flops, f"loops back to {flop.getName()}"
+        seen.add(flop.getId())
+        flops.append(flop)
+        output = flop.findITerm("QN")
+        net = output.getNet() if output else None
+    return flops, f"no QN net after {flops[-1].getName()}" if flops else f"scan_in[{index}] unconnected"
+
+
+def clock_port(net, ports):
+    # Clock buffers are followed through their one input and clock gates through CLK, as the
+    # stitch does.
+    name = net.getName()
+    if name not in ports:
+        port = next((bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"), None)
+        driver = net.getFirstOutput()
+        if port is None and driver is not None:
+            inst = driver.getInst()
+            inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet()]
+            if inst.getMaster().getName().startswith("ICG"):
+                inputs = [inst.findITerm("CLK")]
+            if len(inputs) == 1 and inputs[0].getNet():
+                port = clock_port(inputs[0].getNet(), ports)
+        ports[name] = port
+    return ports[name]
+
+
+def leaf_driver(flop):
+    driver = flop.findITerm("CLK").getNet().getFirstOutput()
+    return driver.getInst().getName() if driver else "port"
+
+
+def check_chains(path, report_path):
+    missing = [name for name in (path, report_path) if not os.path.exists(name)]
+    check("chain database and report present", not missing, ", ".join(missing))
+    if missing:
+        return
+    report, unparsed = read_chain_report(report_path)
+    check(f"every chain line of {os.path.basename(report_path)} parsed", bool(report) and not unparsed,
+          ", ".join(unparsed[:5]) if unparsed else f"{len(report)} chains listed")
+    _, block = load(path)
+
+    # CHAIN PORTS
+    count = 0
+    while block.findBTerm(f"scan_in[{count}]") is not None:
+        count += 1
+    outputs = sum(1 for index in range(count) if block.findBTerm(f"scan_out[{index}]") is not None)
+    check(f"{len(CHAIN_CLOCKS)} chains from scan_in to scan_out", count == outputs == len(CHAIN_CLOCKS),
+          f"{count} scan_in, {outputs} scan_out")
+    check(f"report lists chains 0 to {len(CHAIN_CLOCKS) - 1}", sorted(report) == list(range(len(CHAIN_CLOCKS))),
+          ", ".join(str(index) for index in sorted(report)))
+
+    # TRACE
+    ports, chains = {}, []
+    pairs, shared = 0, 0
+    for index in range(count):
+        flops, error = trace_chain(block, index)
+        nets = [flop.findITerm("CLK").getNet() for flop in flops]
+        clocks = sorted({clock_port(net, ports) if net else None for net in nets}, key=str)
+        leaves = [leaf_driver(flop) if net else None for flop, net in zip(flops, nets)]
+        on_leaf = sum(1 for first, second in zip(leaves, leaves[1:]) if first is not None and first == second)
+        pairs += max(len(flops) - 1, 0)
+        shared += on_leaf
+        chains.append((index, flops, clocks))
+        check(f"chain {index} traced to scan_out[{index}]", error is None,
+              error or f"{len(flops)} flops on {', '.join(map(str, clocks))}, "
+              f"{on_leaf} of {len(flops) - 1} shift paths on a shared leaf")
+
+    # CHAIN CONTENTS
+    wrong_master = [f"{flop.getName()} ({flop.getMaster().getName()})" for _, flops, _ in chains for flop in flops
+                    if not flop.getMaster().getName().startswith("SDFH")]
+    check("every chained flop an SDFH scan flop", not wrong_master, ", ".join(wrong_master[:5]))
+    wrong_clock = [f"chain {index} on {', '.join(map(str, clocks))}" for index, _, clocks in chains
+                   if index >= len(CHAIN_CLOCKS) or clocks != [CHAIN_CLOCKS[index]]]
+    check("chains 0 to 6 on core_clk alone, chain 7 on ring_clk alone", not wrong_clock, ", ".join(wrong_clock))
+    lengths = [f"chain {index} {len(flops)} against {report[index][0] if index in report else 'none'}"
+               for index, flops, _ in chains if index not in report or report[index][0] != len(flops)]
+    check(f"chain lengths as in {os.path.basename(report_path)}", not lengths, ", ".join(lengths))
+    ends = [f"chain {index}" for index, flops, _ in chains if flops and index in report and report[index][1]
+            and report[index][1] != (flops[0].getName(), flops[-1].getName())]
+    check("first and last flops as in the report", not ends, ", ".join(ends))
+    synchronizer = [flops[-1].getName() for _, flops, _ in chains if flops and "first_stage" in flops[-1].getName()]
+    check("no chain ends on a first synchronizer stage", not synchronizer, ", ".join(synchronizer))
+
+    # COVERAGE
+    chained = [flop.getName() for _, flops, _ in chains for flop in flops]
+    scan = {inst.getName() for inst in block.getInsts()
+            if inst.getMaster().isSequential() and inst.getMaster().getName().startswith("SDF")}
+    twice = len(chained) - len(set(chained))
+    left = sorted(scan - set(chained))
+    check("every scan flop on exactly one chain", not twice and not left,
+          f"{len(left)} off every chain ({', '.join(left[:3])}), {twice} on two" if twice or left
+          else f"{len(scan)} scan flops")
+
+    # SHARED LEAF
+    share = 100 * shared / pairs if pairs else 0.0
+    check(f"at least {SHARED_LEAF:.0f}% of shift paths on a shared leaf driver", share >= SHARED_LEAF,
+          f"{shared} of {pairs}, {share:.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", help="placed database, e.g. 3_3_place_gp.odb")
     parser.add_argument("--floorplan", help="floorplan database (default: 2_floorplan.odb beside it)")
     parser.add_argument("--config", default="flow/config.mk", help="ORFS configuration for MAX_ROUTING_LAYER")
+    parser.add_argument("--flow-dir", default="flow", help="folder of the flow hooks")
+    parser.add_argument("--chains", help="database with stitched chains, e.g. 7_eco.odb")
+    parser.add_argument("--chains-report", help=f"chain report (default: {REPORTS}/scan_chains.rpt)")
     arguments = parser.parse_args()
+    if arguments.chains_report and not arguments.chains:
+        parser.error("--chains-report needs --chains")
     floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.odb), "2_floorplan.odb")
 
     database, block = load(arguments.odb)
@@ -295,6 +452,27 @@ def main():
           ", ".join(plain[:5]) if plain else f"{scan} scan flops, {kept} reset synchronizer flops kept")
     check("every scan flop's SE on scan_en", not off_enable, ", ".join(off_enable[:5]))
 
+    # SCAN ORDER IN THE FLOW
+    def first_line(name, pattern):
+        path = os.path.join(arguments.flow_dir, name)
+        if not os.path.exists(path):
+            return None
+        return next((number for number, line in enumerate(open(path), 1)
+                     if not line.lstrip().startswith("#") and re.search(pattern, line)), None)
+
+    place_hook = os.path.join(arguments.flow_dir, "post_detail_place.tcl")
+    stitch = first_line("post_detail_place.tcl", r"\bsource\b.*scan_stitch\.tcl")
+    check("post_detail_place.tcl stitches the chains", stitch is not None,
+          f"scan_stitch.tcl at line {stitch}" if stitch else f"no source of scan_stitch.tcl in {place_hook}")
+    tree_hook = os.path.join(arguments.flow_dir, "post_cts.tcl")
+    leaf_order = first_line("post_cts.tcl", r"\bsource\b.*scan_leaf_order\.tcl")
+    repair = first_line("post_cts.tcl", r"\brepair_timing")
+    hold = first_line("post_cts.tcl", r"hold_repair\.tcl")
+    check("post_cts.tcl orders the chains by leaf before timing and hold repair",
+          leaf_order is not None and all(leaf_order < line for line in (repair, hold) if line is not None),
+          f"scan_leaf_order.tcl at line {leaf_order}, repair_timing at {repair}, hold_repair.tcl at {hold}"
+          if leaf_order else f"no source of scan_leaf_order.tcl in {tree_hook}")
+
     # ROUTING LAYERS
     top_level = tech.findLayer(TOP_LAYER).getRoutingLevel()
     above = [layer.getName() for layer in tech.getLayers()
@@ -333,6 +511,10 @@ def main():
         check(f"{net_name} M7 straps 0.544 um at most 29 um apart",
               bool(straps) and widths == {0.544} and max(pitches, default=0) <= 29.0,
               f"{len(straps)} straps, widths {sorted(widths)}, pitch up to {max(pitches, default=0):.1f} um")
+
+    # CHAINS
+    if arguments.chains:
+        check_chains(arguments.chains, arguments.chains_report or os.path.join(REPORTS, "scan_chains.rpt"))
 
     failed = results.count(False)
     print(f"floorplan: {len(results) - failed} passed, {failed} failed")

@@ -1,5 +1,6 @@
-# Counts the hold buffers of a database by what their chains end on: scan inputs (SI), macro
-# pins, or other register and gate pins. Usage: HOLD_ODB=path openroad -exit hold_buffers.tcl
+# Counts the hold buffers of a database by what their chains end on: scan inputs (SI) on the
+# launch flop's leaf or across leaves, macro pins, or other register and gate pins, and by cell.
+# Usage: HOLD_ODB=path openroad -exit hold_buffers.tcl
 if { ![info exists ::env(HOLD_ODB)] || ![file readable $::env(HOLD_ODB)] } {
   puts "FAIL no database in HOLD_ODB"
   exit 1
@@ -33,14 +34,46 @@ proc chain_ends {inst} {
   return $ends
 }
 
-proc kind {iterm} {
+proc leaf {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if { $driver eq "NULL" } {
+    return port
+  }
+  [$driver getInst] getName
+}
+
+# The cell that drives a chain of hold cells, through data buffers.
+proc chain_source {inst} {
+  while { 1 } {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $inst
+    }
+  }
+}
+
+# An SI end is same-leaf when the flop that launches it hangs on the capture flop's leaf driver.
+proc kind {iterm source} {
   set master [[$iterm getInst] getMaster]
   set pin [[$iterm getMTerm] getName]
   if { [$master getType] eq "BLOCK" } {
     return macro
   }
   if { [$master isSequential] && $pin eq "SI" } {
-    return scan
+    if { $source ne "NULL" && [[$source getMaster] isSequential]
+         && [leaf $source] eq [leaf [$iterm getInst]] } {
+      return scan_same_leaf
+    }
+    return scan_cross_leaf
   }
   if { [$master isSequential] } {
     return register
@@ -49,13 +82,17 @@ proc kind {iterm} {
 }
 
 set total 0
-array set count {scan 0 macro 0 register 0 logic 0 mixed 0}
+array set count {scan_same_leaf 0 scan_cross_leaf 0 macro 0 register 0 logic 0 mixed 0}
+array set masters {}
 foreach inst [$block getInsts] {
   if { ![is_hold $inst] } {
     continue
   }
   incr total
-  set kinds [lsort -unique [lmap iterm [chain_ends $inst] {kind $iterm}]]
+  set master [[$inst getMaster] getName]
+  set masters($master) [expr {[info exists masters($master)] ? $masters($master) + 1 : 1}]
+  set source [chain_source $inst]
+  set kinds [lsort -unique [lmap iterm [chain_ends $inst] {kind $iterm $source}]]
   if { [llength $kinds] == 1 } {
     incr count($kinds)
   } else {
@@ -67,6 +104,9 @@ if { $total == 0 } {
   exit 1
 }
 puts "hold buffers $total"
-foreach name {scan macro register logic mixed} {
-  puts [format "  %-9s %6d  %5.1f%%" $name $count($name) [expr {100.0 * $count($name) / $total}]]
+foreach name {scan_same_leaf scan_cross_leaf macro register logic mixed} {
+  puts [format "  %-15s %6d  %5.1f%%" $name $count($name) [expr {100.0 * $count($name) / $total}]]
+}
+foreach master [lsort [array names masters]] {
+  puts [format "  %-22s %6d" $master $masters($master)]
 }

@@ -2,18 +2,9 @@
 # passes between branches of one tree (the port's own and the clock gates'). The tree step balances
 # those branches, and the flow repairs hold on the shift paths because scan_en is left free.
 
-# INPUT
-# In the flow this script is sourced at the end of the detailed-placement hook, on the open
-# database. Run alone, it reads SCAN_INPUT_ODB and writes SCAN_OUTPUT_ODB and SCAN_VERILOG.
-set scan_alone [info exists ::env(SCAN_INPUT_ODB)]
-if {$scan_alone} {
-    read_db $::env(SCAN_INPUT_ODB)
-}
-if {[info exists ::env(SCAN_REPORT)]} {
-    set scan_report_path $::env(SCAN_REPORT)
-} else {
-    set scan_report_path $::env(REPORTS_DIR)/scan_chains.rpt
-}
+# Sourced at the end of the detailed-placement hook. The tree step orders the chains again by
+# clock leaf (scan_leaf_order.tcl) and writes the final chain report, scan_chains.rpt.
+set scan_report_path $::env(REPORTS_DIR)/scan_chains_place.rpt
 set block [ord::get_db_block]
 set core_chains 7
 
@@ -174,9 +165,3 @@ close $report
 detailed_placement
 check_placement -verbose
 global_connect
-
-# OUTPUT
-if {$scan_alone} {
-    write_verilog $::env(SCAN_VERILOG)
-    write_db $::env(SCAN_OUTPUT_ODB)
-}
