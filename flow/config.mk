@@ -100,8 +100,10 @@ export TNS_END_PERCENT = 100
 # binds (runs/probe_hold_estimate.rst). A same-leaf shift path sees no tree skew and gets the
 # smallest. The port class (outputs and each chain's first SI pin) was estimated up to 56 ps above
 # sign-off, whose shift mode times it against other budgets, but none of its paths came near.
-# FOC_TREE_HOLD = 1 repairs in the tree step on placement parasitics as well.
-export FOC_TREE_HOLD ?= 0
+# Hold is repaired in the tree step on placement parasitics and again after global route. The
+# global-route repair alone left one cross-leaf shift path 0.7 ps short at sign-off (r16); with
+# both, every corner and mode met hold (r17).
+export FOC_TREE_HOLD ?= 1
 export FOC_TREE_HOLD_SAME_LEAF ?= 10
 export FOC_TREE_HOLD_CROSS_LEAF ?= 12
 export FOC_TREE_HOLD_REGISTER ?= 13

@@ -217,3 +217,39 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (router), deck clean
      - 102,886 / 13,228
+   * - probe_hold_estimate
+     - d32cd1f
+     - probe on r13's databases: the flow's hold estimate against sign-off's, by endpoint class
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,808 (r13's database)
+     - not run
+     - not run
+     - 102,886 / 13,228 (r13's database)
+   * - r16_hold_recovery
+     - 3ae52fa
+     - r13's placement, chains by leaf, hold by class after global route; ``make signoff`` from route on, SIGNOFF FAIL (one hold endpoint, one leaf net's slew, the record)
+     - +6.1 (extracted, signoff)
+     - 0
+     - -0.7 (FF, func and shift)
+     - 274.4 (signoff)
+     - 59.4 (signoff)
+     - 1,016
+     - 0
+     - 0 (router), deck clean
+     - 93,271 / 12,221
+   * - r16_hold_recovery, r17
+     - 3ae52fa, ``FOC_TREE_HOLD = 1``
+     - as r16, with hold also repaired after the tree; ``make signoff`` from route on, still running; ``signoff --only slack,clocks`` on its ECO database: slack pass, clocks fail (the same leaf net)
+     - +7.6 (extracted, signoff)
+     - 0
+     - +2.7 (FF, func and shift)
+     - 274.1 (signoff)
+     - 59.5 (signoff)
+     - 1,264
+     - 0
+     - 0 (router), deck not run
+     - not read

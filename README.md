@@ -7,8 +7,10 @@ one subcarrier per cycle. It also tracks every user's offset from the channel es
 estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
 macros, `ITERATIONS` = 1.
 
-The block is routed to GDS and signed off as release 1.0 by run r13. Every target of the table
-below is met, and the open points are limits of the hand-off views and of the flow, not misses.
+The block is routed to GDS and signed off as release 1.0 by run r13 at b0982bb. Every target of
+the table below is met there, and the open points of release 1.0 are limits of the hand-off views
+and of the flow, not misses. Main carries the flow for release 1.1, which takes most hold cells
+back out and has not passed sign-off yet (Releases).
 
 ![Routed block, run r13](runs/r13_release_small.png)
 
@@ -62,15 +64,27 @@ The min views were added after 1.0 at b7ba33a and built by r14 and r15 on r13's 
 (runs/r14_min_views.rst, runs/r15_signoff.rst). No run from an empty `build/` has built the min
 views yet.
 
+Release 1.1 is in work: hold-cell and power recovery, with release 1.0's testbench. Since 3ae52fa
+the tree step orders each scan chain by clock leaf, and hold is repaired by endpoint class to the
+margins that covered the flow's estimate error on r13 (Specification of foc, Hold margins;
+runs/probe_hold_estimate.rst). On r13's placement, run r16 cut the hold cells from 10,808 to
+1,016, the cell area from 13,228 to 12,221 um2 and the workload power from 77.44 to 77.32 mW, but
+ended in SIGNOFF FAIL on one hold endpoint (-0.7 ps at FF) and one leaf net's clock slew (114 ps
+at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and hold at every corner with 1,264 hold cells and failed the same leaf net's slew. No release run has been made (runs/r16_hold_recovery.rst).
+
 ## What is open
 
 - A chip timer that reads a Liberty model without its min view takes the late clock-to-output
   for the early one, which is 36 to 76 ps optimistic at SS (r14). Hold on paths from the block's
   outputs must then be timed with that margin or flat (Integration of foc, Model against the
   routed block).
-- Most of r13's 10,808 hold cells are set by the repair's 20 ps margin, not by the clock skew,
-  and ordering the scan chains by clock leaf saved only 266 cells on r12's tree
-  (runs/probe_scan_order.rst). Neither a smaller margin nor that order is in the flow.
+- Release 1.1 is not signed off. r16 missed hold by 0.7 ps on a cross-leaf shift path that its
+  repair had left below the class margin, and clock-pin slew by 54 ps on one leaf net that the
+  router took along a path of twice r13's resistance (runs/r16_hold_recovery.rst). r17, with the tree step's repair as well, met hold and missed the same slew.
+- The workload power is 60.4 of 77.4 mW in the macros, so taking out 9,792 hold cells saved only
+  0.12 mW in r16. The power target (below 77.4 mW) is met by that margin alone.
+- The clock tree met the 60 ps slew limit by 1.0 ps in r13, and its leaf nets have no layer floor
+  or non-default rule, so a change of routing can break the limit (r16).
 - The ECO's cell path (`ECO_CELLS=1`) does not route clean yet, with 3 to 11 router markers left
   after 36 iterations on r12's database (runs/r12_signoff.rst). r13's ECO needed no cell.
 
