@@ -335,7 +335,9 @@ Found sound on reading:
 - A leaf belongs to one clock-gate branch, so the order by leaf changes branch no more often than
   it changes leaf. The gates are open in shift, and every shift path across leaves or gates is
   timed with ``scan_en`` free in the flow and in sign-off's shift mode, so no lockup latch is
-  needed (r16, signoff hold).
+  needed. Such a path is where hold is tightest: in r16 one shift path between the reader's and
+  the FIFO's gate branches, left 2 ps below its margin by the repair, missed hold by 0.7 ps at FF,
+  and with the tree step's repair added (r17) every shift path met hold (signoff slack).
 - The last flop is kept from the placement stitch, which moves first synchronizer stages away
   from a chain's end, and the script checks the end again. A first stage inside a chain has a
   whole shift period to settle before the next flop samples it, and with ``scan_en`` at 0 its

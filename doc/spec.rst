@@ -591,6 +591,10 @@ estimate lay up to 56 ps above sign-off's, though none of its paths came near th
 endpoint gets the smallest delay cell (``HB1xp67`` to ``HB4xp67``) whose delay at FF covers its
 shortfall.
 
+The flow repairs at both points (``FOC_TREE_HOLD``). With the global-route repair alone, one shift
+path across two clock-gate branches that the repair had left 2 ps under its margin missed hold by
+0.7 ps at FF (run r16), and with both repairs every endpoint met hold (run r17).
+
 RTL freeze
 ----------
 

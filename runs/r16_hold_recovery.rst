@@ -256,6 +256,17 @@ margin on that path would need one of:
 - a register stage in the correlator's partial sums, which lie outside the 27-cycle cancellation
   latency. That is an RTL change, which is not part of this job.
 
+Next attempt
+------------
+
+Both runs are attempts at the hold-cell target, and r17 meets it with every timing check passed,
+so what blocks release 1.1 is the clock slew of one leaf net. The own tree
+(``flow/scripts/clock_tree.tcl``, ``clock_leaf_size 40`` and ``clock_leaf_span 60``) sizes each leaf for its estimated
+wire, and r13's routing met the 60 ps limit by 1.0 ps. The next run should give the leaves margin
+for a routed path of twice the estimated resistance, by a non-default rule or a layer floor of M3
+on the leaf nets, or by smaller leaf clusters, and be judged at global route and after routing on
+this net before a release run starts.
+
 Not checked
 -----------
 
