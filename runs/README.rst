@@ -243,7 +243,7 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 93,271 / 12,221
    * - r16_hold_recovery, r17
      - 3ae52fa, ``FOC_TREE_HOLD = 1``
-     - as r16, with hold also repaired after the tree; ``make signoff`` from route on, still running; ``signoff --only slack,clocks`` on its ECO database: slack pass, clocks fail (the same leaf net)
+     - as r16, with hold also repaired after the tree; ``make signoff`` from route on, still running; ``signoff --only slack,clocks`` on its ECO database: slack pass, clocks fail (the same leaf net); the full run's electrical group fails one data pin's slew at SS by 1.6 ps
      - +7.6 (extracted, signoff)
      - 0
      - +2.7 (FF, func and shift)

@@ -237,9 +237,21 @@ on the same leaf net as r16:
 With the tree step's repair, r17 meets hold where r16 missed it, for 248 more hold cells. Its
 leaf net fails the same way, so the slew miss does not come from the hold repair but from the
 routing of that leaf after the chains were ordered by leaf and the hold cells taken out. We made
-``FOC_TREE_HOLD = 1`` the flow's setting. r17's whole ``make signoff`` (six threads) was still
-running when this record was written, so its power, area and the rest of its groups are not in
-it.
+``FOC_TREE_HOLD = 1`` the flow's setting.
+
+r17's whole ``make signoff`` (six threads) was still running when this record was written. Of its
+groups that had ended, all passed but clocks (as above) and one more:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst _129548_/A 0.3216 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst _129548_/A 0.3216 ns (at most 0.32)
+
+One data net misses the SDC's slew limit at SS by 1.6 ps; r16 passed this group. Its power group
+passed, and its instance table sums to 43.33 mW against r16's 43.32 mW, so r17's workload power
+is about 77.33 mW with the macros' 34.0 mW, 0.11 mW below r13's. The report's own figures, the
+record group, the area and the remaining groups of r17 are not in this record.
 
 Setup margin
 ------------
@@ -259,8 +271,9 @@ margin on that path would need one of:
 Next attempt
 ------------
 
-Both runs are attempts at the hold-cell target, and r17 meets it with every timing check passed,
-so what blocks release 1.1 is the clock slew of one leaf net. The own tree
+Both runs are attempts at the hold-cell target, and r17 meets it with setup and hold passed
+everywhere, so what blocks release 1.1 is the clock slew of one leaf net and, in r17, one data
+pin 1.6 ps over its slew limit at SS. The own tree
 (``flow/scripts/clock_tree.tcl``, ``clock_leaf_size 40`` and ``clock_leaf_span 60``) sizes each leaf for its estimated
 wire, and r13's routing met the 60 ps limit by 1.0 ps. The next run should give the leaves margin
 for a routed path of twice the estimated resistance, by a non-default rule or a layer floor of M3

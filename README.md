@@ -70,7 +70,7 @@ margins that covered the flow's estimate error on r13 (Specification of foc, Hol
 runs/probe_hold_estimate.rst). On r13's placement, run r16 cut the hold cells from 10,808 to
 1,016, the cell area from 13,228 to 12,221 um2 and the workload power from 77.44 to 77.32 mW, but
 ended in SIGNOFF FAIL on one hold endpoint (-0.7 ps at FF) and one leaf net's clock slew (114 ps
-at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and hold at every corner with 1,264 hold cells and failed the same leaf net's slew. No release run has been made (runs/r16_hold_recovery.rst).
+at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and hold at every corner with 1,264 hold cells, and failed the same leaf net's clock slew and one data pin's slew at SS (1.6 ps over). No release run has been made (runs/r16_hold_recovery.rst).
 
 ## What is open
 
