@@ -70,7 +70,9 @@ margins that covered the flow's estimate error on r13 (Specification of foc, Hol
 runs/probe_hold_estimate.rst). On r13's placement, run r16 cut the hold cells from 10,808 to
 1,016, the cell area from 13,228 to 12,221 um2 and the workload power from 77.44 to 77.32 mW, but
 ended in SIGNOFF FAIL on one hold endpoint (-0.7 ps at FF) and one leaf net's clock slew (114 ps
-at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and hold at every corner with 1,264 hold cells, and failed the same leaf net's clock slew and one data pin's slew at SS (1.6 ps over). No release run has been made (runs/r16_hold_recovery.rst).
+at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and
+hold at every corner with 1,264 hold cells, and failed the same leaf net's clock slew and one data
+pin's slew at SS (1.6 ps over). No release run has been made (runs/r16_hold_recovery.rst).
 
 ## What is open
 
@@ -80,7 +82,9 @@ at TT). Run r17, which also repairs hold after the tree (now the flow's setting)
   routed block).
 - Release 1.1 is not signed off. r16 missed hold by 0.7 ps on a cross-leaf shift path that its
   repair had left below the class margin, and clock-pin slew by 54 ps on one leaf net that the
-  router took along a path of twice r13's resistance (runs/r16_hold_recovery.rst). r17, with the tree step's repair as well, met hold and missed the same slew.
+  router took along a path of twice r13's resistance (runs/r16_hold_recovery.rst). r17, with the
+  tree step's repair as well, met hold and missed the same slew, and one data pin's slew at SS by
+  1.6 ps.
 - The workload power is 60.4 of 77.4 mW in the macros, so taking out 9,792 hold cells saved only
   0.12 mW in r16. The power target (below 77.4 mW) is met by that margin alone.
 - The clock tree met the 60 ps slew limit by 1.0 ps in r13, and its leaf nets have no layer floor
