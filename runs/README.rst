@@ -243,7 +243,7 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 93,271 / 12,221
    * - r16_hold_recovery, r17
      - 3ae52fa, ``FOC_TREE_HOLD = 1``
-     - as r16, with hold also repaired after the tree; ``make signoff`` from route on, still running; ``signoff --only slack,clocks`` on its ECO database: slack pass, clocks fail (the same leaf net); the full run's electrical group fails one data pin's slew at SS by 1.6 ps
+     - as r16, with hold also repaired after the tree; ``make signoff`` from route on, SIGNOFF FAIL (the same leaf net's clock slew, one data pin's slew at SS by 1.6 ps, the record); setup and hold pass
      - +7.6 (extracted, signoff)
      - 0
      - +2.7 (FF, func and shift)
@@ -251,5 +251,5 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 59.5 (signoff)
      - 1,264
      - 0
-     - 0 (router), deck not run
-     - not read
+     - 0 (router), deck clean
+     - 93,483 / 12,229

@@ -239,8 +239,8 @@ leaf net fails the same way, so the slew miss does not come from the hold repair
 routing of that leaf after the chains were ordered by leaf and the hold cells taken out. We made
 ``FOC_TREE_HOLD = 1`` the flow's setting.
 
-r17's whole ``make signoff`` (six threads) was still running when this record was written. Of its
-groups that had ended, all passed but clocks (as above) and one more:
+r17's whole ``make signoff`` (six threads) then ended in SIGNOFF FAIL with 25 groups passed and
+clocks (as above), electrical and record failed:
 
 .. code-block:: text
 
@@ -248,10 +248,10 @@ groups that had ended, all passed but clocks (as above) and one more:
             fail slew/func/SS: 1 pins over; worst _129548_/A 0.3216 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst _129548_/A 0.3216 ns (at most 0.32)
 
-One data net misses the SDC's slew limit at SS by 1.6 ps; r16 passed this group. Its power group
-passed, and its instance table sums to 43.33 mW against r16's 43.32 mW, so r17's workload power
-is about 77.33 mW with the macros' 34.0 mW, 0.11 mW below r13's. The report's own figures, the
-record group, the area and the remaining groups of r17 are not in this record.
+One data net misses the SDC's slew limit at SS by 1.6 ps; r16 passed this group. The record group
+fails on the cell area as in r16. r17 has 93,483 placed cells and 12,229 um2 of cell area
+(-999 um2 against r13), a workload power of 77.33 mW (-0.11 mW), 543,106 um of wire, no router
+marker or deck error, and 2.38% static IR drop.
 
 Setup margin
 ------------
@@ -292,8 +292,7 @@ Not checked
   and no shape lies above M7 in the database or the GDS. The own clock check passed insertion
   (309.8 ps at SS, r13 308.5), skew (59.5 ps, r13 58.4) and port offset, and failed the tree slew
   at TT (115.2 ps on 42 pins). Its views and reports were stopped unrun, to give r17 the cores.
-- r17 ran no own check, view or report before this record, and only the slack and clocks groups
-  of ``signoff`` have judged it.
+- r17's own checks, views and reports had not ended when this record was written.
 - The power saving rests on the macros' typical views and on activity without cell delays, as
   every power figure of the project does.
 - The hold margins come from one design's errors (r13). r16 shows that an endpoint which the
