@@ -115,6 +115,15 @@ export FOC_TREE_HOLD_PORT ?= 57
 # hold by class on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FOC_FLOW_DIR)/post_global_route.tcl
+# The router builds each net's tree for the least wire. On a leaf net with its driver in the middle
+# of 40 flops, that tree can reach the far flops the long way round: in r17 one leaf net's route
+# from driver to its east flops ran 66 um through the guides against 27 um in r13, and its clock
+# slew was 112 ps against the kit's 60 ps at TT. The resistance-aware router weighs each path's
+# resistance. On r17's tree-stage database its first pass put the worst leaf net at 40 ps of
+# estimated slew at TT against 60 to 68 ps without it, with the same total wire (688,005 against
+# 688,801 um) and 2 minutes more (runs/r18_leaf_slew.rst). post_global_route.tcl's incremental
+# rounds route the same way.
+export ENABLE_RESISTANCE_AWARE = 1
 export FOC_GRT_HOLD_SAME_LEAF ?= 7
 export FOC_GRT_HOLD_CROSS_LEAF ?= 18
 export FOC_GRT_HOLD_REGISTER ?= 15

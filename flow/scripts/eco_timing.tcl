@@ -182,6 +182,95 @@ while {$swap_rounds < 20} {
     }
 }
 puts "ECO after swaps: [count_changes]"
+
+# SLEW
+# The flow repairs slew on global-route parasitics, so a routed net can end a little over the
+# library's limit: r17 left one data pin 1.6 ps over 320 ps at SS in sign-off, where this
+# extraction read it 2.0 ps higher than sign-off did. Each cell pin within ECO_SLEW_MARGIN ps of
+# its limit at the slow corner therefore gets its net's driver swapped to SLVT, which keeps the
+# footprint, unless the swap could take hold below ECO_SLEW_HOLD_FLOOR ps through that driver.
+# Ports keep the limits that the SDC gives them and are left out.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set slew_hold_floor [expr {[info exists ::env(ECO_SLEW_HOLD_FLOOR)] ? $::env(ECO_SLEW_HOLD_FLOOR) : 10}]
+set slew_report [file rootname $::env(ECO_OUTPUT_ODB)]_slew.rpt
+set slew_limit [expr {0.32 / [sta::unit_scale time] / 1e9 - $slew_margin}]
+set_max_transition $slew_limit [current_design]
+sta::redirect_file_begin $slew_report
+report_check_types -max_slew -violators -corner slow
+sta::redirect_file_end
+set slew_pins {}
+set slew_lines 0
+set in_table 0
+set report_file [open $slew_report]
+foreach line [split [read $report_file] "\n"] {
+    if {[string match ---* $line]} {
+        set in_table 1
+        continue
+    }
+    if {!$in_table || [string trim $line] eq "" || [string match "max slew*" $line] \
+            || [string match Pin* [string trim $line]]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+        utl::error FLW 986 "unparsed line in $slew_report: $line"
+    }
+    incr slew_lines
+    lappend slew_pins $name
+}
+close $report_file
+set_max_transition [expr {0.32 / [sta::unit_scale time] / 1e9}] [current_design]
+set slew_swapped 0
+set slew_ports 0
+set slew_kept {}
+set slew_drivers [dict create]
+foreach name $slew_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        if {[$block findBTerm $name] eq "NULL"} {
+            utl::error FLW 987 "slew report names $name, neither a cell pin nor a port"
+        }
+        incr slew_ports
+        continue
+    }
+    set net [$iterm getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend drivers $other
+            }
+        }
+    }
+    if {[llength $drivers] != 1} {
+        lappend slew_kept "$name: [llength $drivers] cell drivers"
+        continue
+    }
+    set driver [lindex $drivers 0]
+    dict set slew_drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] [list $driver $name]
+}
+dict for {driver entry} $slew_drivers {
+    lassign $entry iterm name
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set target [slvt_master $master]
+    set driver_pin [get_pins [string map {\[ \\\[ \] \\\]} $driver]]
+    set hold [get_property $driver_pin slack_min]
+    if {$target eq ""} {
+        lappend slew_kept "$name: driver $driver is $master, no SLVT twin"
+    } elseif {[string is double -strict $hold] && $hold < $slew_hold_floor} {
+        lappend slew_kept "$name: driver $driver has hold slack [format %.1f $hold] ps"
+    } else {
+        replace_cell [get_cells -of_objects $driver_pin] $target
+        incr slew_swapped
+        puts "ECO slew: $name, driver $driver to [get_name $target]"
+    }
+}
+puts [format "ECO slew: %d pins within %s ps of the limit at SS (%d ports left out), %d drivers swapped" \
+    $slew_lines $slew_margin $slew_ports $slew_swapped]
+foreach line $slew_kept {
+    puts "ECO slew left: $line"
+}
+puts "ECO after slew swaps: [count_changes]"
 eco_report swapped
 
 # CELL CHANGES
