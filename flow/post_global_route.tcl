@@ -34,6 +34,31 @@ global_route -end_incremental {*}$res_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
+# LEAF SPLIT
+# A leaf net that the rounds above routed the long way round gets a second driver
+# (scripts/leaf_split.tcl), and hold is repaired again on the new clock arrivals.
+# The router learns of new nets only while incremental routing is open: a net created before
+# -start_incremental stopped the detailed placer in the router's callback (signal 11).
+estimate_parasitics -global_routing
+global_route -start_incremental
+source [file join [file dirname [info script]] scripts leaf_split.tcl]
+if {$::leaf_split_count > 0} {
+    detailed_placement
+    check_placement -verbose
+}
+global_route -end_incremental {*}$res_aware
+if {$::leaf_split_count > 0} {
+    global_connect
+    estimate_parasitics -global_routing
+    source [file join [file dirname [info script]] scripts hold_repair.tcl]
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental {*}$res_aware \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaf_split.rpt
+    global_connect
+}
+
 # RESULT
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
