@@ -124,7 +124,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FOC_FLOW_DIR)/post_global_route.tcl
 # 688,801 um) and 2 minutes more (runs/r18_leaf_slew.rst). post_global_route.tcl's incremental
 # rounds route the same way.
 export ENABLE_RESISTANCE_AWARE = 1
-# With it, r18 still routed that leaf net around a multiplier array to 77.1 ps at TT. After the
+# With it, r18 still routed that leaf net around dense arithmetic logic to 77.1 ps at TT. After the
 # rounds of repair, a leaf net whose sinks' slew is estimated above this (ps, global-route
 # parasitics, SS) is split in two (flow/scripts/leaf_split.tcl). In r18 that net read 68.6 ps
 # there and 77.1 ps at TT once routed (1.12 times), and every other leaf at most 50.3 ps there

@@ -6,8 +6,8 @@
 # global_route -start_incremental and -end_incremental and legalises the new cells.
 #
 # Why: r16 to r18 routed one leaf of 40 flops (clk_u_reader_u_pipe_gate_leaf_net_48) from its
-# driver around a multiplier array to its east flops, for 112 ps of clock slew at TT in r17 and
-# 77 ps in r18 against the kit's 60 ps, while every other leaf stayed within 63 ps (r17).
+# driver around dense arithmetic logic to its east flops, for 112 ps of clock slew at TT in r17
+# and 77 ps in r18 against the kit's 60 ps; every other leaf of r18 stayed within 44.7 ps.
 #
 # Sets ::leaf_split_count to the number of nets split.
 set ::leaf_split_count 0
