@@ -353,3 +353,34 @@ Found sound on reading:
 - Longer ``SI`` wires leave ample setup in the 10 ns shift period. The extra load on ``QN`` pins
   that also start func paths is seen by the setup repair, which now runs after the re-order in
   the same hook (r16, signoff setup).
+
+Clock leaf routing
+------------------
+
+The row below was found by runs, not by reading: r16, r17 and r18 (runs/r16_hold_recovery.rst,
+runs/r18_leaf_slew.rst) each failed the kit's clock slew at TT on the same leaf net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The tree step sizes each leaf for its estimated wire, with no margin for the router's path.
+       ``clk_u_reader_u_pipe_gate_leaf_net_48`` has its driver between a western group of flops
+       and an eastern one, with dense arithmetic logic in between, and once the hold cells of
+       release 1.0 were gone the router reached the eastern flops the long way round: 66 to 70 um
+       through the guides against 27 um in r13, and 111.8 ps of slew in r17 against 60 ps.
+     - major
+     - Global route is resistance-aware (r18: every other leaf at most 44.7 ps, this one still
+       76.4 ps). After global route's repairs, a leaf net estimated above 53 ps at SS is split
+       between its driver and a copy (``flow/scripts/leaf_split.tcl``), and hold is repaired
+       again. Off (``FOC_LEAF_SPLIT = 0``) since r20, where that second hold repair stopped with
+       EST-0104.
+     - Open. r20 split the right net and stopped in global route; no routed run or sign-off has
+       covered the split. ``signoff`` (clocks) and ``scripts/clock_tree_check.tcl`` judge it once
+       routed.

@@ -39,14 +39,19 @@ global_connect
 # (scripts/leaf_split.tcl), and hold is repaired again on the new clock arrivals.
 # The router learns of new nets only while incremental routing is open: a net created before
 # -start_incremental stopped the detailed placer in the router's callback (signal 11).
-estimate_parasitics -global_routing
-global_route -start_incremental
-source [file join [file dirname [info script]] scripts leaf_split.tcl]
-if {$::leaf_split_count > 0} {
-    detailed_placement
-    check_placement -verbose
+# In r20 the split ran, but the hold repair after it stopped with EST-0104 (inconsistent
+# parasitics state), so the step is off unless FOC_LEAF_SPLIT is 1.
+set ::leaf_split_count 0
+if {$::env(FOC_LEAF_SPLIT)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    source [file join [file dirname [info script]] scripts leaf_split.tcl]
+    if {$::leaf_split_count > 0} {
+        detailed_placement
+        check_placement -verbose
+    }
+    global_route -end_incremental {*}$res_aware
 }
-global_route -end_incremental {*}$res_aware
 if {$::leaf_split_count > 0} {
     global_connect
     estimate_parasitics -global_routing

@@ -253,3 +253,39 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (router), deck clean
      - 93,483 / 12,229
+   * - r18_leaf_slew
+     - 9ce2fc6
+     - resistance-aware global route and the ECO's slew swaps, from r13's placement, eight threads; ``make signoff``, SIGNOFF FAIL (the leaf net's clock slew 76.4 ps at TT, the record's cell area, a stale pending row); setup, hold and data slew pass, 77.19 mW
+     - +9.5 (extracted, signoff)
+     - 0
+     - +0.9 (FF, func and shift)
+     - 274.6 (signoff)
+     - 57.1 (signoff)
+     - 1,248
+     - 0
+     - 0 (router), deck clean
+     - 93,379 / 12,214
+   * - r18_leaf_slew, r19
+     - 9ce2fc6
+     - ``make signoff`` from a clean checkout, stopped in detailed routing once r18 had failed; placement equal to r13's, tree database to r18's
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 1,248 (after global route)
+     - 0
+     - not reached
+     - not reached
+   * - r18_leaf_slew, r20
+     - 5c865bd
+     - global route with the leaf split, on r18's tree database, eight threads; the split took the one leaf net, then the hold repair after it stopped with EST-0104 and the stage failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 0 (first pass)
+     - not reached
+     - not reached

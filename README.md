@@ -10,7 +10,7 @@ macros, `ITERATIONS` = 1.
 The block is routed to GDS and signed off as release 1.0 by run r13 at b0982bb. Every target of
 the table below is met there, and the open points of release 1.0 are limits of the hand-off views
 and of the flow, not misses. Main carries the flow for release 1.1, which takes most hold cells
-back out and has not passed sign-off yet (Releases).
+back out and has not passed sign-off yet: one clock leaf net still misses its slew (Releases).
 
 ![Routed block, run r13](runs/r13_release_small.png)
 
@@ -64,15 +64,25 @@ The min views were added after 1.0 at b7ba33a and built by r14 and r15 on r13's 
 (runs/r14_min_views.rst, runs/r15_signoff.rst). No run from an empty `build/` has built the min
 views yet.
 
-Release 1.1 is in work: hold-cell and power recovery, with release 1.0's testbench. Since 3ae52fa
-the tree step orders each scan chain by clock leaf, and hold is repaired by endpoint class to the
-margins that covered the flow's estimate error on r13 (Specification of foc, Hold margins;
-runs/probe_hold_estimate.rst). On r13's placement, run r16 cut the hold cells from 10,808 to
-1,016, the cell area from 13,228 to 12,221 um2 and the workload power from 77.44 to 77.32 mW, but
-ended in SIGNOFF FAIL on one hold endpoint (-0.7 ps at FF) and one leaf net's clock slew (114 ps
-at TT). Run r17, which also repairs hold after the tree (now the flow's setting), met setup and
-hold at every corner with 1,264 hold cells, and failed the same leaf net's clock slew and one data
-pin's slew at SS (1.6 ps over). No release run has been made (runs/r16_hold_recovery.rst).
+Release 1.1 is in work: hold-cell and power recovery, with release 1.0's testbench. The tree step
+orders each scan chain by clock leaf, and hold is repaired by endpoint class to measured margins
+(Specification of foc, Hold margins; runs/probe_hold_estimate.rst). Four attempts have run, none
+of them a release:
+
+| run | commit | what changed | hold cells | power (mW) | verdict |
+|---|---|---|---|---|---|
+| r16 | 3ae52fa | leaf order, hold repair after global route only | 1,016 | 77.32 | FAIL: hold -0.7 ps at FF, clock slew 114.4 ps |
+| r17 | 3ae52fa | hold repair after the tree as well | 1,264 | 77.33 | FAIL: clock slew 111.8 ps, one data pin's slew |
+| r18 | 9ce2fc6 | resistance-aware global route, ECO slew swaps | 1,248 | 77.19 | FAIL: clock slew 76.4 ps |
+| r20 | 5c865bd | split of a leaf net estimated over 53 ps | not reached | not reached | stopped in global route: the hold repair after the split failed (EST-0104) |
+
+All started from r13's placement, which a clean checkout repeats byte for byte (r19, stopped in
+routing). In r18 sign-off passed every group but clocks, record (the cell area, which release
+1.1's recording renews) and electrical (only a pending row left without a miss, now removed), and
+the own checks passed but the clock slew at TT. One leaf net of 40 flops misses the 60 ps limit
+(76.4 ps) because the router reaches its east flops around dense arithmetic logic. Its views and
+their comparison with the routed block passed (runs/r16_hold_recovery.rst,
+runs/r18_leaf_slew.rst).
 
 ## What is open
 
@@ -80,15 +90,15 @@ pin's slew at SS (1.6 ps over). No release run has been made (runs/r16_hold_reco
   for the early one, which is 36 to 76 ps optimistic at SS (r14). Hold on paths from the block's
   outputs must then be timed with that margin or flat (Integration of foc, Model against the
   routed block).
-- Release 1.1 is not signed off. r16 missed hold by 0.7 ps on a cross-leaf shift path that its
-  repair had left below the class margin, and clock-pin slew by 54 ps on one leaf net that the
-  router took along a path of twice r13's resistance (runs/r16_hold_recovery.rst). r17, with the
-  tree step's repair as well, met hold and missed the same slew, and one data pin's slew at SS by
-  1.6 ps.
-- The workload power is 60.4 of 77.4 mW in the macros, so taking out 9,792 hold cells saved only
-  0.12 mW in r16. The power target (below 77.4 mW) is met by that margin alone.
-- The clock tree met the 60 ps slew limit by 1.0 ps in r13, and its leaf nets have no layer floor
-  or non-default rule, so a change of routing can break the limit (r16).
+- Release 1.1 is not signed off. r18 missed the clock slew at TT on one leaf net (76.4 ps against
+  60 ps) and passed setup, hold, the data pins' slew, the hold-cell target (1,248 of at most
+  2,000) and the power target (77.19 mW against r13's 77.44 mW). The leaf split
+  (`flow/scripts/leaf_split.tcl`), which gives such a net a second driver after global route,
+  took the right net in r20, but the hold repair after it stopped with EST-0104. It is off
+  (`FOC_LEAF_SPLIT = 0`) and has never been routed.
+- Hold at FF is +0.9 ps in r18 (r13 +10.2 ps), on a shift path of the coefficient table.
+- The workload power is 60.4 of 77.2 mW in the macros, so taking out 9,560 hold cells saved
+  0.25 mW in r18.
 - The ECO's cell path (`ECO_CELLS=1`) does not route clean yet, with 3 to 11 router markers left
   after 36 iterations on r12's database (runs/r12_signoff.rst). r13's ECO needed no cell.
 
