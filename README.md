@@ -146,7 +146,7 @@ and their times are in runs/ci_timing.rst.
     make signoff
 
 It runs the flow from synthesis to GDS on eight threads, the timing ECO (`flow/eco.mk`, SLVT swaps
-on failing setup paths, no wire changed), `signoff run signoff/foc.toml` on both modes, the own
+on failing setup paths and on drivers of pins within 10 ps of their slew limit, no wire changed), `signoff run signoff/foc.toml` on both modes, the own
 checks, the hand-off views and `make reports`. The views (`build/views/`) are LEF, GDS, netlist,
 Liberty with its min view and SPEF at SS, TT and FF, and the SDCs. Every step after the ECO runs
 even when an earlier one misses, and the target fails if any did. In r13 it took 5 hours 7
