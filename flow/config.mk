@@ -130,8 +130,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # there and 77.1 ps at TT once routed (1.12 times), and every other leaf at most 50.3 ps there
 # and 44.7 ps routed. 53 ps is the 60 ps limit divided by that worst ratio.
 export FOC_LEAF_SLEW_MAX ?= 53
-# Off: in r20 the split itself ran, but the hold repair after it stopped the stage with EST-0104.
-export FOC_LEAF_SPLIT ?= 0
+# In r20 the split ran, but the hold repair after it stopped the stage with EST-0104; the step
+# now clears the estimator's state first (post_global_route.tcl).
+export FOC_LEAF_SPLIT ?= 1
 export FOC_GRT_HOLD_SAME_LEAF ?= 7
 export FOC_GRT_HOLD_CROSS_LEAF ?= 18
 export FOC_GRT_HOLD_REGISTER ?= 15

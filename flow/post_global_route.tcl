@@ -39,8 +39,13 @@ global_connect
 # (scripts/leaf_split.tcl), and hold is repaired again on the new clock arrivals.
 # The router learns of new nets only while incremental routing is open: a net created before
 # -start_incremental stopped the detailed placer in the router's callback (signal 11).
-# In r20 the split ran, but the hold repair after it stopped with EST-0104 (inconsistent
-# parasitics state), so the step is off unless FOC_LEAF_SPLIT is 1.
+# In r20 the hold repair after the split stopped with EST-0104 (inconsistent parasitics state):
+# the split's database edits, and global_connect's on the new cell, followed an estimate on
+# global-route parasitics outside any repair, and the next repair_timing then refused the
+# estimator's state. The same sequence on the flow's example design gcd stops the same way. An
+# estimate on placement parasitics after global_connect, ahead of the next global-route estimate,
+# clears it there; placed ahead of global_connect it does not
+# (tests/probes/split_parasitics_probe.tcl).
 set ::leaf_split_count 0
 if {$::env(FOC_LEAF_SPLIT)} {
     estimate_parasitics -global_routing
@@ -54,6 +59,7 @@ if {$::env(FOC_LEAF_SPLIT)} {
 }
 if {$::leaf_split_count > 0} {
     global_connect
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     source [file join [file dirname [info script]] scripts hold_repair.tcl]
     global_route -start_incremental
