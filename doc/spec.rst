@@ -524,12 +524,14 @@ our own script, in SLVT cells:
   with double spacing (0.064 um is not a legal width on those layers). Leaf nets carry no
   non-default rule. Global route weighs each path's resistance (the router's resistance-aware
   mode), so that a leaf's far flops are not reached the long way round on M2 and M3.
-- The flow can split a leaf net after global route's repairs (``FOC_LEAF_SPLIT``, off): where
-  its sinks' slew is estimated above 53 ps at SS, a copy of its driver, on the same parent net,
-  takes the half of its flops farther from the driver, and hold is repaired again
+- After global route's repairs the flow splits a leaf net (``FOC_LEAF_SPLIT = 1``): where its
+  sinks' slew is estimated above 53 ps at SS, a copy of its driver, on the same parent net, takes
+  the half of its flops farther from the driver, and hold is repaired again
   (``flow/scripts/leaf_split.tcl``). The limit is the 60 ps of the kit divided by the worst ratio
-  of routed slew at TT to that estimate that a leaf has shown (1.12, r18). The step is off until
-  it has been routed, since the hold repair after it stopped in r20.
+  of routed slew at TT to that estimate that a leaf has shown (1.12, r18). In release 1.1 it
+  splits one net, ``clk_u_reader_u_pipe_gate_leaf_net_48``: its 20 eastern flops go to the
+  driver copy ``clk_u_reader_u_pipe_gate_leaf_48_split`` and its net
+  ``clk_u_reader_u_pipe_gate_leaf_net_48_split``.
 - Registers form leaves of at most 40 within 60 um, and leaves form regions. Each clock gate has
   its own levels below it and stands at the level of the free tree with as many stages below it.
   Each macro clock pin gets a buffer of its own, so the macros are balanced with the registers.
