@@ -1,15 +1,15 @@
 name,figure,value
 foc,bench_symbol_cycles,3281
-foc,cell_area_um2,13228.4
+foc,cell_area_um2,12214.1
 foc,core_area_um2,52555.5
 foc,die_area_um2,53571.3
 foc,excepted_endpoints,1704
 foc,exceptions,17
-foc,hold_slack_ns,0.01015
+foc,hold_slack_ns,0.000489
 foc,max_delays_ns,10.9042
 foc,period_ns,0.90422
-foc,power_mw,77.4394
-foc,setup_slack_ns,0.006337
+foc,power_mw,77.1947
+foc,setup_slack_ns,0.007317
 foc,synth_cells,88564
 foc,timed_endpoints,49302
-foc,wire_length_um,545340
+foc,wire_length_um,540944
