@@ -369,7 +369,7 @@ runs/r18_leaf_slew.rst) each failed the kit's clock slew at TT on the same leaf 
      - Severity
      - Fix
      - Covered by
-   * - L1
+   * - T1
      - The tree step sizes each leaf for its estimated wire, with no margin for the router's path.
        ``clk_u_reader_u_pipe_gate_leaf_net_48`` has its driver between a western group of flops
        and an eastern one, with dense arithmetic logic in between, and once the hold cells of
@@ -379,8 +379,10 @@ runs/r18_leaf_slew.rst) each failed the kit's clock slew at TT on the same leaf 
      - Global route is resistance-aware (r18: every other leaf at most 44.7 ps, this one still
        76.4 ps). After global route's repairs, a leaf net estimated above 53 ps at SS is split
        between its driver and a copy (``flow/scripts/leaf_split.tcl``), and hold is repaired
-       again. Off (``FOC_LEAF_SPLIT = 0``) since r20, where that second hold repair stopped with
-       EST-0104.
-     - Open. r20 split the right net and stopped in global route; no routed run or sign-off has
-       covered the split. ``signoff`` (clocks) and ``scripts/clock_tree_check.tcl`` judge it once
-       routed.
+       again. In r20 that second hold repair stopped with EST-0104; an estimate on placement
+       parasitics after the split's edits clears the state (4ad713d,
+       ``tests/probes/split_parasitics_probe.tcl``).
+     - r22 and r21 (4ad713d, runs/r21_release_1_1.rst): the split took this one net, and the
+       routed database (the same file in both) reads 46.8 ps at TT, worst pin of the whole tree
+       (``scripts/clock_tree_check.tcl``); ``signoff``'s clocks group passed on r21's ECO
+       database in the recording and release runs.

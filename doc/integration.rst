@@ -8,19 +8,16 @@ below into ``build/views/`` and the reports quoted here into ``build/reports/`` 
 ``build/own_checks/``. The ports, formats and registers are in the interface document, and the
 structure and the floorplan in the specification.
 
-Every figure in these notes comes from run r13 (``runs/r13_release.rst``), a whole
-``make signoff`` from a clean checkout of ``b0982bb``, on the ECO's database ``7_eco.odb``. The
-tables name the report that gave them, so that a later run replaces them table by table. r13
-passed sign-off and every own check. It meets every clock tree target, setup and hold pass in
-both modes at every corner, and the router left no marker. Its flow inputs are those of r12, and
-its ECO database is the same file as r12's.
-
-The min views (``foc_*_min.lib``) are not from r13: they come from run r14
-(``runs/r14_min_views.rst``), ``make views`` and ``make views-compare`` at ``b7ba33a`` on r13's
-ECO database and sign-off SPEF. In r14 the other timing models, the abstract and the netlist came
-out byte for byte as r13's, and the SPEF files differ from r13's only in their date line. Run r15
-(``runs/r15_signoff.rst``), ``make signoff`` at ``b9f200c`` with r13's flow and ECO results up to
-date, wrote the same 14 views byte for byte and the same reports.
+Every figure in these notes comes from run r21 (``runs/r21_release_1_1.rst``), release 1.1: a
+whole ``make signoff`` from a clean checkout of ``4ad713d``, on the ECO's database ``7_eco.odb``,
+with sign-off's figures from the recording and release runs on copies of that database. The
+tables name the report that gave them, so that a later run replaces them table by table. r21's
+database passed sign-off and every own check. It meets every clock tree target, setup and hold
+pass in both modes at every corner, and the router left no marker. Release 1.1 keeps release
+1.0's placement, outline, pins and RTL; its tree, hold cells and routing differ (1,252 hold cells
+against 10,808 in release 1.0, r13 at ``b0982bb``). r21 wrote all 14 views below, the min views
+included, from an empty ``build/``; before it the min views had been built only on r13's database
+(r14, r15). Its abstract and constraints are byte for byte release 1.0's.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -51,7 +48,7 @@ on the edge, 0.024 um wide (the layer's minimum) and 0.4 um deep, on M4 on the w
 and on M5 on the north and south edges. Positions are the pin centres along the edge, from the
 south (west and east edges) or from the west (north and south edges).
 
-.. list-table:: Pin map (``foc.lef``, r13)
+.. list-table:: Pin map (``foc.lef``, r21)
    :header-rows: 1
    :widths: 10 8 37 45
 
@@ -99,10 +96,10 @@ on the north edge.
 Layers and blockages
 --------------------
 
-Signals are routed on M2 to M7 (r13 wire length 142,010 um on M2, 215,970 on M3, 71,043 on M4,
-40,326 on M5, 71,102 on M6 and 4,889 on M7, sign-off's routing figures). The grid uses M1 and M2
+Signals are routed on M2 to M7 (r21 wire length 132,438 um on M2, 207,242 on M3, 66,647 on M4,
+39,926 on M5, 81,181 on M6 and 13,510 on M7, sign-off's routing figures). The grid uses M1 and M2
 follow-pins, M5 vertical straps, M6 horizontal and M7 vertical straps. Nothing lies above M7 in
-the database or the GDS (``scripts/layer_check.py``, r13).
+the database or the GDS (``scripts/layer_check.py``, r21).
 
 The abstract obstructs M1 to M7 over the whole outline, and the chip's stack also ends at M7, so
 no chip route may cross the block on any layer. Chip wires reach the signal pins from outside the
@@ -115,8 +112,10 @@ Clocks
 ``core_clk`` enters at the south-west corner and ``ring_clk`` on the north edge. The two are
 asynchronous, and every crossing is inside the block. The ``core_clk`` tree is the block's own
 (specification, Clock tree). Its spine of SLVT repeaters runs on M6 and M7 from the pin through
-the estimator, bank 0 and bank 1 channels to the east region, and 97.5% of the 474.4 um of trunk
-wire lies on those layers (``scripts/clock_tree_check.tcl``, r13).
+the estimator, bank 0 and bank 1 channels to the east region, and 97.1% of the 472.8 um of trunk
+wire lies on those layers (``scripts/clock_tree_check.tcl``, r21). One leaf net,
+``clk_u_reader_u_pipe_gate_leaf_net_48``, has a second driver for its eastern half
+(``clk_u_reader_u_pipe_gate_leaf_48_split``, specification, Clock tree).
 
 Insertion is counted from the edge at the ``core_clk`` pin, with the pin driven by the boundary
 driver (``BUFx2_ASAP7_75t_R``), and each sink's arrival is taken midway between its early and late
@@ -124,7 +123,7 @@ value, so the 5% derates are not in it. The chip's tree should treat the pin as 
 insertion below and carry the block's skew in its own skew budget for paths that cross the
 boundary.
 
-.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt`` and sign-off paths, r13)
+.. list-table:: ``core_clk`` tree (``build/own_checks/clock_*.rpt``, r21)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -134,39 +133,39 @@ boundary.
      - FF
      - Target
    * - Earliest sink
-     - 250.1
-     - 197.4
-     - 169.5
+     - 248.7
+     - 196.3
+     - 168.9
      -
    * - Mean of the registers
-     - 274.5
-     - 216.4
-     - 186.2
+     - 274.7
+     - 216.3
+     - 186.1
      -
    * - Insertion, latest sink
-     - 308.5
-     - 242.2
-     - 208.5
+     - 306.5
+     - 240.6
+     - 206.4
      - 350
    * - Skew
-     - 58.4
-     - 44.8
-     - 39.1
+     - 57.8
+     - 44.3
+     - 37.5
      - 80
    * - Port registers from the mean
-     - 20.4
-     - 13.5
-     - 15.6
+     - 21.2
+     - 12.8
+     - 14.7
      - 45
    * - Slew, worst pin of the tree
-     - 61.9
-     - 59.4
-     - 60.3
+     - 51.2
+     - 46.8
+     - 47.6
      - 60 at TT
    * - Slew at the ``core_clk`` pin
-     - 34 to 38
-     - 22 to 25
-     - 17 to 19
+     - 37.8
+     - 24.8
+     - 18.4
      -
 
 The earliest and the latest sinks at every corner are registers, so insertion and skew do not
@@ -176,9 +175,9 @@ boundary driver gives into the pin's net, which carries only the first spine rep
 (sign-off's path reports). A slower clock edge at the pin lengthens the insertion.
 
 The timing models carry the same tree as clock tree paths on the clock pins, without the driver
-(input slew 0). Their minimum and maximum rise values are 223.8 and 291.0 ps at SS, 179.8 and
-232.1 ps at TT and 156.7 and 202.2 ps at FF for ``core_clk``, and 65.5 and 73.3 ps, 49.6 and
-56.1 ps, 40.3 and 46.2 ps for ``ring_clk`` (``foc_*.lib``, r13).
+(input slew 0). Their minimum and maximum rise values are 222.8 and 289.1 ps at SS, 179.7 and
+230.4 ps at TT and 157.1 and 199.9 ps at FF for ``core_clk``, and 67.2 and 74.7 ps, 51.3 and
+57.5 ps, 42.0 and 47.5 ps for ``ring_clk`` (``foc_*.lib``, r21).
 
 Port timing
 -----------
@@ -186,7 +185,7 @@ Port timing
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF in both modes.
 Sign-off holds the block to this boundary, so a weaker driver or a larger load is outside what
 was checked, although the models' output tables run to 92.16 fF (to 23.04 fF for 45 of the 62
-outputs in r13). The budgets are the time left outside the block and count from the mean clock
+outputs in r21). The budgets are the time left outside the block and count from the mean clock
 arrival at the block's registers. The SDC takes a register nearest that mean as the reference pin
 of each external delay.
 
@@ -256,18 +255,18 @@ writes the result over the tool's value:
   drivers, because OpenSTA keeps each net's reduced parasitics with the loads that were set when
   it first timed the block.
 - The reset ports' setup values carry the SDC's bound of one core period from the port, with
-  the clock latency left out (256.6 ps against ``core_clk`` for ``core_rst_n`` at SS, r13), instead
+  the clock latency left out (231.4 ps against ``core_clk`` for ``core_rst_n`` at SS, r21), instead
   of a recovery check against the tree. Against the 10 ns ``ring_clk`` the same bound reads as a
-  setup value of 9.37 ns for ``core_rst_n`` and 9.25 ns for ``ring_rst_n`` at SS.
+  setup value of 9.35 ns for ``core_rst_n`` and 9.26 ns for ``ring_rst_n`` at SS.
 
-In r13 the retiming moved the tool's values by -13.7 to +21.1 ps on the clock-to-output and
-+19.9 to +36.0 ps on hold at SS, and by -13.9 to +9.5 ps and +9.7 to +19.6 ps at FF. The min
-views' early clock-to-output lies 22.2 to 82.5 ps below the tool's values at SS and 17.0 to
-46.1 ps below at FF, and 26.7 to 92.3 ps (SS), 15.9 to 73.0 ps (TT) and 9.6 to 64.5 ps (FF) below
-the model's table entries (``views/logs`` and ``check_views.py``, r14). The clock
+In r21 the retiming moved the tool's values by -14.0 to +21.3 ps on the clock-to-output and
++19.3 to +31.6 ps on hold at SS, and by -16.6 to +9.6 ps and +9.3 to +19.3 ps at FF. The min
+views' early clock-to-output lies 21.4 to 81.4 ps below the tool's values at SS and 17.5 to
+45.1 ps below at FF, and 28.4 to 92.5 ps (SS), 16.9 to 71.9 ps (TT) and 10.4 to 63.1 ps (FF) below
+the model's table entries (``views/logs`` and ``check_views.py``, r21). The clock
 tree paths on the clock pins stay as the tool writes them. On eight threads a corner's session
-took about five minutes, extraction included (309 s at SS, 310 s at
-TT and 326 s at FF, ``views/logs``, r13).
+took about five minutes, extraction included (293 s at SS, 283 s at
+TT and 327 s at FF, ``views/logs``, r21).
 
 Model against the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +282,7 @@ ports are ``bin_tdata[0]``, ``bin_tvalid``, ``ls_tdata[0]``, ``ls_tvalid``, ``de
 ``ring_out_valid`` as outputs. The table gives the model's optimism, that is the model's slack
 less the block's on the same check, so a negative figure is a model on the safe side.
 
-.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r14; every row but the minimum clock-to-output also r13's)
+.. list-table:: Model optimism in ps, range over the ports (``build/reports/views_compare_*.rpt``, r21)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -292,41 +291,41 @@ less the block's on the same check, so a negative figure is a model on the safe 
      - TT
      - FF
    * - ``core_clk`` inputs, setup
-     - -5.0 to -3.3
-     - -3.6 to -2.2
-     - -2.9 to -1.6
+     - -4.7 to -3.1
+     - -3.5 to -2.3
+     - -2.8 to -1.8
    * - ``core_clk`` inputs, hold
-     - -5.3 to -1.4
-     - -3.6 to -0.8
-     - -2.6 to -0.3
+     - -4.8 to -1.8
+     - -3.0 to -0.9
+     - -2.1 to -0.5
    * - ``core_clk`` outputs, maximum clock-to-output
-     - -3.6 to -2.6
-     - -2.0 to -1.2
-     - -1.2 to -0.5
+     - -4.5 to -2.9
+     - -2.5 to -1.5
+     - -1.5 to -0.6
    * - ``core_clk`` outputs, minimum clock-to-output (min view)
-     - -2.5 to -1.3
-     - -2.1 to -1.2
-     - -1.8 to -1.2
+     - -2.3 to -0.7
+     - -1.9 to -0.8
+     - -1.8 to -0.9
    * - ``ring_clk`` inputs, setup
-     - -6.4
-     - -4.0 to -3.1
-     - -2.3 to -1.1
+     - -7.7 to -7.2
+     - -5.1 to -4.1
+     - -3.2 to -2.1
    * - ``ring_clk`` inputs, hold
-     - -11.3 to -7.2
-     - -8.6 to -5.2
-     - -7.7 to -4.4
+     - -9.7 to -7.0
+     - -7.0 to -4.9
+     - -5.9 to -3.9
    * - ``ring_out_valid``, maximum and minimum (min view)
-     - -1.1, -5.8
-     - +0.4, -4.6
-     - +1.0, -3.9
+     - -1.4, -6.7
+     - +0.3, -5.4
+     - +1.1, -4.6
 
 The compared arcs start or end at flops and pass no macro, so they are not estimates. The
 comparison fails when a setup, hold, maximum or minimum clock-to-output figure is more than 2 ps
 optimistic, the allowance for the views' own extraction against sign-off's SPEF (0.8 ps on the
 worst setup path at SS), or more than 20 ps pessimistic. All three corners pass. Every setup and
 hold figure is below zero, so the models are on the safe side there. The closest is
-``out_tready`` hold at FF (-0.3 ps). The maximum clock-to-output lies within 3.6 ps of the block
-at every corner, and ``ring_out_valid`` is 0.4 ps (TT) and 1.0 ps (FF) on the optimistic side,
+``out_tready`` hold at FF (-0.5 ps). The maximum clock-to-output lies within 4.5 ps of the block
+at every corner, and ``ring_out_valid`` is 0.3 ps (TT) and 1.1 ps (FF) on the optimistic side,
 inside the allowance. Models with the tool's values alone were optimistic on every compared check
 in r10's comparison, by 19.6 to 44.7 ps on the ``core_clk`` inputs' setup and 25.6 to 38.6 ps on
 their hold at SS.
@@ -353,14 +352,14 @@ Timing at hand-off
 ------------------
 
 ``make reports`` times both modes at each corner on the ECO's database with sign-off's SPEF, one
-corner a session, with the kit's Liberty as the views read it. In r13 setup and the func mode's
-hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.7 to 12.2 ps better
+corner a session, with the kit's Liberty as the views read it. In r21 setup and the func mode's
+hold agree with sign-off to 0.1 ps. Shift-mode hold comes out 5.9 to 9.0 ps better
 than sign-off's. On r10's database that difference was traced to sign-off dropping the ``when``
 condition of the clock gates' falling clock arc, so that it takes an earlier reference register
 for the shift mode's port budgets. It has not been traced again since. We quote sign-off's
 figure.
 
-.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r13)
+.. list-table:: Worst slack in ps (sign-off and ``build/reports/timing_*.rpt``, r21)
    :header-rows: 1
    :widths: 16 12 24 24 24
 
@@ -371,37 +370,38 @@ figure.
      - Hold, reports
    * - func
      - SS
-     - +6.3
-     - +37.9
-     - +37.9
+     - +7.3
+     - +26.0
+     - +26.0
    * - func
      - TT
-     - +172.2
-     - +25.7
-     - +25.7
+     - +232.5
+     - +11.1
+     - +11.1
    * - func
      - FF
-     - +237.7
-     - +10.2
-     - +10.2
+     - +278.7
+     - +0.5
+     - +0.5
    * - shift
      - SS
-     - +6,415.3
-     - +31.8
-     - +44.0
+     - +6,395.6
+     - +26.0
+     - +35.0
    * - shift
      - TT
-     - +6,597.1
-     - +22.5
-     - +29.2
+     - +6,581.9
+     - +11.1
+     - +18.6
    * - shift
      - FF
-     - +6,695.7
-     - +10.2
-     - +15.9
+     - +6,686.1
+     - +0.5
+     - +6.4
 
-Sign-off's worst shift-mode hold at SS and TT is still ``scan_in[0]`` to the first flop of chain 0
-with a minimum external delay of 0, and it now passes with no delay beyond the boundary driver.
+In r21 sign-off's worst hold in both modes and at every corner is one shift path inside the
+coefficient table, ``u_coef_table.g_half[0].range_field[4][6]`` to ``range_field[1][18]/SI``
+(+0.5 ps at FF). It lies wholly inside the block, so no port budget moves it.
 
 Resets
 ------
@@ -425,14 +425,17 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` without lockup latches, and no chain mixes
 the two clocks. Chains 0 to 6 hold 1,628 or 1,629 ``core_clk`` flops each and chain 7 holds the
-79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r13). These are release
-1.0's figures. The lengths follow from the flop counts alone, so the order by clock leaf that the
-flow now adds after the tree does not change them. No chain ends on a synchronizer's first stage.
+79 ``ring_clk`` flops, 11,479 in all (the flow's ``scan_chains.rpt``, r21), the lengths of
+release 1.0, which follow from the flop counts alone. In release 1.1 each chain is ordered by
+clock leaf after the tree, keeping its first and last flop, and 10,923 of its 11,471 shift paths
+run between two flops on one leaf driver (``scripts/check_floorplan.py``, r21). No chain ends on
+a synchronizer's first stage.
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode`` are on the south edge.
 
 The flow stitches the chains by location at detailed placement and then orders each chain again
 by clock leaf once the tree is built, keeping its first and last flop (specification, Scan). In
-release 1.0 the chains were in location order. The order inside a chain is known only from the
+release 1.0 the chains were in location order, so the order inside each chain differs between
+the releases. The order inside a chain is known only from the
 final netlist (``foc.v``), and test patterns must be generated from it. Every flop inverts
 (``QN`` only), so a chain of odd length returns ``scan_in`` inverted, and a flop's position in its
 chain sets the polarity of the bit that it holds.
@@ -442,7 +445,7 @@ and ``test_mode`` at 1 and runs both clocks at 10 ns (100 MHz). The scan ports h
 period each way, against ``core_clk`` for chains 0 to 6 and ``ring_clk`` for chain 7. ``scan_en``
 is also the clock gates' test enable. The crossings keep their bounds of one period without clock
 latency, and the resets are bounded by one period without a hold check. In the func mode both test
-inputs are held at 0. In r13 the shift simulation (``tests/scan_shift``) walked a one through
+inputs are held at 0. In r21 the shift simulation (``tests/scan_shift``) walked a one through
 all eight chains of the ECO netlist without error, and failed on a copy with one cut chain, as it
 must.
 
@@ -456,7 +459,7 @@ straps of each rail every 40 um along the strap, and these landings are the feed
 static analysis: 50 per rail at y = 14.5 + 40 j (j = 0 to 4), on the ten straps listed under the
 pin map (``signoff/power_sources.toml``).
 
-.. list-table:: Static drop (``build/reports/ir.rpt``, r13)
+.. list-table:: Static drop (``build/reports/ir.rpt``, r21)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -467,23 +470,23 @@ pin map (``signoff/power_sources.toml``).
      - Left for the chip
    * - VDD
      - 16.63 mV (2.38%)
-     - 5.64 mV
+     - 5.61 mV
      - 21 mV (3%)
      - 4.37 mV (0.62%)
    * - VSS
-     - 14.45 mV (2.06%)
-     - 4.95 mV
+     - 14.13 mV (2.02%)
+     - 4.92 mV
      - 21 mV (3%)
-     - 6.55 mV (0.94%)
+     - 6.87 mV (0.98%)
 
-The analysis runs at the workload's power at TT, 77.4 mW in r13 (4.4 mW of it in the clock
+The analysis runs at the workload's power at TT, 77.2 mW in r21 (4.4 mW of it in the clock
 tree), with 3 mW on each ``fakeram_256x128`` and 1 mW on the ``fakeram7_128x64``. The power and
 both drops rest on the macros' typical views, so they are estimates. The worst VDD drop is at
 reorder bank 0's upper west macro (x = 62 um, y = 146 um), and the worst VSS drop in that bank's
 pin channel (x = 86 um, y = 86 um).
 
 The drops of the levels of a hierarchy add, so the specification's 3% per rail (Power grid) is
-shared between the block and the chip. With the block at 2.38% and 2.06% measured from the feed
+shared between the block and the chip. With the block at 2.38% and 2.02% measured from the feed
 points, the chip's grid and package above the feed points have the last column of the table left.
 A chip that lands on the straps at other points, or farther apart, changes the block's own figure.
 
@@ -505,8 +508,8 @@ Estimates and open points
 - The SRAM models are typical only and serve every corner, with 10% derates. The power, the static
   drop and the clock arrivals at the macro pins rest on them.
 - The derated timing models are on the safe side on every compared setup and hold arc, and their
-  maximum clock-to-output lies within 3.6 ps of the block (1.0 ps optimistic at most). The min
-  views' minimum clock-to-output lies 1.2 to 5.8 ps on the safe side (r14). A timer that reads
+  maximum clock-to-output lies within 4.5 ps of the block (1.1 ps optimistic at most). The min
+  views' minimum clock-to-output lies 0.7 to 6.7 ps on the safe side (r21). A timer that reads
   the model without its min view is optimistic by up to 76 ps at SS on the minimum
   clock-to-output (see Model against the routed block). Only fifteen ports were compared, and no
   model covers the shift mode.
@@ -515,7 +518,8 @@ Estimates and open points
   current density (the solver's per-segment currents are in sign-off's ``ir/`` folder),
   crosstalk, pin access by the chip's router, and the chip's clock tree with the block's pin as a
   sink.
-- r13 ran the flow, the ECO, sign-off, the own checks, the views and the reports at ``b0982bb``
-  in a fresh clone. The min views and their comparison ran at ``b7ba33a`` on r13's database
-  (r14), and in r15's ``make signoff`` at ``b9f200c`` on r13's flow and ECO results, not in a run
-  that started with an empty ``build/``.
+- r21 ran the flow, the ECO, the own checks, the views and the reports at ``4ad713d`` in a
+  fresh clone from an empty ``build/``. Its own sign-off run failed only because an open-items
+  row of ``4ad713d`` no longer covered a miss; sign-off's figures here come from the recording
+  (``9a6bd87``) and release (``2968315``) runs on copies of its database.
+- Hold at FF is +0.5 ps, on one shift path inside the block (Timing at hand-off).

@@ -289,3 +289,27 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0 (first pass)
      - not reached
      - not reached
+   * - r21_release_1_1, r22
+     - 4ad713d
+     - global and detailed route with the leaf split, on r18's tree database, six threads; the split took the one leaf net, the hold repair after it ran, and the routed database met the clock slew (46.8 ps at TT, own check)
+     - -15.6 (global-route estimate)
+     - -0.147 (global-route estimate)
+     - +9.1 (global-route estimate)
+     - not run
+     - not run
+     - 1,252
+     - 0
+     - 0 (router)
+     - not recorded
+   * - r21_release_1_1, r21
+     - 4ad713d
+     - release 1.1: ``make signoff`` from a clean checkout, eight threads; its own sign-off failed only on the stale open-items rows of 4ad713d; the recording (9a6bd87) and the release run (2968315) on its database
+     - +7.3 (extracted, signoff)
+     - 0
+     - +0.5 (FF, func and shift)
+     - 306.5
+     - 57.8
+     - 1,252
+     - 0
+     - 0 (router), deck clean
+     - 93,384 / 12,214

@@ -7,45 +7,47 @@ one subcarrier per cycle. It also tracks every user's offset from the channel es
 estimates. One flat block in ASAP7 with the back end cut to M1 to M7, 1105.92 MHz, twelve SRAM
 macros, `ITERATIONS` = 1.
 
-The block is routed to GDS and signed off as release 1.0 by run r13 at b0982bb. Every target of
-the table below is met there, and the open points of release 1.0 are limits of the hand-off views
-and of the flow, not misses. Main carries the flow for release 1.1, which takes most hold cells
-back out and has not passed sign-off yet: one clock leaf net still misses its slew (Releases).
+The block is routed to GDS and signed off as release 1.1 by run r21 (`make signoff` from a clean
+checkout at 4ad713d), with the recording and `signoff run --release` on its database. Release 1.1
+takes 9,556 of release 1.0's 10,808 hold cells back out and meets every target of release 1.0.
 
-![Routed block, run r13](runs/r13_release_small.png)
+![Routed block, run r21 (the picture is byte for byte r13's)](runs/r13_release_small.png)
 
 ## Targets and results
 
-Figures from r13 (`make signoff` from a clean checkout at b0982bb, RTL of 953fd2f) unless the row
-says otherwise. Power, IR and the clock figures at the macro pins rest on the macros' typical
+Figures from r21 (`make signoff` from a clean checkout at 4ad713d, RTL of 953fd2f; sign-off
+figures from its recording and release runs on its database, runs/r21_release_1_1.rst) unless the
+row says otherwise. Power, IR and the clock figures at the macro pins rest on the macros' typical
 views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff, r13, b0982bb |
-| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r13, b0982bb |
-| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +6.3 / +172.2 / +237.7 ps | signoff, r13, b0982bb |
-| hold slack, func, SS / TT / FF | 0 ps | +37.9 / +25.7 / +10.2 ps | signoff, r13, b0982bb |
-| hold slack, shift, SS / TT / FF | 0 ps | +31.8 / +22.5 / +10.2 ps | signoff, r13, b0982bb |
-| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 308.5 / 242.2 / 208.5 ps | scripts/clock_tree_check.tcl, r13, b0982bb |
-| clock skew, SS / TT / FF | 80 ps | 58.4 / 44.8 / 39.1 ps | same |
-| port registers from the mean arrival, SS / TT / FF | 45 ps | 20.4 / 13.5 / 15.6 ps (own script); 20.5 ps at SS (signoff) | r13, b0982bb |
-| slew on the clock tree at TT | 60 ps | 59.4 ps on every pin of the tree (own script), 59.0 ps on clock pins (signoff) | r13, b0982bb |
-| clock trunk on M6 and M7 | the spine's long runs | 97.5% of 474.4 um of spine wire | scripts/clock_tree_check.tcl, r13, b0982bb |
-| placed standard cells | about 90,000 before hold repair (planned at 50,000 originally) | 102,886, of them 10,808 hold cells; 92,078 without them | signoff and scripts/hold_buffers.tcl, r13, b0982bb |
-| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um) | signoff, r13, b0982bb |
-| starting utilization | 52% | 52.7% at floorplan | scripts/check_floorplan.py, r13, b0982bb |
-| SLVT share | at most 32% of cells | 15.5% (15,925 of 102,886) | scripts/cell_check.py, r13, b0982bb |
-| static IR drop | 3% per rail | 2.38% VDD | signoff, r13, b0982bb |
-| power, workload at TT | | 77.4 mW, of it 4.4 mW in the clock tree | signoff, r13, b0982bb |
-| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r13, b0982bb |
-| DRC, LVS | clean | deck clean, LVS pass, no router marker | signoff, r13, b0982bb |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the six survivors change nothing observable (below) | signoff, r13, b0982bb |
-| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r13, b0982bb |
-| scan shift, every chain | flushes | pass: all 8 chains of the ECO netlist flush a walking one; the copy with one cut chain fails | tests/scan_shift, r13, b0982bb |
-| Liberty models against the routed block | setup, hold and late clock-to-output within +2 / -20 ps | pass at SS, TT and FF; worst +1.0 ps (ring_out_valid, FF) | make reports, r13, b0982bb |
-| min views against the routed block | early clock-to-output within +2 / -20 ps | pass at SS, TT and FF; -1.2 to -5.8 ps, on the safe side | make views views-compare on r13's database, r14, b7ba33a |
-| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff, r13, b0982bb |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 (`bench_symbol_cycles`) | signoff, r21, 4ad713d |
+| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r21, 4ad713d |
+| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +7.3 / +232.5 / +278.7 ps | signoff, r21, 4ad713d |
+| hold slack, func, SS / TT / FF | 0 ps | +26.0 / +11.1 / +0.5 ps | signoff, r21, 4ad713d |
+| hold slack, shift, SS / TT / FF | 0 ps | +26.0 / +11.1 / +0.5 ps | signoff, r21, 4ad713d |
+| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 306.5 / 240.6 / 206.4 ps | scripts/clock_tree_check.tcl, r21, 4ad713d |
+| clock skew, SS / TT / FF | 80 ps | 57.8 / 44.3 / 37.5 ps | same |
+| port registers from the mean arrival, SS / TT / FF | 45 ps | 21.2 / 12.8 / 14.7 ps (own script); 21.3 ps at SS (signoff) | r21, 4ad713d |
+| slew on the clock tree at TT | 60 ps | 46.8 ps on every pin of the tree (own script), 46.6 ps on clock pins (signoff) | r21, 4ad713d |
+| clock trunk on M6 and M7 | the spine's long runs | 97.1% of 472.8 um of spine wire | scripts/clock_tree_check.tcl, r21, 4ad713d |
+| hold cells on the sign-off database | at most 2,000 (release 1.0: 10,808) | 1,252 | scripts/hold_buffers.tcl, r21, 4ad713d |
+| workload power at TT | below release 1.0's 77.44 mW | 77.19 mW (-0.24 mW), of it 4.4 mW in the clock tree | signoff, r21, 4ad713d |
+| placed standard cells | about 90,000 before hold repair (planned at 50,000 originally) | 93,384, of them 1,252 hold cells; release 1.0 102,886 | signoff, r21, 4ad713d |
+| cell area | below release 1.0's 13,228 um2 | 12,214 um2 (-1,014 um2, -7.7%) | signoff, r21, 4ad713d |
+| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um), the outline of release 1.0 | signoff, r21, 4ad713d |
+| starting utilization | 52% | 52.7% at floorplan | scripts/check_floorplan.py, r21, 4ad713d |
+| SLVT share | at most 32% of cells | 15.3% (14,275 of 93,384) | scripts/cell_check.py, r21, 4ad713d |
+| static IR drop | 3% per rail | 2.38% VDD | signoff, r21, 4ad713d |
+| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r21, 4ad713d |
+| DRC, LVS | clean | deck clean, LVS pass, no router marker | signoff, r21, 4ad713d |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the six survivors change nothing observable | signoff, r21, 4ad713d |
+| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r21, 4ad713d |
+| scan shift, every chain | flushes | pass: all 8 chains of the ECO netlist flush a walking one; the copy with one cut chain fails | tests/scan_shift, r21, 4ad713d |
+| floorplan and scan, chains by clock leaf | at least 90% of shift paths on a shared leaf | pass, 80 of 80; 10,923 of 11,471 (95.2%) | scripts/check_floorplan.py, r21, 4ad713d |
+| Liberty models and min views against the routed block | within +2 / -20 ps | pass at SS, TT and FF, 14 views; worst +1.1 ps (ring_out_valid, FF) | make reports, r21, 4ad713d |
+| port budgets | 362, 452, 452, 407 ps, ring 4.0 ns | in the SDCs, checked by `signoff` | signoff, r21, 4ad713d |
 
 The planned size was corrected from the requirements' estimate of 50,000 placed instances to the
 measured one, about 90,000 before hold repair (84,168 synthesized, 91,412 placed; unit counts in
@@ -59,30 +61,13 @@ Surviving mutants (doc/verification.rst).
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | b0982bb | r13 (runs/r13_release.rst) | SIGNOFF PASS, `signoff run --release` SIGNOFF PASS |
+| 1.1 | 4ad713d | r21 (runs/r21_release_1_1.rst); recording at 9a6bd87, release run at 2968315 | own sign-off run FAIL only on a stale open-items row; `signoff run --record` SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (29 groups) |
 
-The min views were added after 1.0 at b7ba33a and built by r14 and r15 on r13's database
-(runs/r14_min_views.rst, runs/r15_signoff.rst). No run from an empty `build/` has built the min
-views yet.
-
-Release 1.1 is in work: hold-cell and power recovery, with release 1.0's testbench. The tree step
-orders each scan chain by clock leaf, and hold is repaired by endpoint class to measured margins
-(Specification of foc, Hold margins; runs/probe_hold_estimate.rst). Four attempts have run, none
-of them a release:
-
-| run | commit | what changed | hold cells | power (mW) | verdict |
-|---|---|---|---|---|---|
-| r16 | 3ae52fa | leaf order, hold repair after global route only | 1,016 | 77.32 | FAIL: hold -0.7 ps at FF, clock slew 114.4 ps |
-| r17 | 3ae52fa | hold repair after the tree as well | 1,264 | 77.33 | FAIL: clock slew 111.8 ps, one data pin's slew |
-| r18 | 9ce2fc6 | resistance-aware global route, ECO slew swaps | 1,248 | 77.19 | FAIL: clock slew 76.4 ps |
-| r20 | 5c865bd | split of a leaf net estimated over 53 ps | not reached | not reached | stopped in global route: the hold repair after the split failed (EST-0104) |
-
-All started from r13's placement, which a clean checkout repeats byte for byte (r19, stopped in
-routing). In r18 sign-off passed every group but clocks, record (the cell area, which release
-1.1's recording renews) and electrical (only a pending row left without a miss, now removed), and
-the own checks passed but the clock slew at TT. One leaf net of 40 flops misses the 60 ps limit
-(76.4 ps) because the router reaches its east flops around dense arithmetic logic. Its views and
-their comparison with the routed block passed (runs/r16_hold_recovery.rst,
-runs/r18_leaf_slew.rst).
+Release 1.1 is hold-cell and power recovery on release 1.0's placement and testbench: each scan
+chain is ordered by clock leaf after the tree, hold is repaired by endpoint class to measured
+margins, and a leaf net that the router takes the long way round gets a second driver. The
+attempts before it (r16 to r20) are in runs/r16_hold_recovery.rst and runs/r18_leaf_slew.rst.
+Each release stays buildable from its commit with `make signoff`.
 
 ## What is open
 
@@ -90,17 +75,15 @@ runs/r18_leaf_slew.rst).
   for the early one, which is 36 to 76 ps optimistic at SS (r14). Hold on paths from the block's
   outputs must then be timed with that margin or flat (Integration of foc, Model against the
   routed block).
-- Release 1.1 is not signed off. r18 missed the clock slew at TT on one leaf net (76.4 ps against
-  60 ps) and passed setup, hold, the data pins' slew, the hold-cell target (1,248 of at most
-  2,000) and the power target (77.19 mW against r13's 77.44 mW). The leaf split
-  (`flow/scripts/leaf_split.tcl`), which gives such a net a second driver after global route,
-  took the right net in r20, but the hold repair after it stopped with EST-0104. It is off
-  (`FOC_LEAF_SPLIT = 0`) and has never been routed.
-- Hold at FF is +0.9 ps in r18 (r13 +10.2 ps), on a shift path of the coefficient table.
-- The workload power is 60.4 of 77.2 mW in the macros, so taking out 9,560 hold cells saved
-  0.25 mW in r18.
+- Hold at FF is +0.5 ps in r21 (release 1.0 +10.2 ps), on one shift path of the coefficient
+  table whose global-route estimate was at least 17.5 ps optimistic.
+- The workload power is 60.4 of 77.2 mW in the macros, so taking out 9,556 hold cells saved
+  0.24 mW.
+- The leaf split's 53 ps threshold rests on one net of one run, and the cure of its EST-0104 stop
+  on a probe and two runs (runs/r21_release_1_1.rst).
 - The ECO's cell path (`ECO_CELLS=1`) does not route clean yet, with 3 to 11 router markers left
-  after 36 iterations on r12's database (runs/r12_signoff.rst). r13's ECO needed no cell.
+  after 36 iterations on r12's database (runs/r12_signoff.rst). The ECOs of r13 and r21 needed
+  no cell.
 
 ## RTL freeze
 
@@ -150,4 +133,4 @@ on failing setup paths and on drivers of pins within 10 ps of their slew limit, 
 checks, the hand-off views and `make reports`. The views (`build/views/`) are LEF, GDS, netlist,
 Liberty with its min view and SPEF at SS, TT and FF, and the SDCs. Every step after the ECO runs
 even when an earlier one misses, and the target fails if any did. In r13 it took 5 hours 7
-minutes.
+minutes; in r21, 3 hours 38 minutes to the ECO's database.
