@@ -45,7 +45,7 @@ global_connect
 # estimator's state. The same sequence on the flow's example design gcd stops the same way. An
 # estimate on placement parasitics after global_connect, ahead of the next global-route estimate,
 # clears it there; placed ahead of global_connect it does not
-# (tests/probes/split_parasitics_probe.tcl).
+# (runs/r21_release_1_1.rst).
 set ::leaf_split_count 0
 if {$::env(FOC_LEAF_SPLIT)} {
     estimate_parasitics -global_routing

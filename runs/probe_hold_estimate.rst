@@ -6,8 +6,8 @@ hook on placement parasitics, with clock wires at M6's RC, and in the global-rou
 global-route parasitics. Both repairs see the slow and fast corners in one session. We compared,
 endpoint by endpoint, the flow's hold estimate with sign-off's hold on extracted parasitics on
 r13's databases, to see how much margin each class of endpoint needs. The probe is
-``tests/probes/hold_estimate_probe.tcl``, the tables come from
-``tests/probes/hold_estimate_summary.py``, and every session ran with OpenROAD 26Q2 and two
+``scripts/hold_estimate_probe.tcl``, the tables come from
+``scripts/hold_estimate_summary.py``, and every session ran with OpenROAD 26Q2 and two
 threads.
 
 Method
@@ -52,15 +52,15 @@ The sessions were run as follows, with the sign-off variables pointing at r13's 
     HOLD_PROBE_LIBERTY=/opt/orfs/flow/platforms/asap7/lib/NLDM \
     HOLD_PROBE_SEQ_LIBERTY=<r13 sign-off>/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM \
     HOLD_PROBE_ROOT=<r13 checkout> HOLD_PROBE_OUTPUT=so_func_FF.tsv HOLD_PROBE_CELLS=so_func_FF.cells \
-    openroad -no_init -no_splash -threads 2 -exit tests/probes/hold_estimate_probe.tcl
+    openroad -no_init -no_splash -threads 2 -exit scripts/hold_estimate_probe.tcl
 
     HOLD_PROBE_SIDE=flow HOLD_PROBE_ODB=5_1_grt.odb HOLD_PROBE_SDC=5_1_grt.sdc \
     HOLD_PROBE_PARASITICS=global_routing HOLD_PROBE_PLATFORM=<r13 platform copy> \
     MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M6 MAX_ROUTING_LAYER=M7 \
     HOLD_PROBE_OUTPUT=fl_grt_gr.tsv HOLD_PROBE_CELLS=fl_grt_gr.cells \
-    openroad -no_init -no_splash -threads 2 -exit tests/probes/hold_estimate_probe.tcl
+    openroad -no_init -no_splash -threads 2 -exit scripts/hold_estimate_probe.tcl
 
-    python3 tests/probes/hold_estimate_summary.py --flow fl_grt_gr.tsv \
+    python3 scripts/hold_estimate_summary.py --flow fl_grt_gr.tsv \
         --signoff func=so_func_SS.tsv func=so_func_TT.tsv func=so_func_FF.tsv \
         shift=so_shift_SS.tsv shift=so_shift_TT.tsv shift=so_shift_FF.tsv \
         --changed-endpoints changed_eco_endpoints.txt

@@ -6,7 +6,7 @@ The flow stitches the scan chains by location in the detailed-placement hook
 can therefore hang on different leaf drivers, and the shift path from one flop's QN to the next
 flop's SI, a short wire, sees the skew between the two leaves. We ordered every chain along the
 tree's leaves on r12's tree and repaired both versions with the flow's own command, to see how
-many hold buffers the location order costs. The probe is ``tests/probes/scan_order_probe.tcl``
+many hold buffers the location order costs. The probe is ``scripts/scan_order_probe.tcl``
 and ran with OpenROAD 26Q2.
 
 Method
@@ -37,7 +37,7 @@ The by-leaf run was::
     SCAN_ORDER_ODB=4_cts.odb SCAN_ORDER_SDC=4_cts.sdc SCAN_ORDER_PLATFORM=<r12 platform copy> \
     SCAN_ORDER_RESTITCH=1 SCAN_ORDER_REPAIR=1 HOLD_SLACK_MARGIN=20 SETUP_SLACK_MARGIN=0 \
     TNS_END_PERCENT=100 DONT_USE_CELLS='<FLOW_DONT_USE of flow/flow.mk>' \
-    openroad -no_init -no_splash -threads 3 -exit tests/probes/scan_order_probe.tcl
+    openroad -no_init -no_splash -threads 3 -exit scripts/scan_order_probe.tcl
 
 The by-location run is the same with ``SCAN_ORDER_RESTITCH=0``. Both were repeated with
 ``-threads 1`` and gave the same counts. Without hold buffers the by-location database reads:

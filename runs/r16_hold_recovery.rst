@@ -30,7 +30,7 @@ r17). Neither run is a release run.
 Cost of a margin
 ----------------
 
-``tests/probes/hold_margin_cost.tcl`` counted, on r16's tree database before any hold repair, the
+``scripts/hold_margin_cost.tcl`` counted, on r16's tree database before any hold repair, the
 endpoints whose placement estimate lies below each margin (FF, the flow's two-corner session):
 
 .. code-block:: text

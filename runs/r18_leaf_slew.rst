@@ -16,7 +16,7 @@ pin's slew at SS by 1.6 ps. These runs are the third and fourth attempts at rele
 
 The block's picture of r18 (``scripts/layout_picture.py``) is byte for byte r17's
 (runs/r17_hold_recovery.png), so it is not repeated. The two pictures below show the leaf net's
-routed wires, drawn by ``tests/probes/net_route_picture.py`` from the ECO databases' DEF: M2 grey,
+routed wires, drawn by ``scripts/net_route_picture.py`` from the ECO databases' DEF: M2 grey,
 M3 blue, M4 and M5 green, M6 and M7 orange, the driver red and the 40 flops black. The box spans
 x = 247 to 281 um and y = 32 to 46 um.
 
@@ -37,7 +37,7 @@ Cause
 The leaf's flops lie in three groups along x: 22 at 247 to 255 um, 6 at 260 to 264 um around the
 driver (261 um), and 12 at 269 to 281 um, with dense arithmetic logic (XOR2 and MAJ cells, 1,110
 instances in 16 by 7 um with fill and decap) between the driver and the east group.
-``tests/probes/guide_path.py`` measured the path through the net's global-route guides from the
+``scripts/guide_path.py`` measured the path through the net's global-route guides from the
 driver to the east flops:
 
 .. code-block:: text
@@ -56,7 +56,7 @@ pin (``clk_leaf_net_362``, 62.9 ps); every other leaf stayed within 48.5 ps.
 Probe at global route
 ---------------------
 
-``tests/probes/clock_slew_probe.tcl`` routed r17's tree database (``4_cts.odb``, byte for byte
+``scripts/clock_slew_probe.tcl`` routed r17's tree database (``4_cts.odb``, byte for byte
 r18's and r19's) afresh, once per setting, and estimated each clock net's worst sink slew at TT on
 the global routes (two threads each):
 

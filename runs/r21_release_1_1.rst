@@ -15,19 +15,46 @@ was to cure but stopped in global route's hold repair. This record covers:
 The cause of r20's stop
 -----------------------
 
-``tests/probes/split_parasitics_probe.tcl`` repeats the sequence of ``flow/post_global_route.tcl``
-on the flow's example design gcd (its tree database from
-``make -C $FLOW_HOME DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk cts``): global route,
-an estimate on global-route parasitics, a hold repair at 20 ps with its routing round, then the
-split of the largest clock net (a copy of its driver takes every second sink) inside incremental
-routing, and a second hold repair at 40 ps. Three modes, one run each:
+A scratch session repeated the sequence of ``flow/post_global_route.tcl`` on the flow's example
+design gcd, from its tree database
+(``make -C $FLOW_HOME DESIGN_CONFIG=$FLOW_HOME/designs/asap7/gcd/config.mk WORK_HOME=DIR cts``),
+with the kit's RVT FF Liberty, ``setRC.tcl`` and ``fastroute.tcl`` of the platform, and the
+flow's dont-use list. These were its commands after ``global_route``:
+
+.. code-block:: tcl
+
+    # first round, as the HOLD section of post_global_route.tcl
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+
+    # the split (modes split and cleared): a copy of the driver of the clock net with the most
+    # sinks, 2 um to its right, takes every second sink on a new net of type CLOCK
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"
+    odb::dbNet_create $block "[$net getName]_split"
+    # ... A and Y connected, every second sink disconnected and connected to the copy's net
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    estimate_parasitics -placement          ;# mode cleared only
+
+    # second round
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin 40
+
+One run in each mode. The tool's lines at the second hold repair:
 
 .. code-block:: text
 
     mode      between the split's routing round and the next estimate       second hold repair
-    none      no split                                                      21 cells, ends
-    split     global_connect (r20's order)                                  EST-0104
-    cleared   global_connect, then estimate_parasitics -placement           17 cells, ends
+    none      no split                                                      [INFO RSZ-0032] Inserted 21 hold buffers.
+    split     global_connect (r20's order)                                  [ERROR EST-0104] inconsistent parasitics state
+    cleared   global_connect, then estimate_parasitics -placement           [INFO RSZ-0032] Inserted 17 hold buffers.
 
 Two more orders were tried in the same scratch script: the placement estimate ahead of the
 split's edits, or ahead of ``global_connect``, both stopped with EST-0104; leaving out the
@@ -115,7 +142,7 @@ flow's own extraction.
 
 The block picture (``scripts/layout_picture.py`` on r21's ECO database) is byte for byte r13's
 (runs/r13_release.png), so it is not repeated. The leaf net that failed in r16 to r18, as routed
-in r21 (``tests/probes/net_route_picture.py`` on ``7_eco.def``, both nets in one picture; the
+in r21 (``scripts/net_route_picture.py`` on ``7_eco.def``, both nets in one picture; the
 original driver red, the copy at 269.3 41.6 um black among the flops):
 
 .. figure:: r21_leaf_route.png

@@ -45,7 +45,7 @@ if {[info exists ::env(HOLD_COST_GLOBAL_ROUTE)] && $::env(HOLD_COST_GLOBAL_ROUTE
 # The classes of the flow's hold repair, from its own script, with no repair run.
 set ::env(FOC_HOLD_CELLS) {}
 set hold_margins [dict create same_leaf 0 cross_leaf 0 register 0 macro 0 port 0]
-source [file join [file dirname [info script]] .. .. flow scripts hold_repair.tcl]
+source [file join [file dirname [info script]] .. flow scripts hold_repair.tcl]
 
 # COST OF EACH MARGIN
 # Endpoints whose estimated hold lies below each margin, by class. Each needs at least one cell.
