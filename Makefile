@@ -5,7 +5,7 @@ SIGNOFF  ?= signoff
 CONFIG   := signoff/foc.toml
 OUT      := build/signoff
 
-.PHONY: all test ci vectors model-check bench mutants coverage own-tests latency reset-x \
+.PHONY: all test ci vectors model-check bench mutants coverage own-tests latency reset-x reset-x-netlist \
 	scan-shift floorplan-check signoff signoff-run
 
 all: ci
@@ -28,11 +28,15 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(OUT)/coverage
 
 # OWN TESTS
+# LATENCY_RTL runs the latency test on another RTL folder, such as the ECO's patched copy.
 latency:
-	$(MAKE) -C tests/latency run
+	$(MAKE) -C tests/latency run $(if $(LATENCY_RTL),RTL=$(LATENCY_RTL) BUILD=$(CURDIR)/build/tb/latency_eco)
 
 reset-x:
 	$(MAKE) -C tests/reset_x run
+
+reset-x-netlist:
+	$(MAKE) -C tests/reset_x netlist NETLIST=$(abspath $(NETLIST)) $(if $(GATES),GATES=$(GATES))
 
 own-tests: latency reset-x
 
@@ -48,42 +52,89 @@ scan-shift:
 # sets FLOORPLAN_CHAINS_ODB to trace the final chains against scan_chains.rpt.
 floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_CHECK_ODB) \
-		$(if $(FLOORPLAN_CHAINS_ODB),--chains $(FLOORPLAN_CHAINS_ODB))
+		$(if $(FLOORPLAN_CHAINS_ODB),--chains $(FLOORPLAN_CHAINS_ODB)) \
+		$(if $(FLOORPLAN_CHAINS_REPORT),--chains-report $(FLOORPLAN_CHAINS_REPORT))
 
 # SIGN-OFF
 # Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
-# run, then the timing ECO on the routed block. The command on both modes, the project's own
-# checks and the hand-off views read the ECO's results. Every step after the ECO runs even when
-# an earlier one misses, and the target fails if any did.
+# run, then the timing ECO on the routed block (release 1.1). From there two lanes run side by
+# side: the command and the own checks on release 1.1's database, and the MIN_LEVEL ECO with its
+# command, own checks, hand-off views and reports (release 1.2). Every step runs even when an
+# earlier one misses, and the target fails if any did. SIGNOFF_RELEASE=--release puts the release
+# bars on the ECO's run.
 SIGNOFF_CORES := 8
+SIGNOFF_BASE_CORES := 6
 SIGNOFF_STAGE := $(CURDIR)/build/flow/results/asap7/foc/base/7_eco
+MIN_LEVEL_CONFIG := signoff/foc_min_level.toml
+MIN_LEVEL_STAGE := $(CURDIR)/build/flow/results/asap7/foc/min_level/8_min_level
+SIGNOFF_RELEASE ?=
+
+.PHONY: signoff-base signoff-min-level min-level-run min-level-checks
 
 signoff:
 	$(MAKE) synth NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) min-level-synth NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
+	$(MAKE) signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-min-level > build/signoff-min-level.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff-base.log build/signoff-min-level.log; \
+	exit $$status
+
+# RELEASE 1.1
+signoff-base:
+	status=0; \
+	$(MAKE) signoff-run SIGNOFF_CORES=$(SIGNOFF_BASE_CORES) || status=1; \
+	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_BASE_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
 		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
 	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
-	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
-		VIEWS_GDS=$(SIGNOFF_STAGE).gds || status=1; \
-	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(SIGNOFF_STAGE).odb \
-		VIEWS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D odb=$(SIGNOFF_STAGE).odb \
 		-D gds=$(SIGNOFF_STAGE).gds --out $(OUT)/foc
 
+# RELEASE 1.2
+# The ECO stage's time from release 1.1's database to GDS is an own target (under an hour).
+signoff-min-level:
+	status=0; \
+	$(MAKE) min-level-eco NUM_CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) min-level-time || status=1; \
+	$(MAKE) min-level-run || status=1; \
+	$(MAKE) min-level-checks || status=1; \
+	exit $$status
+
+min-level-run:
+	$(SIGNOFF) run $(MIN_LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) --out $(OUT)/foc-min_level
+
+min-level-checks:
+	status=0; \
+	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(MIN_LEVEL_STAGE).odb \
+		OWN_GDS=$(MIN_LEVEL_STAGE).gds OWN_REPORTS=$(CURDIR)/build/own_checks_min_level || status=1; \
+	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(MIN_LEVEL_STAGE).odb \
+		FLOORPLAN_CHAINS_REPORT=$(MIN_LEVEL_REPORTS)/scan_chains.rpt || status=1; \
+	$(MAKE) latency LATENCY_RTL=$(MIN_LEVEL_SOURCE)/rtl || status=1; \
+	$(MAKE) reset-x-netlist NETLIST=$(MIN_LEVEL_STAGE).v \
+		GATES=$(CURDIR)/build/tb/scan_shift_eco/gates.v || status=1; \
+	$(MAKE) scan-shift NETLIST=$(MIN_LEVEL_STAGE).v CHAINS=$(MIN_LEVEL_REPORTS)/scan_chains.rpt \
+		BUILD=$(CURDIR)/build/tb/scan_shift_eco || status=1; \
+	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(MIN_LEVEL_STAGE).odb \
+		VIEWS_GDS=$(MIN_LEVEL_STAGE).gds || status=1; \
+	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(MIN_LEVEL_STAGE).odb \
+		VIEWS_ODB=$(MIN_LEVEL_STAGE).odb REPORTS_SIGNOFF=$(CURDIR)/$(OUT)/foc-min_level || status=1; \
+	exit $$status
+
 -include flow/own_checks.mk
 -include flow/views.mk
 -include flow/reports.mk
 -include flow/eco.mk
+-include flow/min_level.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow through global placement, with CI_CORES split between
@@ -100,12 +151,12 @@ CI_LOGS := build/ci
 # they took two thirds of global placement's 18 minutes.
 CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
+CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x ci-min-level
 CI_FLOW := synth floorplan global-place
 CI_CHECKS := flow-check-func flow-check-shift floorplan-check
 CI_LANE = $(MAKE) --no-print-directory ci-lane
 
-.PHONY: ci-lane ci-bench ci-mutants ci-coverage
+.PHONY: ci-lane ci-bench ci-mutants ci-coverage ci-min-level
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -154,3 +205,8 @@ ci-mutants:
 
 ci-coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only coverage --out $(OUT)/coverage
+
+# The ECO's configuration gets lock, design and bench on its patched copy. Its mutants and
+# coverage run in make signoff.
+ci-min-level: min-level-source
+	$(SIGNOFF) run $(MIN_LEVEL_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(OUT)/min_level_bench

@@ -381,8 +381,174 @@ runs/r18_leaf_slew.rst) each failed the kit's clock slew at TT on the same leaf 
        between its driver and a copy (``flow/scripts/leaf_split.tcl``), and hold is repaired
        again. In r20 that second hold repair stopped with EST-0104; an estimate on placement
        parasitics after the split's edits clears the state (4ad713d,
-       ``tests/probes/split_parasitics_probe.tcl``).
+       the reproduction in runs/r21_release_1_1.rst).
      - r22 and r21 (4ad713d, runs/r21_release_1_1.rst): the split took this one net, and the
        routed database (the same file in both) reads 46.8 ps at TT, worst pin of the whole tree
        (``scripts/clock_tree_check.tcl``); ``signoff``'s clocks group passed on r21's ECO
        database in the recording and release runs.
+
+Release 1.2 review
+------------------
+
+The level gate of release 1.2 and its ECO on release 1.1's routed database were reviewed by
+reading the specification and the interface against the requirements, before the trial ECO r23.
+The review worked concrete vectors through the gate with a short model of the CORDIC. The first
+five rows were found in the job's plan and were fixed in its text; the others came from the
+review. Runs named ``bench:NAME`` are runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.1's register run writes 0xFFFF to 0x06, 0x07, 0x10, 0x3F, 0x40 and 0x7F and
+       expects 0 back, and reads 0x77 under traffic. A new register at any of those addresses
+       fails release 1.1's testbench on the new design.
+     - major
+     - ``MIN_LEVEL`` and ``WEAK_COUNT`` sit at 0x08 and 0x09, which that run never touches, and
+       the interface says why.
+     - Release 1.1's testbench, all ten runs, on the patched RTL (``signoff`` bench of the ECO's
+       configuration runs them with the two new ones).
+   * - E2
+     - A UE with both sums zero skips the CORDIC. With a weak flag kept from the UE before, a
+       zero-sum UE after a weak one is skipped and after a strong one updated, whatever
+       ``MIN_LEVEL`` is.
+     - major
+     - The flag is set afresh at LOAD: a zero-sum UE on an accepted slot is weak exactly when
+       ``MIN_LEVEL`` is above 0.
+     - ``bench:min_level`` (zero-sum UEs after strong and after weak UEs), bit-exact.
+   * - E3
+     - The router of an ECO moves neighbours and clock trunks, and ``FIXED`` or ``dont_touch``
+       does not stop it, so nets that the ECO never touched come back with other wires.
+     - major
+     - Only nets whose pins changed are routed, in a session of their own in which every other
+       net is special; their wiring is spliced into the block's DEF. A held net that lies over the
+       only access to a new pin is freed for a second round and counted.
+     - r23: 562 changed nets and 8 freed held nets rerouted (``8_3_routed_nets.txt``), against
+       ``nets_rerouted`` of ``signoff``'s frozen group.
+   * - E4
+     - The stage's time as a ``[[goal]]``: no check of ``signoff`` measures it, and a goal on a
+       figure that nothing measures fails the run.
+     - minor
+     - The time is an own check of ``make signoff`` (``min-level-time``, limit one hour).
+     - r23 stage time.
+   * - E5
+     - A ring write of ``MIN_LEVEL`` during an update: read live, it would gate the UEs before the
+       write with the old level and those after with the new one.
+     - major
+     - The pass registers ``MIN_LEVEL`` when it starts, with the reciprocal.
+     - ``bench:min_level`` (writes between slots, during the second DMRS symbol and during a
+       100-UE pass).
+   * - E6
+     - The level was given as x = K abs(acc). For (2946, -2763) the iteration gives x = 6,660
+       (level 13) when y = 0 counts as positive and 6,650 (level 12) otherwise, and K abs(acc) is
+       6,651, so ``MIN_LEVEL`` = 13 had no defined outcome.
+     - major
+     - The specification writes out the iteration (y = 0 counts as positive) and two worked
+       vectors.
+     - ``bench:min_level`` (levels one below, at and one above ``MIN_LEVEL`` at 3, 60, 120, 1000,
+       0x8000 and 38,156), the patched model's self-check.
+   * - E7
+     - The stated range 0 to 38,155 is one short: (8388607, 8388607) gives level 38,156, so
+       ``MIN_LEVEL`` = 38,156 still passes a saturated UE.
+     - minor
+     - Range 0 to 38,156 in the specification and the interface.
+     - ``bench:min_level`` (level 38,156 at ``MIN_LEVEL`` 38,156).
+   * - E8
+     - The interface implied that every UE of an accepted slot has a level, so a slot with
+       estimates for two UEs might count 126 more at any nonzero ``MIN_LEVEL``.
+     - minor
+     - The interface says that only UEs with a second-symbol estimate are visited.
+     - ``bench:min_level``, ``WEAK_COUNT`` bit-exact at each case end.
+   * - E9
+     - No row said what a read of ``WEAK_COUNT`` during an update returns (the count as it
+       stands, part of the update's UEs) nor where the boundary of a ``MIN_LEVEL`` write lies.
+     - minor
+     - Two rows under Where requests meet; a write near the end of the second symbol may apply to
+       either update, the order is free there.
+     - ``bench:min_level`` (writes placed clear of the boundary, the bench checks the premise).
+   * - E10
+     - A new flop hung on the nearest leaf of another clock (a ``ring_clk`` flop, or the core copy
+       of the ring reset synchronizer) would join the wrong chain and clock domain.
+     - major
+     - A new flop takes the leaf of the nearest scan flop whose clock traces to the same gate or
+       port; synchronizer stages are not scan flops.
+     - r23 place report; ``scripts/check_floorplan.py`` on the ECO's chains (one clock per
+       chain); ``signoff`` equiv and crossings.
+   * - E11
+     - Six new flops on a 40-sink leaf add about 15% of its load, which could take a leaf near the
+       split threshold over the 60 ps slew limit.
+     - major
+     - At most three new flops on one leaf. The clock check runs on the ECO's database.
+     - r23 own clock check at SS, TT and FF.
+   * - E12
+     - Held wires can cover every M2 track over a new cell's pin, so the router finds no access
+       and keeps trying around it.
+     - major
+     - After legalization a new cell with such a pin is moved, with a locked stand-in on its old
+       site, until none is left.
+     - r23 place report (13 cells moved); the router's second and third rounds for the 11 markers
+       that the check did not foresee (runs/r23_min_level_eco.rst).
+   * - E13
+     - New cells created in the database get no supply connection, so LVS fails.
+     - major
+     - ``global_connect`` after placement, and the step fails if any supply pin is left open.
+     - r23 place report; ``signoff`` lvs.
+   * - E14
+     - Timing after the ECO on estimated parasitics can be 15 ps above sign-off's at a register
+       data pin, so a zero threshold on estimates passes a real miss.
+     - major
+     - The ECO's endpoints are timed on extraction of the routed database, one corner a session.
+     - r23 endpoint tables; ``signoff`` slack groups.
+   * - E15
+     - The new flops lengthen the chains they join, so a chain length taken from release 1.1's
+       report no longer matches.
+     - minor
+     - The ECO writes its own chain report; the shift simulation and the floorplan check read it.
+     - r23 scan shift on the ECO's netlist; ``scripts/check_floorplan.py`` with the ECO's chains.
+
+The rows below were found by the trial runs of the ECO (r23, runs/r23_min_level_eco.rst), not by
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E16
+     - Copied whole from the new netlist, the two changed cones (403 gates, mapped afresh by ABC
+       so that almost none matched) left 75 to 140 router markers after 13 to 31 passes in five
+       trials.
+     - major
+     - The changed registers keep their cones and take the difference from a patch module
+       (``eco/min_level/patch.sv``, 126 cells); ``signoff`` equiv proves it.
+     - r23: equiv 6 of 6 items; round 1 of the router at 11 markers after 12 passes.
+   * - E17
+     - The routing session had no timing, so the global router found no clock net
+       (``GRT-0019 Found 0 clock nets``) and put the rerouted clock leaves on M2.
+     - minor
+     - The session reads the typical Liberty and the func SDC, and the leaves stay on M4 to M7.
+     - r23: 527 clock nets found.
+   * - E18
+     - The global router does not count special wires against capacity, and obstructions in their
+       place make corners that the router reports and never clears (two markers for 40 passes
+       with no ECO at all, run ctl).
+     - major
+     - Obstructions for global route, special wires for detailed route.
+     - r23 round 1: 984 to 11 markers in 6 passes, against 1,593 to 43 in 8 with obstructions.
+   * - E19
+     - Extracted without the platform's ``setRC.tcl``, the ECO's block read +3.99 ps of hold at FF
+       on an unchanged path that release 1.1's extraction reads at +0.42 ps, so the comparison
+       mixed two extractions.
+     - major
+     - Release 1.1's timing ECO extracts the ECO's block, as it extracted release 1.1's.
+     - r23 endpoint tables: every unchanged worst path reads as before.

@@ -40,6 +40,24 @@ included, from an empty ``build/``; before it the min views had been built only 
    * - ``foc_func.sdc``, ``foc_shift.sdc``
      - The block's constraints by mode
 
+Release 1.2
+-----------
+
+Release 1.2 adds two registers, ``MIN_LEVEL`` at 0x08 and ``WEAK_COUNT`` at 0x09, and the level
+gate of the slot-end pass (the interface and the specification, Level gate). It is an ECO on
+release 1.1's routed block, so for chip integration:
+
+- The outline, the pins, their order and the LEF abstract do not change, nor do the ports, the
+  SDCs, the clocks, the resets or the ring protocol.
+- With ``MIN_LEVEL`` at its reset value of 0 the block behaves exactly as release 1.1, so
+  firmware that never writes 0x08 sees no change.
+- The netlist, the GDS, the SPEF and the Liberty models are new, because 49 flops and the cells
+  of the change were added and a few hundred nets rerouted inside the block. The Liberty models
+  are written from the ECO's database and compared against it as for release 1.1 (Model against
+  the routed block). A chip timed against release 1.1's models must read release 1.2's.
+- The scan chains grow by the new flops, so chain lengths change (the ECO's
+  ``scan_chains.rpt``); the chains keep their ports and clocks.
+
 Outline and pins
 ----------------
 

@@ -258,6 +258,14 @@ keep flowing during an update.
 A write to ``EST_SHIFT`` during an LS stream, or to ``LOOP_GAIN`` during an update, takes effect at
 an estimate or UE that is not specified: the order is free there. Set both between slots.
 
+From release 1.2 an accepted update skips a UE whose accumulated level is below ``MIN_LEVEL``
+(the level is defined in the specification, 0 to 38,156). Only UEs that had a second-symbol
+estimate in the slot are visited. A skipped UE's tracked offset stays unchanged, its accumulator
+is cleared, and ``WEAK_COUNT`` counts it. A visited UE with both sums zero has level 0. A rejected
+update counts no UE. ``WEAK_COUNT`` saturates after 65,535 skipped UEs (512 updates of 128 weak
+UEs), and only a core reset clears it. The update registers ``MIN_LEVEL`` in its first cycle, so a write
+that completes during an update applies from the next update and never within one.
+
 Register ring
 -------------
 
@@ -355,11 +363,27 @@ Registers
      - read
      - 0
      - Finished updates, wrapping
+   * - 0x08
+     - MIN_LEVEL
+     - read/write
+     - 0
+     - [15:0] level below which an accepted update leaves a UE's tracked offset unchanged (release
+       1.2)
+   * - 0x09
+     - WEAK_COUNT
+     - read
+     - 0
+     - UEs skipped by the level gate, saturating at 0xFFFF (release 1.2)
    * - 0x80 to 0xFF
      - OFFSET[u]
      - read/write
      - 0
      - Tracked offset of UE u = address - 0x80, in 1/65536 of the subcarrier spacing
+
+``MIN_LEVEL`` and ``WEAK_COUNT`` were added in release 1.2 at addresses that release 1.1's
+testbench never writes. Its register run writes 0xFFFF to 0x06, 0x07, 0x10, 0x3F, 0x40 and 0x7F
+and expects 0 back, and reads 0x77 under traffic, so any of those addresses would have broken it.
+With ``MIN_LEVEL`` at its reset value the block behaves exactly as release 1.1.
 
 Other addresses read 0 and ignore writes; the access still completes with status done. Writing
 ``OFFSET[u]`` changes only the tracked offset, not what the UE has accumulated in the current
@@ -388,6 +412,15 @@ Where requests meet
      - A new (slot, symbol) gets the half that the previous antenna-symbol did not use; the
        generator waits until no subcarrier still to be selected uses that half. The reader waits
        for the half to be ready. Order is fixed.
+   * - ``MIN_LEVEL`` and the update
+     - The update registers ``MIN_LEVEL`` in its first cycle and uses that value for every UE. A
+       write that completes in the core before then applies to the update, a later one from the
+       next update. The first cycle is not visible at the ports, so a write that completes close
+       to the end of the second DMRS symbol may apply to either update: the order is free there.
+   * - ``WEAK_COUNT`` and the update
+     - ``WEAK_COUNT`` counts in the cycle that each skipped UE is written back. A read during an
+       update returns the count as it stands in that cycle, so it may include part of the
+       update's UEs: the order is free there.
    * - Ring node
      - One access pending at a time. A second write or read while one is pending is dropped with
        status error. A read-back may pass at any time and returns the status as it is.

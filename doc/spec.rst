@@ -334,6 +334,35 @@ accumulators of the flagged UEs and leaves their tracked offsets unchanged, so i
 any later slot. The spacing d travels with the estimates in ``ls_tuser``, so the update never takes
 it from a descriptor of another slot.
 
+Level gate
+~~~~~~~~~~
+
+From release 1.2 the pass leaves a UE's tracked offset alone when its accumulated vector is weak,
+because the angle of a small vector is mostly noise and its update would pull the tracked offset
+away from the true one. The level is the length that the vectoring CORDIC leaves on its x path,
+taken exactly as the CORDIC computes it. From the accumulated (x0, y0):
+
+- x0 < 0 and y0 >= 0 starts from (y0, -x0), x0 < 0 and y0 < 0 from (-y0, x0), else from (x0, y0);
+- iteration i = 0 to 15 takes x + (y >> i), y - (x >> i) when y >= 0 (y = 0 included), and
+  x - (y >> i), y + (x >> i) when y < 0, with arithmetic shifts;
+- level = x >> 9 after the 16th iteration.
+
+x never falls and lies between 1 and 19,535,983 for a non-zero vector. It is close to K |acc| but
+not always its rounded value, so the level runs from 0 to 38,156. Two worked vectors:
+(2946, -2763) gives x = 6,660 and level 13, and (8388607, 8388607) gives x = 19,535,983 and
+level 38,156.
+
+On an accepted slot a UE is updated as above when level >= ``MIN_LEVEL``. Below it the tracked
+offset stays unchanged, the accumulator is cleared as for an update, and ``WEAK_COUNT`` counts the
+UE. A UE whose sums are both zero skips the CORDIC, so its level is 0: it is weak for every
+``MIN_LEVEL`` above 0 and counted on that path, whatever UE came before it. A rejected slot
+counts no UE. ``MIN_LEVEL`` = 0, its reset value, passes every UE, as release 1.1 does.
+
+The pass registers ``MIN_LEVEL`` when it starts, together with the reciprocal, and uses that value
+for every UE. A ring write that reaches the core during a pass therefore applies from the next
+pass. The comparison is registered in the cycle that the CORDIC finishes and acts in the step that
+adds to the tracked offset, so the pass takes as many cycles as before.
+
 Because the estimates come from the block's own output, meas is the residual true minus tracked,
 and the loop tracked(n+1) = tracked(n) + gain x (true - tracked(n)) settles at the true offset for
 any gain between 0 and 2. At gain 0.25 the error falls by 0.75 per slot. A phase advance above half
@@ -610,3 +639,51 @@ RTL freeze
 The RTL is frozen at commit 953fd2f, whose ``rtl/`` tree every run from r06 on was built from.
 From then on a change under ``rtl/`` needs a reason from a report, a review row or a failing test,
 and its commit message names that reason.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the level gate (``MIN_LEVEL``, ``WEAK_COUNT``) to release 1.1's routed block
+without reopening its closure. The checkout keeps release 1.1's RTL, testbench and model, so
+``make`` still rebuilds that database. The change lives as patches in ``eco/min_level/``, which
+``make min-level-source`` applies to a copy under ``build/min_level``. The ECO stage
+(``flow/min_level.mk``) starts from release 1.1's final database (``7_eco.odb``) and writes a
+database after each step:
+
+- The patched RTL is synthesized with the flow's own settings. The fan-in cones of the new
+  registers are followed back to registers, macros and ports in the new netlist. Register names
+  match between the netlists. Gate and net names do not.
+- A cone gate whose function and input nets, seen through data buffers, equal those of a gate
+  already in the block is not copied, and that gate's output serves instead. The rest is
+  copied onto the new scan flops, the new netlist's buffers included: without them one decode
+  gate of r23 drove 32 loads and missed the slew limit.
+- The registers whose next state changed (the tracked offset of the slot-end pass and the ring
+  read data) keep their release 1.1 cones. A patch module (``eco/min_level/patch.sv``),
+  synthesized on the flow's libraries, takes their release 1.1 next state and gives the new one,
+  and only its gates are added. The tracked offset keeps its value in the SUM step of a weak UE.
+  The read data takes ``MIN_LEVEL`` or ``WEAK_COUNT`` on a local read of 0x08 or 0x09 out of
+  reset, where release 1.1 gave 0; the next state of the acknowledge, which is 1 for exactly
+  those accesses, stands in for the reset. Copied whole from the new netlist, the two cones had
+  403 gates, and routing them among held wires left over 100 router markers after 30 passes.
+- Gates left driving nothing are swept.
+- Each new cell is placed at the mean position of what it connects to, moved to the nearest
+  5 um bin that stays below 60% of its row area, and legalized with every other cell locked. A
+  new cell with a signal pin under which held wires take every M2 track is moved again. Fill and
+  decap cells give way where a new cell lands and come back around it.
+- New flops are scan flops. Each hangs on the clock leaf of the nearest flop of its own clock
+  gate (at most three new flops on one leaf) and follows that flop in its chain, on the same
+  scan enable net.
+- Only nets whose pins changed are routed. The router runs in a session of its own from the
+  DEF, in which every other net is special. Its wires are obstructions of the same shapes for
+  global route, which counts them against each layer's capacity, and special wires for detailed
+  route, which then can neither move nor reroute them and sees their merged shapes. The routing
+  session reads the typical Liberty and the func SDC, so that the rerouted clock leaves stay on
+  M4 to M7. The routed nets' wiring is spliced into the block's DEF, which is read back as the
+  final database.
+- Every endpoint is timed before and after the ECO in both modes at SS and FF, and an endpoint
+  that the ECO takes below zero is repaired with the smallest cell that meets it.
+
+The release 1.2 sign-off configuration (``signoff/foc_min_level.toml``) reads the patched copy
+and the ECO's database, and its ``[frozen]`` table compares the result with release 1.1's
+database. The stage's time from that database to GDS is an own check with a limit of one hour at
+eight threads.

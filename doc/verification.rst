@@ -50,3 +50,41 @@ on reading alone.
      - Kept estimates have consecutive counts, so the lane holds the right estimate at every word
        write. It differs only in a word that ``ls_tlast`` closes early, in a lane beyond the
        symbol's estimate count, which the second symbol never reads.
+
+Release 1.2
+-----------
+
+The patched testbench (``eco/min_level/tb.patch``) keeps release 1.1's ten runs as they are and
+adds two, both bit-exact against the patched model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``+test=min_level +seed=10``
+     - The case ``tests/cases/min_level``, first cut by a core reset in mid-update, then run
+       whole. Levels one below, at and one above ``MIN_LEVEL`` at 3, 60, 120, 1000, 0x8000 and
+       38,156, several UEs per slot on both sides; zero-sum UEs after strong and after weak UEs;
+       a rejected slot with weak, strong and zero-sum UEs; ``MIN_LEVEL`` written between slots,
+       during the second DMRS symbol and during a 100-UE update; ``MIN_LEVEL`` at 0xFFFF, and at
+       0 with zero sums.
+   * - ``+test=weak_count +seed=11``
+     - A write and read-back of each new register in the first access that the interface accepts
+       after a core reset, a ring reset and both (and a write one ring edge earlier, which must end
+       with error), then ``WEAK_COUNT`` saturation with zero-sum UEs (467,843 cycles, about 2.3 s).
+
+The saturation run fits in the bench, whose twelve runs took 15 to 17 s together against release
+1.1's 12 to 14 s on the same machine, so it also runs in CI. The case is written by the patched
+generator (``make min-level-vectors``). Release 1.1's seven cases come out of it byte for byte,
+and the patched model's self-check replays all eight (``make min-level-model-check``).
+
+On the patched RTL ``signoff`` (configuration ``signoff/foc_min_level.toml``) passed the bench,
+coverage (99.8% of lines, 99.7% of branches) and mutants: 26 of 30 over all logic and 18 of 20 in
+control logic, with the same six survivors as release 1.1, all in logic that the change does not
+touch (table above). Release 1.1's testbench passes on the patched RTL, and both new runs fail on
+release 1.1's RTL (``min_level`` on the first slot after a gated update, ``weak_count`` when
+``WEAK_COUNT`` stays 0). Four single faults in a scratch copy of the gate (the level read live
+during the pass, ``<=`` for ``<``, a stale weak flag on zero-sum UEs, a rejected slot counting)
+were each caught by ``min_level``; that copy is not part of the project.

@@ -313,3 +313,40 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (router), deck clean
      - 93,384 / 12,214
+   * - r23_min_level_eco, t3 to t3g
+     - this checkout
+     - release 1.2 ECO with the whole changed cones copied, on r21's database: routing of the changed nets with every other net held did not converge (75 to 140 router markers after 13 to 31 passes); stopped
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - 0 (round 1 of the router)
+     - 75 to 140 (router, stopped)
+     - 423 new cells
+   * - r23_min_level_eco, r23a
+     - this checkout
+     - release 1.2 ECO with the patch, the stage's steps one at a time, three routing rounds to 0 markers, SLVT swaps; ``signoff`` FAIL on slew (32 pins of one new net), LVS (GDS missing 15 M2 shapes, 21 shorts over new flops) and routing rules, and a stale frozen exception; equiv, slack, bench, coverage pass
+     - +5.4 (own extraction); slack group passed
+     - 0
+     - +0.4 (FF)
+     - 309.9
+     - 61.2
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 (router); 153 rule markers and 21 shorts (signoff)
+     - 93,775 / not recorded
+   * - r23_min_level_eco, r23b
+     - this checkout
+     - release 1.2 ECO with r23a's three fixes (buffers copied, held nets over new M2 rerouted, extraction apart from the timing ECO), one ``make min-level-eco`` at eight threads
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - see the record
+     - see the record
+     - see the record
+

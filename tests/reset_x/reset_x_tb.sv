@@ -76,6 +76,9 @@ module reset_x_tb;
     );
 
     // CHECK
+    // In a layout netlist each scan_out is the output of its chain's last flop, which holds data,
+    // so scan_out is checked on the RTL only.
+    bit     netlist  = $test$plusargs("netlist");
     bit     checking = 1'b0;
     int     errors   = 0;
     longint samples  = 0;
@@ -96,7 +99,8 @@ module reset_x_tb;
             check("desc_tready", {7'b0, desc_tready});
             check("out_tvalid", {7'b0, out_tvalid});
             check("out_tlast", {7'b0, out_tlast});
-            check("scan_out", scan_out);
+            if (!netlist)
+                check("scan_out", scan_out);
         end
     end
 

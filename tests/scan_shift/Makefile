@@ -1,5 +1,5 @@
 ROOT    := ../..
-BUILD   := $(ROOT)/build/tb/scan_shift
+BUILD   ?= $(ROOT)/build/tb/scan_shift
 RESULTS ?= $(ROOT)/build/flow/results/asap7/foc/base
 REPORTS ?= $(ROOT)/build/flow/reports/asap7/foc/base
 NETLIST ?= $(RESULTS)/6_final.v

@@ -1,0 +1,118 @@
+import argparse
+import os
+import re
+import time
+
+import odb
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--def-in", required=True)
+parser.add_argument("--nets", required=True)
+parser.add_argument("--def-out", required=True)
+parser.add_argument("--threads", type=int, default=8)
+parser.add_argument("--drc", required=True, help="router marker report")
+parser.add_argument("--named-out", required=True, help="nets that the router markers name")
+parser.add_argument("--passes", type=int, default=20, help="router passes")
+parser.add_argument("--liberty", nargs="+", required=True)
+parser.add_argument("--sdc", required=True)
+arguments = parser.parse_args()
+
+tech = Tech()
+for lef in arguments.lef:
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(arguments.def_in)
+block = design.getBlock()
+routed = set(open(arguments.nets).read().split())
+
+# HELD NETS
+# Every other net becomes special, so the router leaves it alone. For global route its wires are
+# obstructions of the same shapes, which count against each layer's capacity (special wires do
+# not). For detailed route they are special wires of their own nets, since obstructions side by
+# side make corners that the net's merged shape does not have, which the router reports and can
+# never clear. Fill and decap cells carry no pin, so they are left out of this session.
+started = time.time()
+held_shapes = {}
+obstructions = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in routed or net.getWire() is None:
+        continue
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
+                x, y = item.getViaXY()
+                shapes.append(("via", via, x, y))
+                for box in via.getBoxes():
+                    obstructions.append(odb.dbObstruction_create(
+                        block, box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            else:
+                box = item.getBox()
+                shapes.append(("box", item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                obstructions.append(odb.dbObstruction_create(
+                    block, item.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    held_shapes[net.getName()] = shapes
+    odb.dbWire.destroy(net.getWire())
+    net.setSpecial()
+spacers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_SPACER"]
+for inst in spacers:
+    odb.dbInst_destroy(inst)
+print(f"held nets: {len(held_shapes)}, {len(obstructions)} shapes, {len(spacers)} spacers left out "
+      f"({time.time() - started:.0f} s)")
+
+# ROUTING
+# The global router finds the clock nets through the constraints, and keeps them on M4 to M7 as
+# the flow did; without them the clock leaves went down to M2 among the cones' nets.
+for liberty in arguments.liberty:
+    design.evalTclString(f"read_liberty {liberty}")
+design.evalTclString(f"read_sdc {arguments.sdc}")
+design.evalTclString(f"set_thread_count {arguments.threads}")
+design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+design.evalTclString("global_route -verbose")
+
+for obstruction in obstructions:
+    odb.dbObstruction.destroy(obstruction)
+for name, shapes in held_shapes.items():
+    swire = odb.dbSWire.create(block.findNet(name), "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+print(f"held wires back as special wires ({time.time() - started:.0f} s)")
+design.evalTclString(f"detailed_route -output_drc {arguments.drc} -droute_end_iter {arguments.passes} "
+                     "-verbose 1")
+
+
+def markers(path):
+    """Router markers, and the held nets that they name."""
+    text = open(path).read() if os.path.exists(path) else ""
+    items = text.split("violation type:")[1:]
+    names = set()
+    for item in items:
+        names.update(name for name in re.findall(r"net:(\S+)", item) if name in held_shapes)
+    return len(items), names
+
+
+# NETS FOR A SECOND ROUND
+# Where a held wire lies over the only access to a pin, the router cannot clear the marker. Every
+# net that a marker names, held or routed, is listed for a second round, which routes them with
+# the rest held.
+count, named = markers(arguments.drc)
+for item in open(arguments.drc).read().split("violation type:")[1:] if count else []:
+    named.update(re.findall(r"net:(\S+)", item))
+print(f"routed: {len(routed)} nets, {count} router markers, {len(named)} nets named by them")
+for name in sorted(named):
+    print(f"named: {name}")
+with open(arguments.named_out, "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(named)))
+design.writeDef(arguments.def_out)

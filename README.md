@@ -11,6 +11,13 @@ The block is routed to GDS and signed off as release 1.1 by run r21 (`make signo
 checkout at 4ad713d), with the recording and `signoff run --release` on its database. Release 1.1
 takes 9,556 of release 1.0's 10,808 hold cells back out and meets every target of release 1.0.
 
+Release 1.2 adds a level gate to the estimator's slot-end pass (registers `MIN_LEVEL` and
+`WEAK_COUNT`) as an ECO on release 1.1's routed database: the checkout keeps release 1.1's RTL,
+testbench and model, and the change lives as patches in `eco/min_level/`. The ECO stage and its
+sign-off configuration (`signoff/foc_min_level.toml`) ran on r21's database as trial r23 (figures
+below). Release 1.2 is not signed off yet: its release run, one `make signoff` from a clean
+checkout, has not been made.
+
 ![Routed block, run r21 (the picture is byte for byte r13's)](runs/r13_release_small.png)
 
 ## Targets and results
@@ -56,18 +63,44 @@ runs/r01). Hold cells are counted apart in every run.
 Why the six surviving mutants change nothing observable is set out in Verification of foc,
 Surviving mutants (doc/verification.rst).
 
+## Release 1.2 trial
+
+Figures from r23 (runs/r23_min_level_eco.rst) on copies of r21's `7_eco.odb`. r23a ran the ECO
+stage's steps one at a time and `signoff run signoff/foc_min_level.toml` on the result; that run
+was stopped after 23 of its groups had reported, to free the machine for r23b. r23b is the stage
+after the three fixes that r23a's sign-off called for, as one `make min-level-eco`. Release 1.1's
+targets not listed here were not judged on an ECO database yet.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| cells added | at most twice the synthesized logic, 994 | r23a: 391 logic cells (49 flops, 216 cone gates, 126 patch gates) and 468 fill cells; r23b: 429 logic cells (buffers copied) and 500 fill cells | r23a, r23b |
+| nets rerouted | at most twice the synthesized logic's nets, 1,230 | r23a: 570 (562 with changed pins, 8 held nets freed at new pins); r23b: see the record | r23a, r23b |
+| existing cells moved | none | none in r23a (`signoff` placement and frozen placement passed); 442 fill and decap cells removed under new cells | r23a |
+| ECO stage, release 1.1's database to GDS, eight threads | under one hour | r23a not measured in one run (about 55 minutes from its steps); r23b see the record | r23a, r23b |
+| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | r23a: none; func setup at SS +5.42 before and after, hold at FF +0.42 before and after, shift hold at FF +6.84 and +4.34 ps | r23a endpoints.rpt |
+| setup and hold, signoff, every mode and corner | 0 ps | r23a: slack 42 of 42 items passed | signoff, r23a |
+| clock tree, SS / TT / FF | as release 1.1 | r23a: insertion 309.9 / 242.3 ps, skew 61.2 / 46.0 ps, clock slew 52.7 ps at TT, port registers 20.9 / 12.9 ps; pass at FF | scripts/clock_tree_check.tcl, r23a |
+| SLVT share, shapes above M7 | at most 32%, none | r23a: 15.4%; none | own checks, r23a |
+| slew, capacitance, fanout | Liberty and SDC limits | r23a FAIL: slew 0.332 ns against 0.32 ns on 32 pins of one new net (fixed in r23b) | signoff, r23a |
+| DRC, LVS, router rules | clean | r23a FAIL: GDS missing 15 M2 shapes of the database, 21 shorts over new flops, 153 rule markers (fixed in r23b) | signoff, r23a |
+| equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items (r23a and its placed database) | signoff, r23a |
+| bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r23 |
+| floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | r23a: 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r23a |
+
 ## Releases
 
 | version | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | b0982bb | r13 (runs/r13_release.rst) | SIGNOFF PASS, `signoff run --release` SIGNOFF PASS |
 | 1.1 | 4ad713d | r21 (runs/r21_release_1_1.rst); recording at 9a6bd87, release run at 2968315 | own sign-off run FAIL only on a stale open-items row; `signoff run --record` SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (29 groups) |
+| 1.2 | not yet released | trial r23 (runs/r23_min_level_eco.rst) on r21's database | see Release 1.2 trial |
 
 Release 1.1 is hold-cell and power recovery on release 1.0's placement and testbench: each scan
 chain is ordered by clock leaf after the tree, hold is repaired by endpoint class to measured
 margins, and a leaf net that the router takes the long way round gets a second driver. The
 attempts before it (r16 to r20) are in runs/r16_hold_recovery.rst and runs/r18_leaf_slew.rst.
-Each release stays buildable from its commit with `make signoff`.
+Each release stays buildable from its commit with `make signoff`; release 1.1's database is
+rebuilt by every later `make signoff`, which then runs the ECO on it.
 
 ## What is open
 
@@ -81,9 +114,15 @@ Each release stays buildable from its commit with `make signoff`.
   0.24 mW.
 - The leaf split's 53 ps threshold rests on one net of one run, and the cure of its EST-0104 stop
   on a probe and two runs (runs/r21_release_1_1.rst).
-- The ECO's cell path (`ECO_CELLS=1`) does not route clean yet, with 3 to 11 router markers left
-  after 36 iterations on r12's database (runs/r12_signoff.rst). The ECOs of r13 and r21 needed
-  no cell.
+- The ECO's cell path of release 1.1 (`ECO_CELLS=1` in `flow/eco.mk`) stays off and unchanged:
+  it routes the whole block again, so the router reroutes nets that were not touched and leaves
+  markers where held wires cover a new pin (3 to 11 on r12's database, runs/r12_signoff.rst).
+  The release 1.2 ECO routes only the changed nets with every other net held and frees the few
+  held nets at a blocked pin (runs/r23_min_level_eco.rst).
+- Release 1.2 has no release run yet, and no whole `signoff` run has passed on an ECO database:
+  r23a failed slew, LVS and the router's rules (causes and fixes in runs/r23_min_level_eco.rst),
+  and r23b, with the fixes, was not signed off in whole. The hand-off views of an ECO database
+  and `make reports` on it were not run.
 
 ## RTL freeze
 
@@ -97,11 +136,12 @@ reason from a report, a review row or a failing test, and its commit names it.
 | `rtl/` | SystemVerilog, one module per file; top `foc` |
 | `tb/` | top-level testbench (`foc_tb`) and macro models |
 | `model/` | bit-exact reference model, vector generator and the model's self-check |
-| `tests/cases/` | vectors written by `model/gen_vectors.py` (generated) |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` (generated); `min_level` by the release 1.2 generator (`make min-level-vectors`) |
 | `tests/latency`, `tests/reset_x`, `tests/scan_shift` | latency test, four-state reset simulation, scan shift simulation on the final netlist |
-| `flow/` | seven-layer platform derivation, constraints by mode, ORFS configuration and hooks, floorplan, scan, clock tree and view scripts |
-| `scripts/` | floorplan sizing and checks, clock tree, layer and cell checks, view check, unit timing triage, layout pictures |
-| `signoff/` | signoff configuration, locked limits, open items, IR feed points |
+| `eco/min_level/` | release 1.2: patches of the RTL, testbench and model, the patch module and its binding, the patched design's `design.json` |
+| `flow/` | seven-layer platform derivation, constraints by mode, ORFS configuration and hooks, floorplan, scan, clock tree and view scripts; the release 1.2 ECO stage (`flow/min_level.mk`, `flow/scripts/min_level_*`) |
+| `scripts/` | floorplan sizing and checks, clock tree, layer and cell checks, view check, unit timing triage, timing and routing triage of past runs, layout pictures |
+| `signoff/` | signoff configurations (release 1.1's `foc.toml` and release 1.2's `foc_min_level.toml`, with their common part `foc_block.toml`), locked limits, open items, IR feed points |
 | `doc/` | specification, interface, design review, integration notes, verification notes |
 | `runs/` | run table, run records and CI timing |
 
@@ -120,17 +160,23 @@ hold cells (`scripts/hold_buffers.tcl`) and the tests under `tests/`.
     make ci
 
 It runs the model's self-check, `signoff` on the lock, design, bench, mutants and coverage, the
-latency and four-state reset tests, and the flow through global placement with its constraint,
-macro, supply, floorplan and scan checks and `signoff --early` on the placed database. The lanes
-and their times are in runs/ci_timing.rst.
+latency and four-state reset tests, `signoff` on the lock, design and bench of release 1.2's
+patched copy, and the flow through global placement with its constraint, macro, supply, floorplan
+and scan checks and `signoff --early` on the placed database. Mutants and coverage of release
+1.2's patched RTL run in `make signoff`, inside its sign-off run. The lanes and their times are in
+runs/ci_timing.rst; with release 1.2's lane CI took 1,331 s at six cores beside routing runs.
 
 ## Sign-off build
 
     make signoff
 
-It runs the flow from synthesis to GDS on eight threads, the timing ECO (`flow/eco.mk`, SLVT swaps
-on failing setup paths and on drivers of pins within 10 ps of their slew limit, no wire changed), `signoff run signoff/foc.toml` on both modes, the own
-checks, the hand-off views and `make reports`. The views (`build/views/`) are LEF, GDS, netlist,
-Liberty with its min view and SPEF at SS, TT and FF, and the SDCs. Every step after the ECO runs
-even when an earlier one misses, and the target fails if any did. In r13 it took 5 hours 7
-minutes; in r21, 3 hours 38 minutes to the ECO's database.
+It runs the flow from synthesis to GDS on eight threads and the timing ECO (`flow/eco.mk`, SLVT
+swaps on failing setup paths and on drivers of pins within 10 ps of their slew limit, no wire
+changed), which rebuild release 1.1's database, and synthesizes release 1.2's patched RTL. Then two
+lanes run side by side. One runs `signoff run signoff/foc.toml` on release 1.1's database and the
+own checks on it. The other runs the release 1.2 ECO stage (`make min-level-eco`, timed as an own
+check), `signoff run signoff/foc_min_level.toml` on the ECO's database (`SIGNOFF_RELEASE=--release`
+adds the release bars), the own checks on it, and its hand-off views (`build/views/`: LEF, GDS,
+netlist, Liberty with its min view and SPEF at SS, TT and FF, and the SDCs) and `make reports`.
+Every step runs even when an earlier one misses, and the target fails if any did. In r21 it took
+3 hours 38 minutes to release 1.1's database.
