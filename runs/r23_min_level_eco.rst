@@ -198,3 +198,45 @@ Three causes, each fixed in the stage for r23b:
 
 ``frozen`` counts no fill or decap cell, so the ``FILLER_*`` exception matched nothing and is
 gone; the 49 new flops stay excepted from the clock tree comparison.
+
+r23b
+----
+
+The stage with the three fixes (``make min-level-eco`` at eight threads in a copy of this
+checkout, from the cones on):
+
+.. code-block:: text
+
+    8_1 cones and patch   49 flops, 244 cone gates copied (68 matched), 136 patch gates, buffers kept
+    8_2 placement         429 new cells; pin access rounds 13, 1, 0 cells; 463 fill and decap cells
+                          removed, 500 fill cells in the gaps
+    8_3 nets              669: 604 with changed pins and 65 held nets over a new cell's own M2
+    8_3 round 1           1115 308 261 52 32 29 24 20 20 13 13 12 12 11 11 11 11 38 23 21 21 (20 passes)
+    8_3 round 2           32 nets named by the markers (15 of them held); 114 36 15 2 2 1 ... 4 4 0
+    8_4, 8_5, endpoints,  404 s: DEF read back, extraction apart, 126 SLVT swaps (worst -47.83 ps
+    GDS                   before them), the endpoint tables and the GDS
+
+Round 2's markers also named the ground net, which the splice then looked for among the routed
+nets and stopped; the nets were spliced by hand with the ground net left out, and the routing
+script now lists signal nets only. The run therefore gives no single stage time: from the
+placement to that stop took 2,345 s, round 2 included twice, and the steps after it 404 s.
+
+684 nets were rerouted: the 669 above and 15 held nets freed for round 2. The endpoint tables:
+
+.. code-block:: text
+
+    mode   corner check  endpoints  new  gone  worst before  worst after  below zero  worse by >5 ps
+    func   SS     setup      24746   98     0         5.42         5.69           0             866
+    func   SS     hold       24736   98     0        25.96        25.96           0              92
+    func   FF     setup      24746   98     0       280.06       278.17           0             693
+    func   FF     hold       24736   98     0         0.42         0.32           0              65
+    shift  SS     setup       8402   64     0      6393.91      6392.16           0             444
+    shift  SS     hold        8097   64     0        35.01        33.10           0              30
+    shift  FF     setup       8402   64     0      6685.22      6684.24           0             357
+    shift  FF     hold        8097   64     0         6.84         0.32           0              17
+    PASS no endpoint below zero after the ECO, in both modes at SS and FF
+
+Hold at FF fell from +0.42 to +0.32 ps; which path that is was not read before this record was
+written. No repair was needed. ``signoff`` on r23b's database ran only its lvs, electrical, frozen and goals
+groups before this record was written (their outcome is in the README if it came in time), so
+r23b is not signed off, and the whole run with the record and the release bars is the next step.

@@ -105,11 +105,11 @@ def markers(path):
 
 # NETS FOR A SECOND ROUND
 # Where a held wire lies over the only access to a pin, the router cannot clear the marker. Every
-# net that a marker names, held or routed, is listed for a second round, which routes them with
-# the rest held.
+# signal net that a marker names, held or routed, is listed for a second round, which routes
+# them with the rest held; a supply net that a marker names stays as it is.
 count, named = markers(arguments.drc)
 for item in open(arguments.drc).read().split("violation type:")[1:] if count else []:
-    named.update(re.findall(r"net:(\S+)", item))
+    named.update(name for name in re.findall(r"net:(\S+)", item) if name in routed or name in held_shapes)
 print(f"routed: {len(routed)} nets, {count} router markers, {len(named)} nets named by them")
 for name in sorted(named):
     print(f"named: {name}")

@@ -74,10 +74,10 @@ targets not listed here were not judged on an ECO database yet.
 | target | limit | measured | run |
 |---|---|---|---|
 | cells added | at most twice the synthesized logic, 994 | r23a: 391 logic cells (49 flops, 216 cone gates, 126 patch gates) and 468 fill cells; r23b: 429 logic cells (buffers copied) and 500 fill cells | r23a, r23b |
-| nets rerouted | at most twice the synthesized logic's nets, 1,230 | r23a: 570 (562 with changed pins, 8 held nets freed at new pins); r23b: see the record | r23a, r23b |
+| nets rerouted | at most twice the synthesized logic's nets, 1,230 | r23a: 570 (562 with changed pins, 8 held nets freed at new pins); r23b: 684 (604 with changed pins, 65 held nets over new flops' M2, 15 freed for round 2) | r23a, r23b |
 | existing cells moved | none | none in r23a (`signoff` placement and frozen placement passed); 442 fill and decap cells removed under new cells | r23a |
-| ECO stage, release 1.1's database to GDS, eight threads | under one hour | r23a not measured in one run (about 55 minutes from its steps); r23b see the record | r23a, r23b |
-| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | r23a: none; func setup at SS +5.42 before and after, hold at FF +0.42 before and after, shift hold at FF +6.84 and +4.34 ps | r23a endpoints.rpt |
+| ECO stage, release 1.1's database to GDS, eight threads | under one hour | not measured in one run: r23a about 55 minutes from its steps; r23b 2,345 s to a stop in the splice (round 2 run twice) and 404 s after it | r23a, r23b |
+| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | r23a: none; func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps. r23b: none; setup at SS +5.42 and +5.69, hold at FF +0.42 and +0.32 ps (func and shift) | endpoints.rpt, r23a, r23b |
 | setup and hold, signoff, every mode and corner | 0 ps | r23a: slack 42 of 42 items passed | signoff, r23a |
 | clock tree, SS / TT / FF | as release 1.1 | r23a: insertion 309.9 / 242.3 ps, skew 61.2 / 46.0 ps, clock slew 52.7 ps at TT, port registers 20.9 / 12.9 ps; pass at FF | scripts/clock_tree_check.tcl, r23a |
 | SLVT share, shapes above M7 | at most 32%, none | r23a: 15.4%; none | own checks, r23a |
