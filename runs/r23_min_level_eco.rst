@@ -237,6 +237,20 @@ placement to that stop took 2,345 s, round 2 included twice, and the steps after
     PASS no endpoint below zero after the ECO, in both modes at SS and FF
 
 Hold at FF fell from +0.42 to +0.32 ps; which path that is was not read before this record was
-written. No repair was needed. ``signoff`` on r23b's database ran only its lvs, electrical, frozen and goals
-groups before this record was written (their outcome is in the README if it came in time), so
-r23b is not signed off, and the whole run with the record and the release bars is the next step.
+written. No repair was needed. ``signoff`` ran only its lvs, electrical, frozen and goals groups on r23b's
+database:
+
+.. code-block:: text
+
+    electrical   13 of 14: the slew of r23a is gone; only its open-items row, now stale, failed
+    frozen       7 of 8: likewise; cells_added 429, cells_removed 0, cells_resized 111 (SLVT
+                 swaps), cells_moved 0, nets_rerouted 675 (fill cells are not counted)
+    goals        the three ECO goals pass; the two of the locked limits need figures that the
+                 other groups measure
+    lvs          6 of 7: every shape of the database is in the GDS; 8 shorts are left, among them
+                 _008628_ to the inside of u_regs.weak_count[7]$_SDFFE_PP0P_ and
+                 _000698_ to eco_ml_net_156_Y to eco_ml_net_38
+
+So the extraction and buffer fixes work, and the held-wire fix removed 13 of the 21 shorts. The
+eight left were not read before this record was written. r23b is not signed off, and the whole
+run with the record and the release bars is the next step.

@@ -75,14 +75,14 @@ targets not listed here were not judged on an ECO database yet.
 |---|---|---|---|
 | cells added | at most twice the synthesized logic, 994 | r23a: 391 logic cells (49 flops, 216 cone gates, 126 patch gates) and 468 fill cells; r23b: 429 logic cells (buffers copied) and 500 fill cells | r23a, r23b |
 | nets rerouted | at most twice the synthesized logic's nets, 1,230 | r23a: 570 (562 with changed pins, 8 held nets freed at new pins); r23b: 684 (604 with changed pins, 65 held nets over new flops' M2, 15 freed for round 2) | r23a, r23b |
-| existing cells moved | none | none in r23a (`signoff` placement and frozen placement passed); 442 fill and decap cells removed under new cells | r23a |
+| existing cells moved | none | none (`signoff` frozen: cells_moved 0, cells_removed 0 in r23b; 111 SLVT swaps); fill cells are not counted | r23a, r23b |
 | ECO stage, release 1.1's database to GDS, eight threads | under one hour | not measured in one run: r23a about 55 minutes from its steps; r23b 2,345 s to a stop in the splice (round 2 run twice) and 404 s after it | r23a, r23b |
 | setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | r23a: none; func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps. r23b: none; setup at SS +5.42 and +5.69, hold at FF +0.42 and +0.32 ps (func and shift) | endpoints.rpt, r23a, r23b |
 | setup and hold, signoff, every mode and corner | 0 ps | r23a: slack 42 of 42 items passed | signoff, r23a |
 | clock tree, SS / TT / FF | as release 1.1 | r23a: insertion 309.9 / 242.3 ps, skew 61.2 / 46.0 ps, clock slew 52.7 ps at TT, port registers 20.9 / 12.9 ps; pass at FF | scripts/clock_tree_check.tcl, r23a |
 | SLVT share, shapes above M7 | at most 32%, none | r23a: 15.4%; none | own checks, r23a |
-| slew, capacitance, fanout | Liberty and SDC limits | r23a FAIL: slew 0.332 ns against 0.32 ns on 32 pins of one new net (fixed in r23b) | signoff, r23a |
-| DRC, LVS, router rules | clean | r23a FAIL: GDS missing 15 M2 shapes of the database, 21 shorts over new flops, 153 rule markers (fixed in r23b) | signoff, r23a |
+| slew, capacitance, fanout | Liberty and SDC limits | r23a FAIL: slew 0.332 ns against 0.32 ns on 32 pins of one new net; r23b pass | signoff, r23a, r23b |
+| DRC, LVS, router rules | clean | r23a FAIL: GDS missing 15 M2 shapes of the database, 21 shorts over new flops, 153 rule markers; r23b: GDS complete, 8 shorts left, rules and DRC not run | signoff, r23a, r23b |
 | equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items (r23a and its placed database) | signoff, r23a |
 | bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r23 |
 | floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | r23a: 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r23a |
