@@ -430,13 +430,14 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
        net is special; their wiring is spliced into the block's DEF. A held net that lies over the
        only access to a new pin is freed for a second round and counted.
      - r23: 562 changed nets and 8 freed held nets rerouted (``8_3_routed_nets.txt``), against
-       ``nets_rerouted`` of ``signoff``'s frozen group.
+       ``nets_rerouted`` of ``signoff``'s frozen group; r24c: 640 changed nets (36 of them held
+       nets over new M2) and 29 freed by the rounds, ``signoff`` nets_rerouted 668, frozen 7 of 7.
    * - E4
      - The stage's time as a ``[[goal]]``: no check of ``signoff`` measures it, and a goal on a
        figure that nothing measures fails the run.
      - minor
      - The time is an own check of ``make signoff`` (``min-level-time``, limit one hour).
-     - r23 stage time.
+     - r23 stage time; r24c about 3,550 s, under the hour, not measured in one run.
    * - E5
      - A ring write of ``MIN_LEVEL`` during an update: read live, it would gate the UEs before the
        write with the old level and those after with the new one.
@@ -512,8 +513,8 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - The ECO writes its own chain report; the shift simulation and the floorplan check read it.
      - r23 scan shift on the ECO's netlist; ``scripts/check_floorplan.py`` with the ECO's chains.
 
-The rows below were found by the trial runs of the ECO (r23, runs/r23_min_level_eco.rst), not by
-reading.
+The rows below were found by the trial runs of the ECO (r23, runs/r23_min_level_eco.rst, and r24,
+runs/r24_min_level_eco.rst), not by reading.
 
 .. list-table::
    :header-rows: 1
@@ -552,3 +553,40 @@ reading.
      - major
      - Release 1.1's timing ECO extracts the ECO's block, as it extracted release 1.1's.
      - r23 endpoint tables: every unchanged worst path reads as before.
+   * - E20
+     - The search for held wires over a new cell's own M2 placed the cell's shapes by its
+       location and orientation alone, which puts a flipped cell's shapes one row off. Held M2
+       wires over the flipped new flops were kept, and LVS found 8 shorts in r23b (held nets to
+       the inside of ``u_regs.weak_count[7]`` and ``[5]``, and through new flops' pins between
+       held and routed nets).
+     - major
+     - The cell's shapes are placed by the instance's own transform
+       (``flow/scripts/min_level_unroute.py``).
+     - r24: 36 held nets over new M2, among them the five that r23b's shorts name; ``signoff``
+       lvs (runs/r24_min_level_eco.rst).
+   * - E21
+     - In the routing session the held nets are special wires, and the detailed router checks
+       neither end-of-line nor corner spacing between a routed wire and a special one. r23b's
+       router ended with no marker, and ``signoff``'s routing group found 52 rule markers
+       between rerouted and held nets (corner spacing and end-of-line keep-out on M2 to M5); the
+       router's own rule check on r23b's spliced block, with every net regular, found the same
+       52; with the held nets made special it found only the 5 that lie between two rerouted
+       nets.
+     - major
+     - Each spliced round is checked again with every net a regular net, against the same check
+       of release 1.1's database (``flow/scripts/min_level_check.py``), and the nets that an
+       added marker names go to the next round, up to eight; a net named again after two rounds
+       takes the held nets near its markers along. The detailed router sees the held nets as
+       obstructions joined into the fewest rectangles, which left 9 markers on r24b's round-2
+       nets against 20 with special wires.
+     - r24 rounds (runs/r24_min_level_eco.rst); ``signoff`` routing group.
+   * - E22
+     - A new flop follows the nearest flop of its own clock gate in the chain, but the next flop
+       of the chain may sit on another leaf with a later clock. In r24c ``u_regs.cfg_min_level[13]``
+       (leaf arrival 167 ps at FF) drives the scan input of ``u_core_port.reg_wdata[13]``
+       (209 ps) over a short wire: hold -4.81 ps at FF in both modes.
+     - major
+     - A hold step after the timing ECO (``flow/scripts/min_level_hold.tcl``): the driver of each
+       endpoint below zero at FF takes its slower threshold-voltage twin, which shares outline
+       and pins; SDFHx1 from L to R gave +4.84 ps.
+     - r24c endpoint tables (runs/r24_min_level_eco.rst); ``signoff`` slack group.

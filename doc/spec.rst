@@ -347,7 +347,7 @@ taken exactly as the CORDIC computes it. From the accumulated (x0, y0):
   x - (y >> i), y + (x >> i) when y < 0, with arithmetic shifts;
 - level = x >> 9 after the 16th iteration.
 
-x never falls and lies between 1 and 19,535,983 for a non-zero vector. It is close to K |acc| but
+x never falls and lies between 1 and 19,535,983 for a non-zero vector. It is close to K times the magnitude of acc but
 not always its rounded value, so the level runs from 0 to 38,156. Two worked vectors:
 (2946, -2763) gives x = 6,660 and level 13, and (8388607, 8388607) gives x = 19,535,983 and
 level 38,156.
@@ -673,15 +673,26 @@ database after each step:
 - New flops are scan flops. Each hangs on the clock leaf of the nearest flop of its own clock
   gate (at most three new flops on one leaf) and follows that flop in its chain, on the same
   scan enable net.
-- Only nets whose pins changed are routed. The router runs in a session of its own from the
-  DEF, in which every other net is special. Its wires are obstructions of the same shapes for
-  global route, which counts them against each layer's capacity, and special wires for detailed
-  route, which then can neither move nor reroute them and sees their merged shapes. The routing
-  session reads the typical Liberty and the func SDC, so that the rerouted clock leaves stay on
-  M4 to M7. The routed nets' wiring is spliced into the block's DEF, which is read back as the
-  final database.
-- Every endpoint is timed before and after the ECO in both modes at SS and FF, and an endpoint
-  that the ECO takes below zero is repaired with the smallest cell that meets it.
+- Only nets whose pins changed are routed, and held nets whose M2 lies over a new cell's own M2
+  (flops carry M2 inside). The router runs in a session of its own from the DEF, in which every
+  other net is special and has no wires. Their shapes are obstructions for global route, which
+  counts them against each layer's capacity, and for detailed route, where each held net's
+  shapes on a layer are first joined into the fewest rectangles, so that no two of them make a
+  corner that the net's merged shape does not have. The routing session reads the typical
+  Liberty and the func SDC, so that the rerouted clock leaves stay on M4 to M7. The routed
+  nets' wiring is spliced into the block's DEF.
+- The router checks neither end-of-line nor corner spacing against shapes that it holds fixed,
+  so each spliced round is checked again by the router's own rule check with every net a
+  regular net, and compared with the same check of release 1.1's database. Every net that an
+  added marker names, held or routed, loses its wires and is routed in the next round with the
+  rest held; a net named again after two rounds takes the held nets within 0.3 um of its
+  markers along. Up to eight rounds; the last check names what is left. The spliced DEF is read
+  back as the final database.
+- Release 1.1's timing ECO (SLVT swaps within 5 ps of failing at SS) runs on the routed ECO.
+- Every endpoint is timed before and after the ECO in both modes at SS and FF. An endpoint that
+  the ECO takes below zero is repaired with the smallest change that meets it: at FF hold, the
+  driving cell takes its slower threshold-voltage twin, which shares outline and pins, so no
+  wire changes.
 
 The release 1.2 sign-off configuration (``signoff/foc_min_level.toml``) reads the patched copy
 and the ECO's database, and its ``[frozen]`` table compares the result with release 1.1's

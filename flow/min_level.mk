@@ -120,42 +120,70 @@ $(MIN_LEVEL_RESULTS)/8_3_unrouted.def: $(MIN_LEVEL_RESULTS)/8_2_place.odb $(MIN_
 	grep '^nets' $(MIN_LEVEL_LOGS)/8_3_unroute.log
 
 # The changed nets are routed in a session of their own, with every other net held, and their
-# wiring is spliced into the block's DEF. Where a marker is left, the nets that it names (held
-# ones too) lose their wires and are routed in a second round with the rest held.
+# wiring is spliced into the block's DEF. In the session the held nets are special wires, and
+# the router checks neither end-of-line nor corner spacing against those, so each spliced round
+# is checked again with every net a regular net (min_level_check.py), against the same check of
+# release 1.1's database. The nets that a marker of the session or of that check names (held
+# ones too) lose their wires and are routed in the next round with the rest held, up to eight
+# rounds; a net named again after two rounds takes the held nets near it along. Round 1 stops
+# after eight passes of the router and later rounds after ten: in r24a the markers
+# left after those had stayed for 12 and 24 more passes, and the next round clears them.
 MIN_LEVEL_ROUTE = $(MIN_LEVEL_PYTHON) $(MIN_LEVEL_SCRIPTS)/min_level_route.py --lef $(MIN_LEVEL_LEFS) \
 	--threads $(NUM_CORES) --liberty $(MIN_LEVEL_TT_LIBS) --sdc $(MIN_LEVEL_ROOT)/flow/constraints/func.sdc
 MIN_LEVEL_SPLICE = $(PYTHON_EXE) $(MIN_LEVEL_SCRIPTS)/min_level_splice.py
+MIN_LEVEL_CHECK = $(MIN_LEVEL_PYTHON) $(MIN_LEVEL_SCRIPTS)/min_level_check.py --lef $(MIN_LEVEL_LEFS) \
+	--threads $(NUM_CORES)
+MIN_LEVEL_ROUNDS := 2 3 4 5 6 7 8
+
+# The router's rule check of release 1.1's database, over the whole die.
+$(MIN_LEVEL_REPORTS)/8_3_start_drc.rpt: $(MIN_LEVEL_START) $(MIN_LEVEL_SCRIPTS)/min_level_check.py
+	mkdir -p $(MIN_LEVEL_REPORTS) $(MIN_LEVEL_LOGS)
+	$(MIN_LEVEL_CHECK) --start $< --report $@.part > $(MIN_LEVEL_LOGS)/8_3_start_check.log 2>&1
+	grep '^check' $(MIN_LEVEL_LOGS)/8_3_start_check.log
+	mv $@.part $@
 
 $(MIN_LEVEL_RESULTS)/8_3_round1.def: $(MIN_LEVEL_RESULTS)/8_3_unrouted.def \
 		$(MIN_LEVEL_SCRIPTS)/min_level_route.py $(MIN_LEVEL_SCRIPTS)/min_level_splice.py
 	$(MIN_LEVEL_ROUTE) --def-in $< --nets $(MIN_LEVEL_RESULTS)/8_3_nets.txt \
-		--def-out $(MIN_LEVEL_RESULTS)/8_3_round1_routed.def --drc $(MIN_LEVEL_REPORTS)/8_3_round1_drc.rpt \
-		--named-out $(MIN_LEVEL_RESULTS)/8_3_round2_nets.txt > $(MIN_LEVEL_LOGS)/8_3_round1.log 2>&1
+		--passes 8 --def-out $(MIN_LEVEL_RESULTS)/8_3_round1_routed.def \
+		--drc $(MIN_LEVEL_REPORTS)/8_3_round1_drc.rpt --named-out $(MIN_LEVEL_RESULTS)/8_3_round2_nets.txt > $(MIN_LEVEL_LOGS)/8_3_round1.log 2>&1
 	grep -E '^(held|routed)' $(MIN_LEVEL_LOGS)/8_3_round1.log
 	$(MIN_LEVEL_SPLICE) --base $< --routed $(MIN_LEVEL_RESULTS)/8_3_round1_routed.def \
 		--nets $(MIN_LEVEL_RESULTS)/8_3_nets.txt --out $@
 
-# Rounds 2 and 3 route the nets that the last round's markers name.
+# Each later round starts with the check of the last one; a round is routed only when a marker
+# names a net. The last check says how many nets the markers still name.
 MIN_LEVEL_ROUND = $(MIN_LEVEL_RESULTS)/8_3_round
 
-$(MIN_LEVEL_RESULTS)/8_3_route.def: $(MIN_LEVEL_RESULTS)/8_3_round1.def
+$(MIN_LEVEL_RESULTS)/8_3_route.def: $(MIN_LEVEL_RESULTS)/8_3_round1.def $(MIN_LEVEL_REPORTS)/8_3_start_drc.rpt \
+		$(MIN_LEVEL_SCRIPTS)/min_level_check.py
 	cp $< $@.part
 	cp $(MIN_LEVEL_ROUND)2_nets.txt $@.next
 	cp $(MIN_LEVEL_RESULTS)/8_3_nets.txt $@.nets
-	for round in 2 3; do \
-		[ -s $@.next ] || break; \
+	last=1; history=$(MIN_LEVEL_RESULTS)/8_3_nets.txt; \
+	for round in $(MIN_LEVEL_ROUNDS) end; do \
+		$(MIN_LEVEL_CHECK) --def-in $@.part --nets $@.nets \
+			--baseline $(MIN_LEVEL_REPORTS)/8_3_start_drc.rpt \
+			--report $(MIN_LEVEL_REPORTS)/8_3_round$${last}_check.rpt --named-out $@.checked \
+			--rounds $$history \
+			> $(MIN_LEVEL_LOGS)/8_3_round$${last}_check.log 2>&1 || exit 1; \
+		grep '^check' $(MIN_LEVEL_LOGS)/8_3_round$${last}_check.log | sed "s/^/round $$last: /"; \
+		sort -u $@.next $@.checked > $@.list && mv $@.list $@.next && rm $@.checked; \
+		[ -s $@.next ] && [ $$round != end ] || break; \
 		mv $@.next $(MIN_LEVEL_ROUND)$${round}_nets.txt; \
 		cat $(MIN_LEVEL_ROUND)$${round}_nets.txt >> $@.nets; \
+		sort -u $@.nets > $@.list && mv $@.list $@.nets; \
 		$(MIN_LEVEL_SPLICE) --base $@.part --strip $(MIN_LEVEL_ROUND)$${round}_nets.txt \
 			--out $(MIN_LEVEL_ROUND)$${round}_unrouted.def || exit 1; \
 		$(MIN_LEVEL_ROUTE) --def-in $(MIN_LEVEL_ROUND)$${round}_unrouted.def \
-			--nets $(MIN_LEVEL_ROUND)$${round}_nets.txt --passes 30 \
+			--nets $(MIN_LEVEL_ROUND)$${round}_nets.txt --passes 10 \
 			--def-out $(MIN_LEVEL_ROUND)$${round}_routed.def --drc $(MIN_LEVEL_REPORTS)/8_3_round$${round}_drc.rpt \
 			--named-out $@.next > $(MIN_LEVEL_LOGS)/8_3_round$${round}.log 2>&1 || exit 1; \
 		grep -E '^(held|routed)' $(MIN_LEVEL_LOGS)/8_3_round$${round}.log; \
 		$(MIN_LEVEL_SPLICE) --base $(MIN_LEVEL_ROUND)$${round}_unrouted.def \
 			--routed $(MIN_LEVEL_ROUND)$${round}_routed.def \
 			--nets $(MIN_LEVEL_ROUND)$${round}_nets.txt --out $@.part || exit 1; \
+		last=$$round; history="$$history $(MIN_LEVEL_ROUND)$${round}_nets.txt"; \
 	done
 	sort -u $@.nets > $(MIN_LEVEL_RESULTS)/8_3_routed_nets.txt
 	sort $(MIN_LEVEL_RESULTS)/8_3_nets.txt > $(MIN_LEVEL_RESULTS)/8_3_changed_nets.txt
@@ -186,13 +214,26 @@ $(MIN_LEVEL_RESULTS)/8_4_route.spef: $(MIN_LEVEL_RESULTS)/8_4_route.odb $(MIN_LE
 # size share outline and pins, so no wire changes. It reads the SPEF, as in release 1.1, and
 # writes its database before it extracts again: a database written after an extraction lost M2
 # shapes from its GDS (r08, r23).
-$(MIN_LEVEL_RESULTS)/8_min_level.odb: $(MIN_LEVEL_RESULTS)/8_4_route.odb $(MIN_LEVEL_RESULTS)/8_4_route.spef \
+$(MIN_LEVEL_RESULTS)/8_5_repair.odb: $(MIN_LEVEL_RESULTS)/8_4_route.odb $(MIN_LEVEL_RESULTS)/8_4_route.spef \
 		$(ECO_SCRIPT)
-	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_OUTPUT_DEF=$(MIN_LEVEL_RESULTS)/8_min_level.def \
-		ECO_SPEF=$(MIN_LEVEL_RESULTS)/8_4_route.spef ECO_OUTPUT_VERILOG=$(MIN_LEVEL_RESULTS)/8_min_level.v \
+	ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$@ ECO_OUTPUT_DEF=$(MIN_LEVEL_RESULTS)/8_5_repair.def \
+		ECO_SPEF=$(MIN_LEVEL_RESULTS)/8_4_route.spef ECO_OUTPUT_VERILOG=$(MIN_LEVEL_RESULTS)/8_5_repair.v \
 		ECO_CELLS=0 PLATFORM_DIR=$(MIN_LEVEL_PLATFORM) \
 		$(MIN_LEVEL_TCL) $(ECO_SCRIPT) > $(MIN_LEVEL_LOGS)/8_5_repair.log 2>&1
 	grep -E '^ECO (swap round|after|slew:|routed)' $(MIN_LEVEL_LOGS)/8_5_repair.log | tail -12
+
+$(MIN_LEVEL_RESULTS)/8_5_repair.spef: $(MIN_LEVEL_RESULTS)/8_5_repair.odb
+
+# Hold at FF on that extraction: a driver of an endpoint below zero takes its slower twin
+# (flow/scripts/min_level_hold.tcl). No wire changes, so the extraction is the block's.
+$(MIN_LEVEL_RESULTS)/8_min_level.odb: $(MIN_LEVEL_RESULTS)/8_5_repair.odb $(MIN_LEVEL_RESULTS)/8_5_repair.spef \
+		$(MIN_LEVEL_SCRIPTS)/min_level_hold.tcl
+	HOLD_INPUT_ODB=$< HOLD_SPEF=$(MIN_LEVEL_RESULTS)/8_5_repair.spef HOLD_OUTPUT_ODB=$@ \
+		HOLD_OUTPUT_DEF=$(MIN_LEVEL_RESULTS)/8_min_level.def \
+		HOLD_OUTPUT_VERILOG=$(MIN_LEVEL_RESULTS)/8_min_level.v PLATFORM_DIR=$(MIN_LEVEL_PLATFORM) \
+		$(MIN_LEVEL_TCL) $(MIN_LEVEL_SCRIPTS)/min_level_hold.tcl > $(MIN_LEVEL_LOGS)/8_5_hold.log 2>&1
+	grep '^HOLD' $(MIN_LEVEL_LOGS)/8_5_hold.log
+	cp $(MIN_LEVEL_RESULTS)/8_5_repair.spef $(MIN_LEVEL_RESULTS)/8_min_level.spef
 
 $(MIN_LEVEL_RESULTS)/8_min_level.def $(MIN_LEVEL_RESULTS)/8_min_level.v \
 	$(MIN_LEVEL_RESULTS)/8_min_level.spef: $(MIN_LEVEL_RESULTS)/8_min_level.odb

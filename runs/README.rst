@@ -350,3 +350,39 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - see the record
      - see the record
 
+   * - r24_min_level_eco, r24a
+     - this checkout
+     - release 1.2 ECO with the fixed search for held wires over new M2 and a rule check after each routing round (special wires in detailed route, no neighbours); added markers 62, 10, 9, 5, 5; stopped after round 5
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - 0
+     - 5 added markers (own check, stopped)
+     - 429 new cells
+   * - r24_min_level_eco, r24b
+     - this checkout
+     - as r24a with neighbours freed; 8 rounds to 0 added markers, 814 nets rerouted, about 4,975 s; ``signoff --record`` passed 27 groups and failed lvs and routing only on their stale open-items rows (record not kept)
+     - +7.3 (signoff)
+     - 0
+     - +0.5 (FF)
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 (signoff routing, deck clean)
+     - 93,813 / 12,267
+   * - r24_min_level_eco, r24c
+     - this checkout
+     - release 1.2 ECO as in this checkout: joined obstructions in detailed route, 5 rounds to 0 added markers, 669 nets rerouted, one hold repair (SDFHx1 L to R); about 3,550 s (not one run); ``signoff --record`` SIGNOFF PASS (29 groups), own checks, views and reports pass
+     - +7.3 (signoff)
+     - 0
+     - +0.49 (FF, func and shift)
+     - 311.9
+     - 63.3
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 (signoff routing), deck clean, LVS 0 shorts
+     - 93,813 / 12,267

@@ -17,6 +17,8 @@ parser.add_argument("--named-out", required=True, help="nets that the router mar
 parser.add_argument("--passes", type=int, default=20, help="router passes")
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--sdc", required=True)
+parser.add_argument("--held", choices=["obstructions", "swires"], default="obstructions",
+                    help="what the detailed router sees of the held nets")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -30,9 +32,12 @@ routed = set(open(arguments.nets).read().split())
 # HELD NETS
 # Every other net becomes special, so the router leaves it alone. For global route its wires are
 # obstructions of the same shapes, which count against each layer's capacity (special wires do
-# not). For detailed route they are special wires of their own nets, since obstructions side by
-# side make corners that the net's merged shape does not have, which the router reports and can
-# never clear. Fill and decap cells carry no pin, so they are left out of this session.
+# not). For detailed route each held net's shapes on a layer are joined into the fewest
+# rectangles and given as obstructions: shapes side by side would make corners that the net's
+# merged shape does not have, which the router reports and can never clear (r23). Special wires
+# (--held swires) serve too, but the router checks neither end-of-line nor corner spacing
+# against them, and on r24b's round-2 nets it left 20 such markers, against 9 with the joined
+# obstructions. Fill and decap cells carry no pin, so they are left out of this session.
 started = time.time()
 held_shapes = {}
 obstructions = []
@@ -81,16 +86,58 @@ design.evalTclString("global_route -verbose")
 
 for obstruction in obstructions:
     odb.dbObstruction.destroy(obstruction)
+
+
+def joined(boxes):
+    """Rectangles of one net on one layer, joined wherever two make one rectangle."""
+    boxes = sorted(set(boxes))
+    changed = True
+    while changed:
+        changed = False
+        out = []
+        for box in boxes:
+            for index, other in enumerate(out):
+                column = box[0] == other[0] and box[2] == other[2] and box[1] <= other[3] and other[1] <= box[3]
+                row = box[1] == other[1] and box[3] == other[3] and box[0] <= other[2] and other[0] <= box[2]
+                inside = other[0] <= box[0] and other[1] <= box[1] and box[2] <= other[2] and box[3] <= other[3]
+                around = box[0] <= other[0] and box[1] <= other[1] and other[2] <= box[2] and other[3] <= box[3]
+                if column or row or inside or around:
+                    out[index] = (min(box[0], other[0]), min(box[1], other[1]),
+                                  max(box[2], other[2]), max(box[3], other[3]))
+                    changed = True
+                    break
+            else:
+                out.append(box)
+        boxes = out
+    return boxes
+
+
+obstructions = []
 for name, shapes in held_shapes.items():
-    swire = odb.dbSWire.create(block.findNet(name), "ROUTED")
+    if arguments.held == "swires":
+        swire = odb.dbSWire.create(block.findNet(name), "ROUTED")
+        for shape in shapes:
+            if shape[0] == "via":
+                odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+            else:
+                odb.dbSBox.create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+        continue
+    by_layer = {}
     for shape in shapes:
         if shape[0] == "via":
-            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], "NONE")
+            for box in shape[1].getBoxes():
+                by_layer.setdefault(box.getTechLayer(), []).append(
+                    (shape[2] + box.xMin(), shape[3] + box.yMin(), shape[2] + box.xMax(), shape[3] + box.yMax()))
         else:
-            odb.dbSBox.create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
-print(f"held wires back as special wires ({time.time() - started:.0f} s)")
+            by_layer.setdefault(shape[1], []).append(tuple(shape[2:6]))
+    for layer, boxes in by_layer.items():
+        obstructions += [odb.dbObstruction_create(block, layer, *box) for box in joined(boxes)]
+print(f"held wires for detailed route as {arguments.held}: {len(obstructions)} joined obstructions "
+      f"({time.time() - started:.0f} s)")
 design.evalTclString(f"detailed_route -output_drc {arguments.drc} -droute_end_iter {arguments.passes} "
                      "-verbose 1")
+for obstruction in obstructions:
+    odb.dbObstruction.destroy(obstruction)
 
 
 def markers(path):

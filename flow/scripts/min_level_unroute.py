@@ -40,7 +40,9 @@ for inst in block.getInsts():
     boxes = [box for box in master.getObstructions() if box.getTechLayer() == m2]
     boxes += [box for mterm in master.getMTerms() for mpin in mterm.getMPins()
               for box in mpin.getGeometry() if box.getTechLayer() == m2]
-    transform = odb.dbTransform(inst.getOrient(), odb.Point(*inst.getLocation()))
+    # The instance's own transform: its location is the lower left of the placed cell, not
+    # the origin of the flipped master.
+    transform = inst.getTransform()
     for box in boxes:
         points = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
         for point in points:

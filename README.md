@@ -14,9 +14,9 @@ takes 9,556 of release 1.0's 10,808 hold cells back out and meets every target o
 Release 1.2 adds a level gate to the estimator's slot-end pass (registers `MIN_LEVEL` and
 `WEAK_COUNT`) as an ECO on release 1.1's routed database: the checkout keeps release 1.1's RTL,
 testbench and model, and the change lives as patches in `eco/min_level/`. The ECO stage and its
-sign-off configuration (`signoff/foc_min_level.toml`) ran on r21's database as trial r23 (figures
-below). Release 1.2 is not signed off yet: its release run, one `make signoff` from a clean
-checkout, has not been made.
+sign-off configuration (`signoff/foc_min_level.toml`) ran on r21's database as trials r23 and r24
+(figures below); `signoff` passed every group on r24c's database. Release 1.2 is not signed off
+yet: its release run, one `make signoff` from a clean checkout, has not been made.
 
 ![Routed block, run r21 (the picture is byte for byte r13's)](runs/r13_release_small.png)
 
@@ -65,27 +65,30 @@ Surviving mutants (doc/verification.rst).
 
 ## Release 1.2 trial
 
-Figures from r23 (runs/r23_min_level_eco.rst) on copies of r21's `7_eco.odb`. r23a ran the ECO
-stage's steps one at a time and `signoff run signoff/foc_min_level.toml` on the result; that run
-was stopped after 23 of its groups had reported, to free the machine for r23b. r23b is the stage
-after the three fixes that r23a's sign-off called for, as one `make min-level-eco`. Release 1.1's
-targets not listed here were not judged on an ECO database yet.
+Figures from r24c (runs/r24_min_level_eco.rst): the ECO stage (`make min-level-eco`, eight
+threads) on a copy of r21's `7_eco.odb` and SPEF, with the scripts of this checkout, and
+`signoff run signoff/foc_min_level.toml --record` on its database, SIGNOFF PASS (29 groups), whose
+figures are the foc-min_level rows of runs/signoff.csv. The own checks are `make min-level-checks`
+on the same database. r23 (runs/r23_min_level_eco.rst) and r24a, r24b were the trials before it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells added | at most twice the synthesized logic, 994 | r23a: 391 logic cells (49 flops, 216 cone gates, 126 patch gates) and 468 fill cells; r23b: 429 logic cells (buffers copied) and 500 fill cells | r23a, r23b |
-| nets rerouted | at most twice the synthesized logic's nets, 1,230 | r23a: 570 (562 with changed pins, 8 held nets freed at new pins); r23b: 684 (604 with changed pins, 65 held nets over new flops' M2, 15 freed for round 2) | r23a, r23b |
-| existing cells moved | none | none (`signoff` frozen: cells_moved 0, cells_removed 0 in r23b; 111 SLVT swaps); fill cells are not counted | r23a, r23b |
-| ECO stage, release 1.1's database to GDS, eight threads | under one hour | not measured in one run: r23a about 55 minutes from its steps; r23b 2,345 s to a stop in the splice (round 2 run twice) and 404 s after it | r23a, r23b |
-| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | r23a: none; func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps. r23b: none; setup at SS +5.42 and +5.69, hold at FF +0.42 and +0.32 ps (func and shift) | endpoints.rpt, r23a, r23b |
-| setup and hold, signoff, every mode and corner | 0 ps | r23a: slack 42 of 42 items passed | signoff, r23a |
-| clock tree, SS / TT / FF | as release 1.1 | r23a: insertion 309.9 / 242.3 ps, skew 61.2 / 46.0 ps, clock slew 52.7 ps at TT, port registers 20.9 / 12.9 ps; pass at FF | scripts/clock_tree_check.tcl, r23a |
-| SLVT share, shapes above M7 | at most 32%, none | r23a: 15.4%; none | own checks, r23a |
-| slew, capacitance, fanout | Liberty and SDC limits | r23a FAIL: slew 0.332 ns against 0.32 ns on 32 pins of one new net; r23b pass | signoff, r23a, r23b |
-| DRC, LVS, router rules | clean | r23a FAIL: GDS missing 15 M2 shapes of the database, 21 shorts over new flops, 153 rule markers; r23b: GDS complete, 8 shorts left, rules and DRC not run | signoff, r23a, r23b |
-| equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items (r23a and its placed database) | signoff, r23a |
-| bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r23 |
-| floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | r23a: 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r23a |
+| cells added | at most twice the synthesized logic, 994 | 429 logic cells (49 flops, 244 cone gates, 136 patch gates; `signoff` cells_added 429) and 500 fill cells in the gaps | r24c |
+| nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668 | r24c |
+| existing cells moved | none | none: cells_moved 0, cells_removed 0; 110 existing cells resized (SLVT swaps of the timing ECO) | signoff, r24c |
+| router markers and rounds | none | 0 after five rounds of the routing session and the rule check of the spliced block (41, 14, 7, 4, 0 added markers) | r24c |
+| ECO stage, release 1.1's database to GDS, eight threads | under one hour | not measured in one run: 3,444 s to the endpoint tables, which stopped on one hold miss, then 231 s for the hold step, the GDS and the tables again; about 3,550 s for one run. r24b: about 4,975 s | r24c, r24b |
+| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | none: func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps; one endpoint repaired (`u_core_port.reg_wdata[13]/SI`, -4.81 to +4.84 ps by SDFHx1 L to R on the new flop that drives it) | endpoints.rpt, r24c |
+| setup and hold, signoff, every mode and corner | 0 ps | setup +7.3 ps (SS), hold +0.49 ps (FF); slack 42 of 42 items | signoff, r24c |
+| clock tree, SS / TT / FF | as release 1.1 | insertion 311.9 / 246.2 / 212.5 ps, skew 63.3 / 49.9 / 43.7 ps, port registers 20.8 / 13.0 / 15.1 ps; clock slew at TT 57.0 ps (own, every pin of the tree) and 55.7 ps (signoff, clock pins) | scripts/clock_tree_check.tcl, signoff, r24c |
+| SLVT share, shapes above M7 | at most 32%, none | 15.4%; none | own checks, r24c |
+| slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 0.312 ns at SS (limit 0.32) | signoff, r24c |
+| DRC, LVS, router rules | clean | deck clean, LVS 7 of 7 (0 shorts, 0 opens), routing 6 of 6 | signoff, r24c |
+| IR drop, power | 3%; recorded | 2.38% VDD; 77.26 mW | signoff, r24c |
+| equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items | signoff, r24c |
+| bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r24c |
+| floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r24c |
+| hand-off views | LEF and pins unchanged; models against the routed block | 14 views; the LEF holds r21's pins and shapes, with the supply pins listed first (compared by hand, no own check yet); the SS, TT and FF models against the routed block pass, within the comparison's bounds of +2.0 to -20.0 ps | make views, make reports, r24c |
 
 ## Releases
 
@@ -93,7 +96,7 @@ targets not listed here were not judged on an ECO database yet.
 |---|---|---|---|
 | 1.0 | b0982bb | r13 (runs/r13_release.rst) | SIGNOFF PASS, `signoff run --release` SIGNOFF PASS |
 | 1.1 | 4ad713d | r21 (runs/r21_release_1_1.rst); recording at 9a6bd87, release run at 2968315 | own sign-off run FAIL only on a stale open-items row; `signoff run --record` SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (29 groups) |
-| 1.2 | not yet released | trial r23 (runs/r23_min_level_eco.rst) on r21's database | see Release 1.2 trial |
+| 1.2 | not yet released | trials r23 and r24 (runs/r24_min_level_eco.rst) on r21's database; r24c's `signoff --record` SIGNOFF PASS | see Release 1.2 trial |
 
 Release 1.1 is hold-cell and power recovery on release 1.0's placement and testbench: each scan
 chain is ordered by clock leaf after the tree, hold is repaired by endpoint class to measured
@@ -117,12 +120,18 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
 - The ECO's cell path of release 1.1 (`ECO_CELLS=1` in `flow/eco.mk`) stays off and unchanged:
   it routes the whole block again, so the router reroutes nets that were not touched and leaves
   markers where held wires cover a new pin (3 to 11 on r12's database, runs/r12_signoff.rst).
-  The release 1.2 ECO routes only the changed nets with every other net held and frees the few
-  held nets at a blocked pin (runs/r23_min_level_eco.rst).
-- Release 1.2 has no release run yet, and no whole `signoff` run has passed on an ECO database:
-  r23a failed slew, LVS and the router's rules (causes and fixes in runs/r23_min_level_eco.rst),
-  and r23b, with the fixes, was not signed off in whole. The hand-off views of an ECO database
-  and `make reports` on it were not run.
+  The release 1.2 ECO routes only the changed nets with every other net held, checks each
+  spliced round with the router's own rule check, and frees the held nets that a marker names
+  (runs/r24_min_level_eco.rst).
+- Release 1.2 has no release run yet. r24c's database passed `signoff` in whole with the record,
+  and the own checks, views and reports passed on it (runs/r24_min_level_eco.rst).
+- The ECO stage's time is under the hour by less than a minute in r24c (about 3,550 s, not
+  measured in one run), with another run beside it on the machine.
+- The ECO's LEF was compared with r21's by hand (the same pins and shapes, supply pins listed
+  first); no own check in `make signoff` compares them.
+- The rule check of each routing round exists because the detailed router does not judge
+  end-of-line or corner spacing against the shapes that it holds fixed; the rounds converge on
+  r24c's nets, and a change that meets a held wire the router cannot see takes another round.
 
 ## RTL freeze
 
