@@ -101,13 +101,23 @@ signoff-run:
 		-D gds=$(SIGNOFF_STAGE).gds --out $(OUT)/foc
 
 # RELEASE 1.2
-# The ECO stage's time from release 1.1's database to GDS is an own target (under an hour).
+# The ECO stage's time from release 1.1's database to GDS is an own target (under an hour). Once
+# the ECO's database is there, its sign-off run and its own checks and views run side by side
+# (the checks read only the database); the reports read the run's IR results, so they come last.
+MIN_LEVEL_CHECK_CORES := 4
+
+.PHONY: min-level-reports
+
 signoff-min-level:
 	status=0; \
 	$(MAKE) min-level-eco NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	$(MAKE) min-level-time || status=1; \
-	$(MAKE) min-level-run || status=1; \
-	$(MAKE) min-level-checks || status=1; \
+	$(MAKE) min-level-run > build/min-level-run.log 2>&1 & run=$$!; \
+	$(MAKE) min-level-checks SIGNOFF_CORES=$(MIN_LEVEL_CHECK_CORES) > build/min-level-checks.log 2>&1 & checks=$$!; \
+	wait $$run || status=1; \
+	wait $$checks || status=1; \
+	cat build/min-level-run.log build/min-level-checks.log; \
+	$(MAKE) min-level-reports || status=1; \
 	exit $$status
 
 min-level-run:
@@ -126,9 +136,11 @@ min-level-checks:
 		BUILD=$(CURDIR)/build/tb/scan_shift_eco || status=1; \
 	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(MIN_LEVEL_STAGE).odb \
 		VIEWS_GDS=$(MIN_LEVEL_STAGE).gds || status=1; \
-	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(MIN_LEVEL_STAGE).odb \
-		VIEWS_ODB=$(MIN_LEVEL_STAGE).odb REPORTS_SIGNOFF=$(CURDIR)/$(OUT)/foc-min_level || status=1; \
 	exit $$status
+
+min-level-reports:
+	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(MIN_LEVEL_STAGE).odb \
+		VIEWS_ODB=$(MIN_LEVEL_STAGE).odb REPORTS_SIGNOFF=$(CURDIR)/$(OUT)/foc-min_level
 
 -include flow/own_checks.mk
 -include flow/views.mk

@@ -184,8 +184,9 @@ swaps on failing setup paths and on drivers of pins within 10 ps of their slew l
 changed), which rebuild release 1.1's database, and synthesizes release 1.2's patched RTL. Then two
 lanes run side by side. One runs `signoff run signoff/foc.toml` on release 1.1's database and the
 own checks on it. The other runs the release 1.2 ECO stage (`make min-level-eco`, timed as an own
-check), `signoff run signoff/foc_min_level.toml` on the ECO's database (`SIGNOFF_RELEASE=--release`
-adds the release bars), the own checks on it, and its hand-off views (`build/views/`: LEF, GDS,
-netlist, Liberty with its min view and SPEF at SS, TT and FF, and the SDCs) and `make reports`.
+check), then side by side `signoff run signoff/foc_min_level.toml` on the ECO's database
+(`SIGNOFF_RELEASE=--release` adds the release bars) and the own checks on it with its hand-off
+views (`build/views/`: LEF, GDS, netlist, Liberty with its min view and SPEF at SS, TT and FF, and
+the SDCs), and last `make reports`, which reads that run's IR results.
 Every step runs even when an earlier one misses, and the target fails if any did. In r21 it took
 3 hours 38 minutes to release 1.1's database.
