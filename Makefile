@@ -106,7 +106,7 @@ signoff-run:
 # (the checks read only the database); the reports read the run's IR results, so they come last.
 MIN_LEVEL_CHECK_CORES := 4
 
-.PHONY: min-level-reports
+.PHONY: min-level-reports min-level-lef-check
 
 signoff-min-level:
 	status=0; \
@@ -136,7 +136,15 @@ min-level-checks:
 		BUILD=$(CURDIR)/build/tb/scan_shift_eco || status=1; \
 	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(MIN_LEVEL_STAGE).odb \
 		VIEWS_GDS=$(MIN_LEVEL_STAGE).gds || status=1; \
+	$(MAKE) min-level-lef-check NUM_CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
+
+# The ECO's abstract against release 1.1's, written from release 1.1's database in the same way.
+MIN_LEVEL_BASE_VIEWS := $(CURDIR)/build/views_release_1_1
+
+min-level-lef-check:
+	$(MAKE) $(MIN_LEVEL_BASE_VIEWS)/foc.lef VIEWS_DIR=$(MIN_LEVEL_BASE_VIEWS) VIEWS_ODB=$(SIGNOFF_STAGE).odb
+	$(PYTHON) scripts/compare_lef.py $(MIN_LEVEL_BASE_VIEWS)/foc.lef build/views/foc.lef
 
 min-level-reports:
 	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(MIN_LEVEL_STAGE).odb \

@@ -185,9 +185,12 @@ The stage counts 669 routed nets and ``signoff`` 668; the one net apart was not 
                        comparison's bounds
     reports            func SS setup +7.3 ps, func FF hold +0.5 ps, shift FF hold +4.6 ps
 
-The ECO's LEF was compared with r21's ``foc.lef`` by reading both into pin blocks: the same 242
-pins with the same shapes, and the same text otherwise; only the order differs (the DEF read-back
-lists VDD and VSS first). No own check of ``make signoff`` makes that comparison yet.
+The ECO's LEF was then compared with release 1.1's by ``make min-level-lef-check``
+(``scripts/compare_lef.py``), which writes release 1.1's abstract from r21's ``7_eco.odb`` as the
+views do (byte for byte r21's hand-off ``foc.lef``, 29 s) and reads both into pin blocks: the
+same 242 pins with the same shapes and the same text otherwise; only the order differs (the DEF
+read-back lists VDD and VSS first). With one supply strap moved by 8 nm in a copy, the
+comparison fails on pin VDD. ``make min-level-checks`` now ends with it.
 
 The two clock nets among the freed nets and the 49 new flops leave the own clock checks inside
 their limits; the clock slew at TT rose from r21's 46.8 ps to 57.0 ps (own check), below 60.

@@ -88,7 +88,7 @@ on the same database. r23 (runs/r23_min_level_eco.rst) and r24a, r24b were the t
 | equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items | signoff, r24c |
 | bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r24c |
 | floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r24c |
-| hand-off views | LEF and pins unchanged; models against the routed block | 14 views; the LEF holds r21's pins and shapes, with the supply pins listed first (compared by hand, no own check yet); the SS, TT and FF models against the routed block pass, within the comparison's bounds of +2.0 to -20.0 ps | make views, make reports, r24c |
+| hand-off views | LEF and pins unchanged; models against the routed block | 14 views; the LEF equals release 1.1's, written from r21's database (byte for byte r21's hand-off LEF), in pins, shapes and text, with the supply pins listed first (`make min-level-lef-check`); the SS, TT and FF models against the routed block pass, within the comparison's bounds of +2.0 to -20.0 ps | make views, make reports, r24c |
 
 ## Releases
 
@@ -127,8 +127,6 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
   and the own checks, views and reports passed on it (runs/r24_min_level_eco.rst).
 - The ECO stage's time is under the hour by less than a minute in r24c (about 3,550 s, not
   measured in one run), with another run beside it on the machine.
-- The ECO's LEF was compared with r21's by hand (the same pins and shapes, supply pins listed
-  first); no own check in `make signoff` compares them.
 - The rule check of each routing round exists because the detailed router does not judge
   end-of-line or corner spacing against the shapes that it holds fixed; the rounds converge on
   r24c's nets, and a change that meets a held wire the router cannot see takes another round.
