@@ -437,7 +437,7 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
        figure that nothing measures fails the run.
      - minor
      - The time is an own check of ``make signoff`` (``min-level-time``, limit one hour).
-     - r23 stage time; r24c about 3,550 s, under the hour, not measured in one run.
+     - r23 stage time; r24d 3,325 s in one run (runs/r24_min_level_eco.rst).
    * - E5
      - A ring write of ``MIN_LEVEL`` during an update: read live, it would gate the UEs before the
        write with the old level and those after with the new one.

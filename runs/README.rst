@@ -376,7 +376,7 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 93,813 / 12,267
    * - r24_min_level_eco, r24c
      - this checkout
-     - release 1.2 ECO as in this checkout: joined obstructions in detailed route, 5 rounds to 0 added markers, 669 nets rerouted, one hold repair (SDFHx1 L to R); about 3,550 s (not one run); ``signoff --record`` SIGNOFF PASS (29 groups), own checks, views and reports pass
+     - release 1.2 ECO as in this checkout: joined obstructions in detailed route, 5 rounds to 0 added markers, 669 nets rerouted, one hold repair (SDFHx1 L to R); 3,444 s to a hold miss and 231 s after the hold step (r24d: 3,325 s in one run); ``signoff --record`` SIGNOFF PASS (29 groups), own checks, views and reports pass
      - +7.3 (signoff)
      - 0
      - +0.49 (FF, func and shift)
@@ -386,3 +386,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (signoff routing), deck clean, LVS 0 shorts
      - 93,813 / 12,267
+   * - r24_min_level_eco, r24d
+     - 56f7af0
+     - r24c's stage once from start to end in a fresh copy, eight threads: 3,325 s; DEF, netlist and endpoint tables byte for byte r24c's
+     - +5.4 (own extraction)
+     - 0
+     - +0.4 (FF)
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 added markers (own check)
+     - 429 new cells

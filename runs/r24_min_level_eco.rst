@@ -5,7 +5,8 @@ r24 ran the release 1.2 ECO stage (``flow/min_level.mk``) on copies of r21's ``7
 its SPEF, byte for byte what ``make signoff`` at 4ad713d built, after the two causes below were
 found in r23b's database. All runs were at eight threads, each beside a ``signoff`` run or
 another trial at six to eight threads. r24a and r24b held the other nets as special wires in
-detailed route, r24c as joined obstructions; r24c is the stage as it stands in this checkout.
+detailed route, r24c and r24d as joined obstructions; r24d is the stage as it stands in this
+checkout, run once from start to end.
 
 .. image:: r24_min_level_eco.png
 
@@ -121,9 +122,14 @@ The first run stopped at the endpoint tables on that hold miss, after 3,444 s, a
 was then written. The second run went on from the timing ECO's database (renamed to
 ``8_5_repair.odb``, the routing script's comment edited and set back to its old date): hold
 step, GDS and the endpoint tables again, 231 s. So the stage took 3,444 s up to and including
-a first set of endpoint tables plus about 100 s for the hold step; about 3,550 s in one run,
-which was not measured in one piece. It is under the hour by less than a minute, with another
-run beside it on the machine.
+a first set of endpoint tables plus about 100 s for the hold step.
+
+r24d is one clean ``make min-level-eco`` at eight threads with the committed scripts (56f7af0), in
+a fresh copy of r21's databases, beside a local CI run at six cores for its first 18 minutes:
+**3,325 s** from release 1.1's database to the GDS and the endpoint tables, under the hour. Its
+rounds, markers and hold repair are r24c's, and its ``8_3_route.def``, ``8_min_level.def``,
+``8_min_level.v`` and ``endpoints.rpt`` are byte for byte r24c's, so r24c's sign-off below holds
+for it.
 
 .. code-block:: text
 

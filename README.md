@@ -77,7 +77,7 @@ on the same database. r23 (runs/r23_min_level_eco.rst) and r24a, r24b were the t
 | nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668 | r24c |
 | existing cells moved | none | none: cells_moved 0, cells_removed 0; 110 existing cells resized (SLVT swaps of the timing ECO) | signoff, r24c |
 | router markers and rounds | none | 0 after five rounds of the routing session and the rule check of the spliced block (41, 14, 7, 4, 0 added markers) | r24c |
-| ECO stage, release 1.1's database to GDS, eight threads | under one hour | not measured in one run: 3,444 s to the endpoint tables, which stopped on one hold miss, then 231 s for the hold step, the GDS and the tables again; about 3,550 s for one run. r24b: about 4,975 s | r24c, r24b |
+| ECO stage, release 1.1's database to GDS, eight threads | under one hour | 3,325 s in one run (r24d, at 56f7af0, beside CI at six cores); its DEF, netlist and endpoint tables byte for byte r24c's. r24c: 3,444 s to a hold miss and 231 s after the hold step was written; r24b: about 4,975 s | r24d, r24c, r24b |
 | setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | none: func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps; one endpoint repaired (`u_core_port.reg_wdata[13]/SI`, -4.81 to +4.84 ps by SDFHx1 L to R on the new flop that drives it) | endpoints.rpt, r24c |
 | setup and hold, signoff, every mode and corner | 0 ps | setup +7.3 ps (SS), hold +0.49 ps (FF); slack 42 of 42 items | signoff, r24c |
 | clock tree, SS / TT / FF | as release 1.1 | insertion 311.9 / 246.2 / 212.5 ps, skew 63.3 / 49.9 / 43.7 ps, port registers 20.8 / 13.0 / 15.1 ps; clock slew at TT 57.0 ps (own, every pin of the tree) and 55.7 ps (signoff, clock pins) | scripts/clock_tree_check.tcl, signoff, r24c |
@@ -125,8 +125,8 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
   (runs/r24_min_level_eco.rst).
 - Release 1.2 has no release run yet. r24c's database passed `signoff` in whole with the record,
   and the own checks, views and reports passed on it (runs/r24_min_level_eco.rst).
-- The ECO stage's time is under the hour by less than a minute in r24c (about 3,550 s, not
-  measured in one run), with another run beside it on the machine.
+- The ECO stage took 3,325 s in r24d, 275 s under the hour; in `make signoff` it runs beside
+  release 1.1's sign-off run, which may slow it.
 - The rule check of each routing round exists because the detailed router does not judge
   end-of-line or corner spacing against the shapes that it holds fixed; the rounds converge on
   r24c's nets, and a change that meets a held wire the router cannot see takes another round.
@@ -171,7 +171,9 @@ latency and four-state reset tests, `signoff` on the lock, design and bench of r
 patched copy, and the flow through global placement with its constraint, macro, supply, floorplan
 and scan checks and `signoff --early` on the placed database. Mutants and coverage of release
 1.2's patched RTL run in `make signoff`, inside its sign-off run. The lanes and their times are in
-runs/ci_timing.rst; with release 1.2's lane CI took 1,331 s at six cores beside routing runs.
+runs/ci_timing.rst; with release 1.2's lane CI took 1,331 s at six cores beside routing runs, and
+1,071 s at six cores at 56f7af0, from a fresh clone with an empty HOME, beside an ECO run at eight
+threads.
 
 ## Sign-off build
 
