@@ -61,7 +61,8 @@ floorplan-check:
 # side: the command and the own checks on release 1.1's database, and the MIN_LEVEL ECO with its
 # command, own checks, hand-off views and reports (release 1.2). Every step runs even when an
 # earlier one misses, and the target fails if any did. SIGNOFF_RELEASE=--release puts the release
-# bars on the ECO's run.
+# bars on the ECO's run. Release 1.1's lane runs at a lower CPU priority (nice 10): the ECO
+# stage's time is a target and that lane's is not, and no result depends on the order.
 SIGNOFF_CORES := 8
 SIGNOFF_BASE_CORES := 6
 SIGNOFF_STAGE := $(CURDIR)/build/flow/results/asap7/foc/base/7_eco
@@ -77,7 +78,7 @@ signoff:
 	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
-	$(MAKE) signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	nice -n 10 $(MAKE) signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-min-level > build/signoff-min-level.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \

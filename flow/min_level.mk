@@ -65,11 +65,20 @@ $(MIN_LEVEL_RESULTS)/1_2_yosys.v: $(MIN_LEVEL_PATCHES) $(wildcard $(MIN_LEVEL_RO
 
 # ECO ON THE ROUTED BLOCK
 # Each step writes its database. The stage's time, from release 1.1's database to the GDS, is
-# kept for its own check.
+# kept for its own check. What reads only release 1.1's database (the router's rule check of it,
+# about 190 s at eight threads, and the four endpoint tables before the ECO, about 110 s) runs
+# beside the cones, placement and first routing round (about 900 s in r24d), which are mostly
+# single-threaded until the router starts; the rest of the chain waits for it before round 2.
+MIN_LEVEL_BEFORE_TABLES = $(filter $(MIN_LEVEL_TIMING)/before/%,$(MIN_LEVEL_TABLES))
+
 min-level-eco:
 	mkdir -p $(MIN_LEVEL_RESULTS) $(MIN_LEVEL_LOGS) $(MIN_LEVEL_REPORTS)
 	start=$$(date +%s); \
 	status=0; \
+	( $(MAKE) --no-print-directory $(MIN_LEVEL_REPORTS)/8_3_start_drc.rpt && \
+	  $(MAKE) --no-print-directory -j 2 $(MIN_LEVEL_BEFORE_TABLES) ) & early=$$!; \
+	$(MAKE) --no-print-directory $(MIN_LEVEL_RESULTS)/8_3_round1.def || status=1; \
+	wait $$early || status=1; \
 	$(MAKE) --no-print-directory $(MIN_LEVEL_RESULTS)/8_min_level.gds || status=1; \
 	$(MAKE) --no-print-directory -j 4 $(MIN_LEVEL_REPORTS)/endpoints.rpt || status=1; \
 	echo "min_level ECO stage: $$(( $$(date +%s) - start )) s" > $(MIN_LEVEL_REPORTS)/stage_time.txt; \

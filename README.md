@@ -126,7 +126,9 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
 - Release 1.2 has no release run yet. r24c's database passed `signoff` in whole with the record,
   and the own checks, views and reports passed on it (runs/r24_min_level_eco.rst).
 - The ECO stage took 3,325 s in r24d, 275 s under the hour; in `make signoff` it runs beside
-  release 1.1's sign-off run, which may slow it.
+  release 1.1's sign-off run, which may slow it. Since r24d the stage runs the rule check of
+  release 1.1's database and the endpoint tables before the ECO beside its first steps (about
+  300 s of r24d's time), and release 1.1's lane runs at nice 10.
 - The rule check of each routing round exists because the detailed router does not judge
   end-of-line or corner spacing against the shapes that it holds fixed; the rounds converge on
   r24c's nets, and a change that meets a held wire the router cannot see takes another round.
