@@ -69,12 +69,15 @@ $(MIN_LEVEL_RESULTS)/1_2_yosys.v: $(MIN_LEVEL_PATCHES) $(wildcard $(MIN_LEVEL_RO
 # about 190 s at eight threads, and the four endpoint tables before the ECO, about 110 s) runs
 # beside the cones, placement and first routing round (about 900 s in r24d), which are mostly
 # single-threaded until the router starts; the rest of the chain waits for it before round 2.
+# Release 1.1's database and the patched netlist are brought up to date first, so that no
+# target is made on both sides.
 MIN_LEVEL_BEFORE_TABLES = $(filter $(MIN_LEVEL_TIMING)/before/%,$(MIN_LEVEL_TABLES))
 
 min-level-eco:
 	mkdir -p $(MIN_LEVEL_RESULTS) $(MIN_LEVEL_LOGS) $(MIN_LEVEL_REPORTS)
 	start=$$(date +%s); \
 	status=0; \
+	$(MAKE) --no-print-directory $(MIN_LEVEL_START) $(MIN_LEVEL_RESULTS)/1_2_yosys.v || exit 1; \
 	( $(MAKE) --no-print-directory $(MIN_LEVEL_REPORTS)/8_3_start_drc.rpt && \
 	  $(MAKE) --no-print-directory -j 2 $(MIN_LEVEL_BEFORE_TABLES) ) & early=$$!; \
 	$(MAKE) --no-print-directory $(MIN_LEVEL_RESULTS)/8_3_round1.def || status=1; \
