@@ -398,3 +398,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 added markers (own check)
      - 429 new cells
+   * - r24_min_level_eco, r24e
+     - fc2c7e0
+     - the stage with the rule check of release 1.1's database and the tables before the ECO beside its first steps, seven threads, in a fresh copy beside r25's flow at eight: 3,071 s; rule check, DEF, netlist and endpoint tables byte for byte r24d's
+     - +5.4 (own extraction)
+     - 0
+     - +0.4 (FF)
+     - not run
+     - not run
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 added markers (own check)
+     - 429 new cells

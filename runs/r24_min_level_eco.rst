@@ -147,6 +147,14 @@ for it.
 The repaired endpoint is the worst shift hold at FF (+4.84 ps). No other endpoint needed a
 repair.
 
+r24e ran the stage of fc2c7e0 once, in which the router's rule check of release 1.1's database
+(191 s) and the four endpoint tables before the ECO read only that database and so run beside
+the cones, placement and round 1 (``make min-level-eco NUM_CORES=7``, in a fresh copy of r24d's
+inputs, beside r25's flow at eight threads in its global placement and detailed placement):
+**3,071 s**, with the same rounds, markers and hold repair, and ``8_3_start_drc.rpt``,
+``8_3_route.def``, ``8_min_level.def``, ``8_min_level.v`` and ``endpoints.rpt`` byte for byte
+r24d's. So the router gave the same wires at seven threads as at eight.
+
 Sign-off of r24c
 ----------------
 
