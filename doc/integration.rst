@@ -541,3 +541,9 @@ Estimates and open points
   row of ``4ad713d`` no longer covered a miss; sign-off's figures here come from the recording
   (``9a6bd87``) and release (``2968315``) runs on copies of its database.
 - Hold at FF is +0.5 ps, on one shift path inside the block (Timing at hand-off).
+- That hold margin is thinner than flat timing at a chip may take away: the ASAP7 notes of
+  ``signoff help closing`` (asap7, at 20,000 cells and more) report hold inside a block 4 to 6 ps
+  worse in flat timing at its top than in the block alone. The block leaves no such margin, and
+  no flat timing of a top was run here, so a chip that times ``foc`` flat may find hold misses on
+  the block's own shift paths (the coefficient table's first); those take delay cells in an ECO
+  of the block.

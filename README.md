@@ -113,6 +113,9 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
   routed block).
 - Hold at FF is +0.5 ps in r21 (release 1.0 +10.2 ps), on one shift path of the coefficient
   table whose global-route estimate was at least 17.5 ps optimistic.
+- That margin is below the 4 to 6 ps by which flat timing at a top has been reported to read hold
+  inside a block worse than the block alone (`signoff help closing`, asap7 at 20,000 cells and
+  more); no flat timing of a top was run here (Integration of foc, Estimates and open points).
 - The workload power is 60.4 of 77.2 mW in the macros, so taking out 9,556 hold cells saved
   0.24 mW.
 - The leaf split's 53 ps threshold rests on one net of one run, and the cure of its EST-0104 stop
