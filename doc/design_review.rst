@@ -413,7 +413,8 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - ``MIN_LEVEL`` and ``WEAK_COUNT`` sit at 0x08 and 0x09, which that run never touches, and
        the interface says why.
      - Release 1.1's testbench, all ten runs, on the patched RTL (``signoff`` bench of the ECO's
-       configuration runs them with the two new ones).
+       configuration runs them with the two new ones); r25 (aafa2b4): ``signoff`` bench 16 of 16 on
+       the ECO's configuration in the release run.
    * - E2
      - A UE with both sums zero skips the CORDIC. With a weak flag kept from the UE before, a
        zero-sum UE after a weak one is skipped and after a strong one updated, whatever
@@ -421,7 +422,8 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - major
      - The flag is set afresh at LOAD: a zero-sum UE on an accepted slot is weak exactly when
        ``MIN_LEVEL`` is above 0.
-     - ``bench:min_level`` (zero-sum UEs after strong and after weak UEs), bit-exact.
+     - ``bench:min_level`` (zero-sum UEs after strong and after weak UEs), bit-exact; r25: the same,
+       bench 16 of 16.
    * - E3
      - The router of an ECO moves neighbours and clock trunks, and ``FIXED`` or ``dont_touch``
        does not stop it, so nets that the ECO never touched come back with other wires.
@@ -431,20 +433,23 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
        only access to a new pin is freed for a second round and counted.
      - r23: 562 changed nets and 8 freed held nets rerouted (``8_3_routed_nets.txt``), against
        ``nets_rerouted`` of ``signoff``'s frozen group; r24c: 640 changed nets (36 of them held
-       nets over new M2) and 29 freed by the rounds, ``signoff`` nets_rerouted 668, frozen 7 of 7.
+       nets over new M2) and 29 freed by the rounds, ``signoff`` nets_rerouted 668, frozen 7 of 7;
+       r25: the same 669 nets (``8_3_routed_nets.txt``), ``signoff`` nets_rerouted 668, frozen 7 of
+       7.
    * - E4
      - The stage's time as a ``[[goal]]``: no check of ``signoff`` measures it, and a goal on a
        figure that nothing measures fails the run.
      - minor
      - The time is an own check of ``make signoff`` (``min-level-time``, limit one hour).
-     - r23 stage time; r24d 3,325 s in one run (runs/r24_min_level_eco.rst).
+     - r23 stage time; r24d 3,325 s in one run (runs/r24_min_level_eco.rst); r25: 1,750 s,
+       ``min-level-time`` PASS in ``make signoff``.
    * - E5
      - A ring write of ``MIN_LEVEL`` during an update: read live, it would gate the UEs before the
        write with the old level and those after with the new one.
      - major
      - The pass registers ``MIN_LEVEL`` when it starts, with the reciprocal.
      - ``bench:min_level`` (writes between slots, during the second DMRS symbol and during a
-       100-UE pass).
+       100-UE pass); r25: bench 16 of 16.
    * - E6
      - The level was given as x = K abs(acc). For (2946, -2763) the iteration gives x = 6,660
        (level 13) when y = 0 counts as positive and 6,650 (level 12) otherwise, and K abs(acc) is
@@ -453,26 +458,27 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - The specification writes out the iteration (y = 0 counts as positive) and two worked
        vectors.
      - ``bench:min_level`` (levels one below, at and one above ``MIN_LEVEL`` at 3, 60, 120, 1000,
-       0x8000 and 38,156), the patched model's self-check.
+       0x8000 and 38,156), the patched model's self-check; r25: bench 16 of 16.
    * - E7
      - The stated range 0 to 38,155 is one short: (8388607, 8388607) gives level 38,156, so
        ``MIN_LEVEL`` = 38,156 still passes a saturated UE.
      - minor
      - Range 0 to 38,156 in the specification and the interface.
-     - ``bench:min_level`` (level 38,156 at ``MIN_LEVEL`` 38,156).
+     - ``bench:min_level`` (level 38,156 at ``MIN_LEVEL`` 38,156); r25: bench 16 of 16.
    * - E8
      - The interface implied that every UE of an accepted slot has a level, so a slot with
        estimates for two UEs might count 126 more at any nonzero ``MIN_LEVEL``.
      - minor
      - The interface says that only UEs with a second-symbol estimate are visited.
-     - ``bench:min_level``, ``WEAK_COUNT`` bit-exact at each case end.
+     - ``bench:min_level``, ``WEAK_COUNT`` bit-exact at each case end; r25: bench 16 of 16.
    * - E9
      - No row said what a read of ``WEAK_COUNT`` during an update returns (the count as it
        stands, part of the update's UEs) nor where the boundary of a ``MIN_LEVEL`` write lies.
      - minor
      - Two rows under Where requests meet; a write near the end of the second symbol may apply to
        either update, the order is free there.
-     - ``bench:min_level`` (writes placed clear of the boundary, the bench checks the premise).
+     - ``bench:min_level`` (writes placed clear of the boundary, the bench checks the premise); r25:
+       bench 16 of 16.
    * - E10
      - A new flop hung on the nearest leaf of another clock (a ``ring_clk`` flop, or the core copy
        of the ring reset synchronizer) would join the wrong chain and clock domain.
@@ -480,13 +486,15 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - A new flop takes the leaf of the nearest scan flop whose clock traces to the same gate or
        port; synchronizer stages are not scan flops.
      - r23 place report; ``scripts/check_floorplan.py`` on the ECO's chains (one clock per
-       chain); ``signoff`` equiv and crossings.
+       chain); ``signoff`` equiv and crossings; r25: floorplan check 80 of 80 on the ECO's chains,
+       ``signoff`` equiv 6 of 6 and crossings 6 of 6.
    * - E11
      - Six new flops on a 40-sink leaf add about 15% of its load, which could take a leaf near the
        split threshold over the 60 ps slew limit.
      - major
      - At most three new flops on one leaf. The clock check runs on the ECO's database.
-     - r23 own clock check at SS, TT and FF.
+     - r23 own clock check at SS, TT and FF; r25: 20 leaves, at most 3 new flops on one; own clock
+       check at SS, TT and FF pass (clock slew 57.0 ps at TT).
    * - E12
      - Held wires can cover every M2 track over a new cell's pin, so the router finds no access
        and keeps trying around it.
@@ -494,24 +502,28 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
      - After legalization a new cell with such a pin is moved, with a locked stand-in on its old
        site, until none is left.
      - r23 place report (13 cells moved); the router's second and third rounds for the 11 markers
-       that the check did not foresee (runs/r23_min_level_eco.rst).
+       that the check did not foresee (runs/r23_min_level_eco.rst); r25: pin access rounds of 13, 1
+       and 0 cells.
    * - E13
      - New cells created in the database get no supply connection, so LVS fails.
      - major
      - ``global_connect`` after placement, and the step fails if any supply pin is left open.
-     - r23 place report; ``signoff`` lvs.
+     - r23 place report; ``signoff`` lvs; r25: every cell connected, ``signoff`` lvs 7 of 7.
    * - E14
      - Timing after the ECO on estimated parasitics can be 15 ps above sign-off's at a register
        data pin, so a zero threshold on estimates passes a real miss.
      - major
      - The ECO's endpoints are timed on extraction of the routed database, one corner a session.
-     - r23 endpoint tables; ``signoff`` slack groups.
+     - r23 endpoint tables; ``signoff`` slack groups; r25: endpoint tables, ``signoff`` slack 42 of
+       42.
    * - E15
      - The new flops lengthen the chains they join, so a chain length taken from release 1.1's
        report no longer matches.
      - minor
      - The ECO writes its own chain report; the shift simulation and the floorplan check read it.
-     - r23 scan shift on the ECO's netlist; ``scripts/check_floorplan.py`` with the ECO's chains.
+     - r23 scan shift on the ECO's netlist; ``scripts/check_floorplan.py`` with the ECO's chains;
+       r25: scan shift on the ECO's netlist, 8 chains flush; floorplan check 80 of 80 with its
+       chains.
 
 The rows below were found by the trial runs of the ECO (r23, runs/r23_min_level_eco.rst, and r24,
 runs/r24_min_level_eco.rst), not by reading.
@@ -532,27 +544,30 @@ runs/r24_min_level_eco.rst), not by reading.
      - major
      - The changed registers keep their cones and take the difference from a patch module
        (``eco/min_level/patch.sv``, 126 cells); ``signoff`` equiv proves it.
-     - r23: equiv 6 of 6 items; round 1 of the router at 11 markers after 12 passes.
+     - r23: equiv 6 of 6 items; round 1 of the router at 11 markers after 12 passes; r25: equiv 6 of
+       6.
    * - E17
      - The routing session had no timing, so the global router found no clock net
        (``GRT-0019 Found 0 clock nets``) and put the rerouted clock leaves on M2.
      - minor
      - The session reads the typical Liberty and the func SDC, and the leaves stay on M4 to M7.
-     - r23: 527 clock nets found.
+     - r23: 527 clock nets found; r25: 527 clock nets found.
    * - E18
      - The global router does not count special wires against capacity, and obstructions in their
        place make corners that the router reports and never clears (two markers for 40 passes
        with no ECO at all, run ctl).
      - major
      - Obstructions for global route, special wires for detailed route.
-     - r23 round 1: 984 to 11 markers in 6 passes, against 1,593 to 43 in 8 with obstructions.
+     - r23 round 1: 984 to 11 markers in 6 passes, against 1,593 to 43 in 8 with obstructions; r25:
+       joined obstructions in detailed route (E21), ``signoff`` routing 6 of 6.
    * - E19
      - Extracted without the platform's ``setRC.tcl``, the ECO's block read +3.99 ps of hold at FF
        on an unchanged path that release 1.1's extraction reads at +0.42 ps, so the comparison
        mixed two extractions.
      - major
      - Release 1.1's timing ECO extracts the ECO's block, as it extracted release 1.1's.
-     - r23 endpoint tables: every unchanged worst path reads as before.
+     - r23 endpoint tables: every unchanged worst path reads as before; r25: the same endpoint
+       tables as r24d.
    * - E20
      - The search for held wires over a new cell's own M2 placed the cell's shapes by its
        location and orientation alone, which puts a flipped cell's shapes one row off. Held M2
@@ -563,7 +578,7 @@ runs/r24_min_level_eco.rst), not by reading.
      - The cell's shapes are placed by the instance's own transform
        (``flow/scripts/min_level_unroute.py``).
      - r24: 36 held nets over new M2, among them the five that r23b's shorts name; ``signoff``
-       lvs (runs/r24_min_level_eco.rst).
+       lvs (runs/r24_min_level_eco.rst); r25: ``signoff`` lvs 0 shorts, 0 opens.
    * - E21
      - In the routing session the held nets are special wires, and the detailed router checks
        neither end-of-line nor corner spacing between a routed wire and a special one. r23b's
@@ -579,7 +594,8 @@ runs/r24_min_level_eco.rst), not by reading.
        takes the held nets near its markers along. The detailed router sees the held nets as
        obstructions joined into the fewest rectangles, which left 9 markers on r24b's round-2
        nets against 20 with special wires.
-     - r24 rounds (runs/r24_min_level_eco.rst); ``signoff`` routing group.
+     - r24 rounds (runs/r24_min_level_eco.rst); ``signoff`` routing group; r25: rounds of 41, 14, 7,
+       4 and 0 added markers, ``signoff`` routing 6 of 6.
    * - E22
      - A new flop follows the nearest flop of its own clock gate in the chain, but the next flop
        of the chain may sit on another leaf with a later clock. In r24c ``u_regs.cfg_min_level[13]``
@@ -589,4 +605,5 @@ runs/r24_min_level_eco.rst), not by reading.
      - A hold step after the timing ECO (``flow/scripts/min_level_hold.tcl``): the driver of each
        endpoint below zero at FF takes its slower threshold-voltage twin, which shares outline
        and pins; SDFHx1 from L to R gave +4.84 ps.
-     - r24c endpoint tables (runs/r24_min_level_eco.rst); ``signoff`` slack group.
+     - r24c endpoint tables (runs/r24_min_level_eco.rst); ``signoff`` slack group; r25: the same
+       swap (-4.81 to +4.84 ps), ``signoff`` slack 42 of 42.

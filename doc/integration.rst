@@ -58,6 +58,50 @@ release 1.1's routed block, so for chip integration:
 - The scan chains grow by the new flops, so chain lengths change (the ECO's
   ``scan_chains.rpt``); the chains keep their ports and clocks.
 
+Release 1.2 is signed off by run r25 (``runs/r25_release_1_2.rst``): ``make signoff
+SIGNOFF_RELEASE=--release`` from a clean checkout of ``aafa2b4``, which rebuilt release 1.1's
+database, ran the ECO on it and wrote the 14 views below from the ECO's database
+``8_min_level.odb``. The figures in the sections below are release 1.1's (r21); r25's release 1.1
+lane repeated them. Where release 1.2's differ, r25 gave:
+
+.. list-table:: Release 1.2 figures that differ from release 1.1's (r25, ``aafa2b4``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (r21)
+     - Release 1.2 (r25)
+   * - Insertion SS / TT / FF (ps)
+     - 306.5 / 240.6 / 206.4
+     - 311.9 / 246.2 / 212.5
+   * - Skew SS / TT / FF (ps)
+     - 57.8 / 44.3 / 37.5
+     - 63.3 / 49.9 / 43.7
+   * - Port registers from the mean arrival, SS / TT / FF (ps)
+     - 21.2 / 12.8 / 14.7
+     - 20.8 / 13.0 / 15.1
+   * - Clock slew at TT, every pin of the tree (ps)
+     - 46.8
+     - 57.0
+   * - Setup func TT / FF (ps)
+     - +232.5 / +278.7
+     - +232.1 / +280.0
+   * - Shift hold SS / FF in the reports (ps)
+     - +35.0 / +6.4
+     - +33.2 / +4.6
+   * - Workload power at TT (mW)
+     - 77.19
+     - 77.26
+   * - Scan chain lengths, chains 0 to 7
+     - 1,628 or 1,629 in chains 0 to 6, 79 in chain 7
+     - 1,630, 1,665, 1,639, 1,629, 1,628, 1,629, 1,629, 79
+
+Setup at SS (+7.3 ps), hold in both modes at every corner (+26.0 / +11.1 / +0.5 ps, the same
+shift path in the coefficient table), the min views' spread (28.4 to 92.5 ps at SS, 16.9 to
+71.9 ps at TT, 10.4 to 63.1 ps at FF), the IR drop (2.38%) and the LEF are release 1.1's. The
+models against the routed block pass at SS, TT and FF within +2.0 to -20.0 ps; the worst is
+again +1.1 ps on ``ring_out_valid`` at FF.
+
 Outline and pins
 ----------------
 

@@ -410,3 +410,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 added markers (own check)
      - 429 new cells
+   * - r25_release_1_2
+     - aafa2b4
+     - release 1.2: ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout, eight threads, 2 h 55 min; release 1.1's database rebuilt (``signoff`` on ``foc.toml`` SIGNOFF PASS, its figures those of r21's recording), the ECO stage in 1,750 s with r24's rounds and endpoint table, ``signoff`` on ``foc_min_level.toml --release`` SIGNOFF PASS (29 groups), own checks, views and reports pass
+     - +7.3 (signoff)
+     - 0
+     - +0.49 (FF, func and shift)
+     - 311.9
+     - 63.3
+     - 1,252 (release 1.1's)
+     - 0
+     - 0 (signoff routing), deck clean, LVS 0 shorts, 0 opens
+     - 93,813 / 12,267

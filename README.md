@@ -13,10 +13,11 @@ takes 9,556 of release 1.0's 10,808 hold cells back out and meets every target o
 
 Release 1.2 adds a level gate to the estimator's slot-end pass (registers `MIN_LEVEL` and
 `WEAK_COUNT`) as an ECO on release 1.1's routed database: the checkout keeps release 1.1's RTL,
-testbench and model, and the change lives as patches in `eco/min_level/`. The ECO stage and its
-sign-off configuration (`signoff/foc_min_level.toml`) ran on r21's database as trials r23 and r24
-(figures below); `signoff` passed every group on r24c's database. Release 1.2 is not signed off
-yet: its release run, one `make signoff` from a clean checkout, has not been made.
+testbench and model, and the change lives as patches in `eco/min_level/`. It is signed off by
+run r25 (`make signoff SIGNOFF_RELEASE=--release` from a clean checkout at aafa2b4), which
+rebuilt release 1.1's database, passed `signoff` on it, ran the ECO stage on it in 1,750 s and
+passed `signoff run signoff/foc_min_level.toml --release` on the ECO's database; its figures
+equal those that r24c recorded (runs/r25_release_1_2.rst).
 
 ![Routed block, run r21 (the picture is byte for byte r13's)](runs/r13_release_small.png)
 
@@ -63,32 +64,36 @@ runs/r01). Hold cells are counted apart in every run.
 Why the six surviving mutants change nothing observable is set out in Verification of foc,
 Surviving mutants (doc/verification.rst).
 
-## Release 1.2 trial
+## Release 1.2
 
-Figures from r24c (runs/r24_min_level_eco.rst): the ECO stage (`make min-level-eco`, eight
-threads) on a copy of r21's `7_eco.odb` and SPEF, with the scripts of this checkout, and
-`signoff run signoff/foc_min_level.toml --record` on its database, SIGNOFF PASS (29 groups), whose
-figures are the foc-min_level rows of runs/signoff.csv. The own checks are `make min-level-checks`
-on the same database. r23 (runs/r23_min_level_eco.rst) and r24a, r24b were the trials before it.
+Figures from r25 (runs/r25_release_1_2.rst): `make signoff SIGNOFF_RELEASE=--release` from a
+clean checkout at aafa2b4, eight threads, in which the ECO stage (`make min-level-eco`) ran on
+the rebuilt release 1.1 database and `signoff run signoff/foc_min_level.toml --release` passed
+29 groups on its result; the recording is r24c's (the foc-min_level rows of runs/signoff.csv),
+whose figures r25 repeated. The own checks are `make min-level-checks` in the same run. r23 and
+r24 (runs/r23_min_level_eco.rst, runs/r24_min_level_eco.rst) were the trials before it.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added | at most twice the synthesized logic, 994 | 429 logic cells (49 flops, 244 cone gates, 136 patch gates; `signoff` cells_added 429) and 500 fill cells in the gaps | r24c |
-| nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668 | r24c |
-| existing cells moved | none | none: cells_moved 0, cells_removed 0; 110 existing cells resized (SLVT swaps of the timing ECO) | signoff, r24c |
-| router markers and rounds | none | 0 after five rounds of the routing session and the rule check of the spliced block (41, 14, 7, 4, 0 added markers) | r24c |
-| ECO stage, release 1.1's database to GDS, eight threads | under one hour | 3,325 s in one run (r24d, at 56f7af0, beside CI at six cores); its DEF, netlist and endpoint tables byte for byte r24c's. r24c: 3,444 s to a hold miss and 231 s after the hold step was written; r24b: about 4,975 s | r24d, r24c, r24b |
-| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | none: func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps; one endpoint repaired (`u_core_port.reg_wdata[13]/SI`, -4.81 to +4.84 ps by SDFHx1 L to R on the new flop that drives it) | endpoints.rpt, r24c |
-| setup and hold, signoff, every mode and corner | 0 ps | setup +7.3 ps (SS), hold +0.49 ps (FF); slack 42 of 42 items | signoff, r24c |
-| clock tree, SS / TT / FF | as release 1.1 | insertion 311.9 / 246.2 / 212.5 ps, skew 63.3 / 49.9 / 43.7 ps, port registers 20.8 / 13.0 / 15.1 ps; clock slew at TT 57.0 ps (own, every pin of the tree) and 55.7 ps (signoff, clock pins) | scripts/clock_tree_check.tcl, signoff, r24c |
-| SLVT share, shapes above M7 | at most 32%, none | 15.4%; none | own checks, r24c |
-| slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 0.312 ns at SS (limit 0.32) | signoff, r24c |
-| DRC, LVS, router rules | clean | deck clean, LVS 7 of 7 (0 shorts, 0 opens), routing 6 of 6 | signoff, r24c |
-| IR drop, power | 3%; recorded | 2.38% VDD; 77.26 mW | signoff, r24c |
-| equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items | signoff, r24c |
-| bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r24c |
-| floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush; reset pass on the netlist; latency 15 cycles | own checks, r24c |
-| hand-off views | LEF and pins unchanged; models against the routed block | 14 views; the LEF equals release 1.1's, written from r21's database (byte for byte r21's hand-off LEF), in pins, shapes and text, with the supply pins listed first (`make min-level-lef-check`); the SS, TT and FF models against the routed block pass, within the comparison's bounds of +2.0 to -20.0 ps | make views, make reports, r24c |
+| cells added | at most twice the synthesized logic, 994 | 429 logic cells (49 flops, 244 cone gates, 136 patch gates; `signoff` cells_added 429) and 500 fill cells in the gaps | signoff, r25, aafa2b4 |
+| nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668 | signoff, r25, aafa2b4 |
+| existing cells moved | none | none: cells_moved 0, cells_removed 0; 110 existing cells resized (SLVT swaps of the timing ECO) | signoff, r25, aafa2b4 |
+| router markers and rounds | none | 0 after five rounds of the routing session and the rule check of the spliced block (41, 14, 7, 4, 0 added markers); `signoff` routing 6 of 6 | r25, aafa2b4 |
+| ECO stage, release 1.1's database to GDS, eight threads | under one hour | 1,750 s in `make signoff` (`min-level-time`); on the machine of r24: 3,325 s (r24d, 56f7af0) and 3,071 s at seven threads (r24e, fc2c7e0) | r25, aafa2b4 |
+| setup and hold, both modes, SS and FF, every endpoint before and after | none below zero | none: func setup at SS +5.42 before and after, hold at FF +0.42 and +0.42 ps; one endpoint repaired (`u_core_port.reg_wdata[13]/SI`, -4.81 to +4.84 ps by SDFHx1 L to R on the new flop that drives it) | endpoints.rpt, r25, aafa2b4 |
+| setup slack, func, SS / TT / FF | 0 ps | +7.3 / +232.1 / +280.0 ps; slack 42 of 42 items | signoff, r25, aafa2b4 |
+| hold slack, func and shift, SS / TT / FF | 0 ps | +26.0 / +11.1 / +0.49 ps in both modes | signoff, r25, aafa2b4 |
+| clock tree, SS / TT / FF | as release 1.1 | insertion 311.9 / 246.2 / 212.5 ps, skew 63.3 / 49.9 / 43.7 ps, port registers 20.8 / 13.0 / 15.1 ps; clock slew at TT 57.0 ps (own, every pin of the tree) and 55.7 ps (signoff, clock pins) | scripts/clock_tree_check.tcl, signoff, r25, aafa2b4 |
+| SLVT share, shapes above M7 | at most 32%, none | 15.4% (14,488 of 93,813 cells); none in the database and the GDS | own checks, r25, aafa2b4 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 0.312 ns at SS (limit 0.32) | signoff, r25, aafa2b4 |
+| DRC, LVS, router rules | clean | deck clean, LVS 7 of 7 (0 shorts, 0 opens), routing 6 of 6 | signoff, r25, aafa2b4 |
+| IR drop, power | 3%; recorded | 2.38% VDD; 77.26 mW (release 1.1 77.19 mW) | signoff, r25, aafa2b4 |
+| placed cells, cell area | recorded | 93,813 cells, 12,267 um2 (release 1.1 93,384 and 12,214) | signoff, r25, aafa2b4 |
+| equivalence with the resynthesized patched RTL | proved | equiv 6 of 6 items | signoff, r25, aafa2b4 |
+| bench, coverage, mutants on the patched RTL | 12 runs; as release 1.1 | 16 of 16 bench items; 99.8% of lines, 99.7% of branches; 26 of 30 and 18 of 20 mutants | signoff, r25, aafa2b4 |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 | signoff, r25, aafa2b4 |
+| floorplan and scan, shift simulation, four-state reset, latency | as release 1.1 | 80 of 80, 10,972 of 11,520 shift paths on a shared leaf (95.2%); all 8 chains flush, the cut copy fails; reset pass on the netlist; latency 15 cycles | own checks, r25, aafa2b4 |
+| hand-off views | LEF and pins unchanged; models against the routed block | 14 views; the LEF equals release 1.1's, written from the rebuilt release 1.1 database, in pins, shapes and text, with the supply pins listed first (`make min-level-lef-check`); the SS, TT and FF models against the routed block pass, within the comparison's bounds of +2.0 to -20.0 ps, worst +1.1 ps (`ring_out_valid`) | make views, make reports, r25, aafa2b4 |
 
 ## Releases
 
@@ -96,7 +101,7 @@ on the same database. r23 (runs/r23_min_level_eco.rst) and r24a, r24b were the t
 |---|---|---|---|
 | 1.0 | b0982bb | r13 (runs/r13_release.rst) | SIGNOFF PASS, `signoff run --release` SIGNOFF PASS |
 | 1.1 | 4ad713d | r21 (runs/r21_release_1_1.rst); recording at 9a6bd87, release run at 2968315 | own sign-off run FAIL only on a stale open-items row; `signoff run --record` SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (29 groups) |
-| 1.2 | not yet released | trials r23 and r24 (runs/r24_min_level_eco.rst) on r21's database; r24c's `signoff --record` SIGNOFF PASS | see Release 1.2 trial |
+| 1.2 | aafa2b4 | r25 (runs/r25_release_1_2.rst), `make signoff SIGNOFF_RELEASE=--release`; recording r24c (runs/r24_min_level_eco.rst) | `foc_min_level.toml` with `--release`: SIGNOFF PASS (29 groups); `foc.toml` on the rebuilt release 1.1 database in the same run: SIGNOFF PASS (28 groups) |
 
 Release 1.1 is hold-cell and power recovery on release 1.0's placement and testbench: each scan
 chain is ordered by clock leaf after the tree, hold is repaired by endpoint class to measured
@@ -126,12 +131,13 @@ rebuilt by every later `make signoff`, which then runs the ECO on it.
   The release 1.2 ECO routes only the changed nets with every other net held, checks each
   spliced round with the router's own rule check, and frees the held nets that a marker names
   (runs/r24_min_level_eco.rst).
-- Release 1.2 has no release run yet. r24c's database passed `signoff` in whole with the record,
-  and the own checks, views and reports passed on it (runs/r24_min_level_eco.rst).
-- The ECO stage took 3,325 s in r24d, 275 s under the hour; in `make signoff` it runs beside
-  release 1.1's sign-off run, which may slow it. Since r24d the stage runs the rule check of
-  release 1.1's database and the endpoint tables before the ECO beside its first steps (about
-  300 s of r24d's time), and release 1.1's lane runs at nice 10.
+- The release runs of r25 compared no lock, since the clone had none beside it; `signoff lock`
+  passed in the working checkout at aafa2b4 (runs/r25_release_1_2.rst).
+- The ECO stage took 1,750 s in r25 on this machine and 3,071 to 3,325 s on the machine of r24,
+  both under the hour; in `make signoff` it runs beside release 1.1's sign-off run (at nice 10).
+- `signoff`'s deck runs on 111 of the die's 551 windows (its default draw), and its runs of the
+  two configurations draw different windows; rules that stock blocks break too are not judged
+  (runs/r13_release.rst, runs/r25_release_1_2.rst).
 - The rule check of each routing round exists because the detailed router does not judge
   end-of-line or corner spacing against the shapes that it holds fixed; the rounds converge on
   r24c's nets, and a change that meets a held wire the router cannot see takes another round.
