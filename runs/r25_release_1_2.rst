@@ -17,8 +17,9 @@ project in this session, and its steps took about half r21's time. A local CI ru
 ``aafa2b4`` (fresh clone, empty ``HOME``, ``CI_CORES=4``, nice 15) ran beside r25's first
 placement steps and passed in 735 s. A first CI attempt was void: it was stopped and its clone
 made again while one of its processes still wrote to it, and ``signoff`` refused the mutants
-folder that it found there. After this record was first committed (29e8230), a local CI run of that commit
-(fresh clone, empty ``HOME``, ``CI_CORES=8``, the machine otherwise idle) passed in 581 s.
+folder that it found there. After this record was first committed (29e8230), a local CI run of
+that commit (fresh clone, empty ``HOME``, ``CI_CORES=8``, the machine otherwise idle) passed in
+581 s.
 
 .. image:: r25_release_1_2.png
 
