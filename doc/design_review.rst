@@ -435,7 +435,9 @@ review. Runs named ``bench:NAME`` are runs of the patched testbench.
        ``nets_rerouted`` of ``signoff``'s frozen group; r24c: 640 changed nets (36 of them held
        nets over new M2) and 29 freed by the rounds, ``signoff`` nets_rerouted 668, frozen 7 of 7;
        r25: the same 669 nets (``8_3_routed_nets.txt``), ``signoff`` nets_rerouted 668, frozen 7 of
-       7.
+       7; ``scripts/net_wiring_diff.py`` on r25's DEFs: 668 nets with changed or new wiring, all
+       on the list, none off it, and one listed net (``net18642``, freed in round 3) with its old
+       wire.
    * - E4
      - The stage's time as a ``[[goal]]``: no check of ``signoff`` measures it, and a goal on a
        figure that nothing measures fails the run.

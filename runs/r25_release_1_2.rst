@@ -141,7 +141,11 @@ Every count and every routing round equals r24c's, r24d's and r24e's:
                     worst hold at FF +0.42 ps
 
 669 nets were rerouted (``8_3_routed_nets.txt``: the 640 and the 29 of ``8_3_freed_nets.txt``);
-``signoff`` counts 668, as for r24c.
+``signoff`` counts 668, as for r24c. ``scripts/net_wiring_diff.py`` on r25's ``7_eco.def`` and
+``8_min_level.def`` with that list, run after the release on the kept run folder, finds 668 nets
+whose wiring changed or that are new, all of them on the list, and one listed net whose wiring
+came back as before: ``net18642`` (``place18643/Y`` to ``_131136_/B``, one M2 segment with two
+VIA12), freed in round 3 (``8_3_round3_nets.txt``) and routed again to its old two-point wire.
 
 Every existing endpoint before and after the ECO (``endpoints.rpt``, the same table as r24d's in
 runs/r24_min_level_eco.rst, value for value):
@@ -296,7 +300,9 @@ Not checked
   because stock blocks break them too. All 12 lie at the tie cells of
   ``u_reset.u_core_to_ring_sync`` (near 192 to 194 um, 168 um), whose cells and fill stand as in
   release 1.1's database (``odb`` on both), in an area that release 1.1's run did not draw.
-- The one net between the stage's 669 routed nets and ``signoff``'s 668 was not looked for.
+- The one net between the stage's 669 routed nets and ``signoff``'s 668 is ``net18642``, freed in
+  round 3 and routed again to the wire that it had (``scripts/net_wiring_diff.py``, after the
+  release, on r25's DEFs); no net outside the stage's list changed its wiring.
 - The ECO stage's time was measured on this machine, about twice as fast as the one of r24
   (3,325 s there); the hour holds on both.
 - Hold at FF stays +0.49 ps on release 1.1's shift path in the coefficient table; flat timing at

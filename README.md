@@ -76,7 +76,7 @@ r24 (runs/r23_min_level_eco.rst, runs/r24_min_level_eco.rst) were the trials bef
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | cells added | at most twice the synthesized logic, 994 | 429 logic cells (49 flops, 244 cone gates, 136 patch gates; `signoff` cells_added 429) and 500 fill cells in the gaps | signoff, r25, aafa2b4 |
-| nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668 | signoff, r25, aafa2b4 |
+| nets rerouted | at most twice the synthesized logic's nets, 1,230 | 669 in the stage (604 with changed pins, 36 held nets over new flops' M2, 29 held nets freed by the rounds); `signoff` nets_rerouted 668, since one freed net (`net18642`) came back with its old wire (`scripts/net_wiring_diff.py` on r25's DEFs) | signoff, r25, aafa2b4 |
 | existing cells moved | none | none: cells_moved 0, cells_removed 0; 110 existing cells resized (SLVT swaps of the timing ECO) | signoff, r25, aafa2b4 |
 | router markers and rounds | none | 0 after five rounds of the routing session and the rule check of the spliced block (41, 14, 7, 4, 0 added markers); `signoff` routing 6 of 6 | r25, aafa2b4 |
 | ECO stage, release 1.1's database to GDS, eight threads | under one hour | 1,750 s in `make signoff` (`min-level-time`); on the machine of r24: 3,325 s (r24d, 56f7af0) and 3,071 s at seven threads (r24e, fc2c7e0) | r25, aafa2b4 |
