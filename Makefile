@@ -57,105 +57,59 @@ floorplan-check:
 
 # SIGN-OFF
 # Synthesis to GDS with a pinned thread count, so that a clean checkout repeats the committed
-# run, then the timing ECO on the routed block (release 1.1). From there two lanes run side by
-# side: the command and the own checks on release 1.1's database, and the MIN_LEVEL ECO with its
-# command, own checks, hand-off views and reports (release 1.2). Every step runs even when an
-# earlier one misses, and the target fails if any did. SIGNOFF_RELEASE=--release puts the release
-# bars on the ECO's run. Release 1.1's lane runs at a lower CPU priority (nice 10): the ECO
-# stage's time is a target and that lane's is not, and no result depends on the order.
+# run, then the timing ECO on the routed block. On its database the command and the own checks
+# with the hand-off views run side by side (the checks read only the database); the reports read
+# the run's IR results, so they come last. Every step runs even when an earlier one misses, and
+# the target fails if any did. SIGNOFF_RELEASE=--release puts the release bars on the run, and
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_CORES := 8
-SIGNOFF_BASE_CORES := 6
+SIGNOFF_CHECK_CORES := 4
 SIGNOFF_STAGE := $(CURDIR)/build/flow/results/asap7/foc/base/7_eco
-MIN_LEVEL_CONFIG := signoff/foc_min_level.toml
-MIN_LEVEL_STAGE := $(CURDIR)/build/flow/results/asap7/foc/min_level/8_min_level
+SIGNOFF_REPORTS := $(CURDIR)/build/flow/reports/asap7/foc/base
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?=
 
-.PHONY: signoff-base signoff-min-level min-level-run min-level-checks
+.PHONY: signoff-checks signoff-reports
 
 signoff:
 	$(MAKE) synth NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) min-level-synth NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) orfs-finish NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco NUM_CORES=$(SIGNOFF_CORES)
 	status=0; \
-	nice -n 10 $(MAKE) signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) signoff-min-level > build/signoff-min-level.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff-base.log build/signoff-min-level.log; \
-	exit $$status
-
-# RELEASE 1.1
-signoff-base:
-	status=0; \
-	$(MAKE) signoff-run SIGNOFF_CORES=$(SIGNOFF_BASE_CORES) || status=1; \
-	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_BASE_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
-		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
-	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(SIGNOFF_STAGE).odb || status=1; \
-	$(MAKE) latency || status=1; \
-	$(MAKE) reset-x || status=1; \
-	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
+	$(MAKE) signoff-run > build/signoff-run.log 2>&1 & run=$$!; \
+	$(MAKE) signoff-checks SIGNOFF_CORES=$(SIGNOFF_CHECK_CORES) > build/signoff-checks.log 2>&1 & checks=$$!; \
+	wait $$run || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff-run.log build/signoff-checks.log; \
+	$(MAKE) signoff-reports || status=1; \
 	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) -D odb=$(SIGNOFF_STAGE).odb \
-		-D gds=$(SIGNOFF_STAGE).gds --out $(OUT)/foc
+		-D gds=$(SIGNOFF_STAGE).gds $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out $(OUT)/foc
 
-# RELEASE 1.2
-# The ECO stage's time from release 1.1's database to GDS is an own target (under an hour). Once
-# the ECO's database is there, its sign-off run and its own checks and views run side by side
-# (the checks read only the database); the reports read the run's IR results, so they come last.
-MIN_LEVEL_CHECK_CORES := 4
-
-.PHONY: min-level-reports min-level-lef-check
-
-signoff-min-level:
+signoff-checks:
 	status=0; \
-	$(MAKE) min-level-eco NUM_CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) min-level-time || status=1; \
-	$(MAKE) min-level-run > build/min-level-run.log 2>&1 & run=$$!; \
-	$(MAKE) min-level-checks SIGNOFF_CORES=$(MIN_LEVEL_CHECK_CORES) > build/min-level-checks.log 2>&1 & checks=$$!; \
-	wait $$run || status=1; \
-	wait $$checks || status=1; \
-	cat build/min-level-run.log build/min-level-checks.log; \
-	$(MAKE) min-level-reports || status=1; \
+	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(SIGNOFF_STAGE).odb \
+		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
+	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(SIGNOFF_STAGE).odb \
+		FLOORPLAN_CHAINS_REPORT=$(SIGNOFF_REPORTS)/scan_chains.rpt || status=1; \
+	$(MAKE) latency || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) reset-x-netlist NETLIST=$(SIGNOFF_STAGE).v || status=1; \
+	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
+	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
+		VIEWS_GDS=$(SIGNOFF_STAGE).gds || status=1; \
 	exit $$status
 
-min-level-run:
-	$(SIGNOFF) run $(MIN_LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RELEASE) --out $(OUT)/foc-min_level
-
-min-level-checks:
-	status=0; \
-	$(MAKE) own-checks NUM_CORES=$(SIGNOFF_CORES) OWN_ODB=$(MIN_LEVEL_STAGE).odb \
-		OWN_GDS=$(MIN_LEVEL_STAGE).gds OWN_REPORTS=$(CURDIR)/build/own_checks_min_level || status=1; \
-	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(MIN_LEVEL_STAGE).odb \
-		FLOORPLAN_CHAINS_REPORT=$(MIN_LEVEL_REPORTS)/scan_chains.rpt || status=1; \
-	$(MAKE) latency LATENCY_RTL=$(MIN_LEVEL_SOURCE)/rtl || status=1; \
-	$(MAKE) reset-x-netlist NETLIST=$(MIN_LEVEL_STAGE).v \
-		GATES=$(CURDIR)/build/tb/scan_shift_eco/gates.v || status=1; \
-	$(MAKE) scan-shift NETLIST=$(MIN_LEVEL_STAGE).v CHAINS=$(MIN_LEVEL_REPORTS)/scan_chains.rpt \
-		BUILD=$(CURDIR)/build/tb/scan_shift_eco || status=1; \
-	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(MIN_LEVEL_STAGE).odb \
-		VIEWS_GDS=$(MIN_LEVEL_STAGE).gds || status=1; \
-	$(MAKE) min-level-lef-check NUM_CORES=$(SIGNOFF_CORES) || status=1; \
-	exit $$status
-
-# The ECO's abstract against release 1.1's, written from release 1.1's database in the same way.
-MIN_LEVEL_BASE_VIEWS := $(CURDIR)/build/views_release_1_1
-
-min-level-lef-check:
-	$(MAKE) $(MIN_LEVEL_BASE_VIEWS)/foc.lef VIEWS_DIR=$(MIN_LEVEL_BASE_VIEWS) VIEWS_ODB=$(SIGNOFF_STAGE).odb
-	$(PYTHON) scripts/compare_lef.py $(MIN_LEVEL_BASE_VIEWS)/foc.lef build/views/foc.lef
-
-min-level-reports:
-	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(MIN_LEVEL_STAGE).odb \
-		VIEWS_ODB=$(MIN_LEVEL_STAGE).odb REPORTS_SIGNOFF=$(CURDIR)/$(OUT)/foc-min_level
+signoff-reports:
+	$(MAKE) reports NUM_CORES=$(SIGNOFF_CORES) REPORTS_ODB=$(SIGNOFF_STAGE).odb \
+		VIEWS_ODB=$(SIGNOFF_STAGE).odb REPORTS_SIGNOFF=$(CURDIR)/$(OUT)/foc
 
 -include flow/own_checks.mk
 -include flow/views.mk
 -include flow/reports.mk
 -include flow/eco.mk
--include flow/min_level.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow through global placement, with CI_CORES split between
@@ -172,12 +126,12 @@ CI_LOGS := build/ci
 # they took two thirds of global placement's 18 minutes.
 CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x ci-min-level
+CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
 CI_FLOW := synth floorplan global-place
 CI_CHECKS := flow-check-func flow-check-shift floorplan-check
 CI_LANE = $(MAKE) --no-print-directory ci-lane
 
-.PHONY: ci-lane ci-bench ci-mutants ci-coverage ci-min-level
+.PHONY: ci-lane ci-bench ci-mutants ci-coverage
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -226,8 +180,3 @@ ci-mutants:
 
 ci-coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --only coverage --out $(OUT)/coverage
-
-# The ECO's configuration gets lock, design and bench on its patched copy. Its mutants and
-# coverage run in make signoff.
-ci-min-level: min-level-source
-	$(SIGNOFF) run $(MIN_LEVEL_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(OUT)/min_level_bench

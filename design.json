@@ -84,7 +84,9 @@
       "+test=ring +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_ring +seed=6",
-      "+test=reset_both +seed=7"
+      "+test=reset_both +seed=7",
+      "+test=min_level +seed=10",
+      "+test=weak_count +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,9 +5,10 @@ import random
 import sys
 
 import gen_vectors
-from foc_model import (Allocation, Foc, SUBCARRIERS, REG_EST_SHIFT, REG_LOOP_GAIN, REG_OFFSET,
-                       cancel, descriptor_word, reorder, unpack_iq)
-from gen_vectors import Channel, Update
+from foc_model import (Allocation, Foc, SUBCARRIERS, LEVEL_SHIFT, REG_EST_SHIFT, REG_LOOP_GAIN,
+                       REG_MIN_LEVEL, REG_OFFSET, cancel, descriptor_word, reorder, unpack_iq, vector)
+from gen_vectors import (CANCEL, ZERO, Channel, Target, Update, WRITE_PASS, designed_update,
+                         ls_user)
 
 TRUE = {3: 3277, 7: -5243, 9: 1311, 12: 9830, 20: -1966, 33: 6554, 60: 700}
 ALLOCATIONS = [Allocation(3, 0, 30), Allocation(7, 30, 30), Allocation(9, 60, 20),
@@ -147,6 +148,74 @@ def check_rejection():
               "%s: the rejected slot leaves no trace (status %02x)" % (name, tested.status))
 
 
+# LEVEL GATE
+
+def gate_slot(model, targets, spacing=4, drop=0, seed=1):
+    update = Update(spacing, drop=drop, targets=targets)
+    for data, user, last in designed_update(random.Random(seed), update, model.est_shift):
+        model.ls_beat(data, user, last)
+
+
+def check_level_range():
+    corners = [(x, y) for x in (-1 << 23, (1 << 23) - 1, 0) for y in (-1 << 23, (1 << 23) - 1, 0)
+               if (x, y) != (0, 0)]
+    finals = [vector(x, y)[1] for x, y in corners]
+    check(all(0 < x < 1 << 25 for x in finals),
+          "CORDIC x stays within 1 to 2^25 - 1 at the corners of the 24-bit sums; largest level %d"
+          % (max(finals) >> LEVEL_SHIFT))
+
+
+def check_threshold():
+    for threshold in (1, 1000, 32768):
+        model = Foc(1)
+        model.write_register(REG_EST_SHIFT, 4)
+        model.write_register(REG_LOOP_GAIN, 128)
+        model.write_register(REG_MIN_LEVEL, threshold)
+        gate_slot(model, [Target(20, threshold - 1), Target(21, threshold), Target(22, threshold + 1)])
+        moved = [model.tracked[ue] != 0 for ue in (20, 21, 22)]
+        check(model.weak_count == 1 and moved == [False, True, True],
+              "MIN_LEVEL %d: level %d is skipped and counted, %d and %d update" % (
+                  threshold, threshold - 1, threshold, threshold + 1))
+
+
+def check_zero_sums():
+    model = Foc(1)
+    model.write_register(REG_EST_SHIFT, 4)
+    model.write_register(REG_MIN_LEVEL, 50)
+    gate_slot(model, [Target(1, 5000), Target(2, ZERO), Target(3, 10), Target(4, CANCEL), Target(5, ZERO)])
+    check(model.weak_count == 4, "zero sums after a strong UE and after a weak one are both counted")
+    model.write_register(REG_MIN_LEVEL, 0)
+    gate_slot(model, [Target(1, 5000), Target(2, ZERO), Target(4, CANCEL)])
+    check(model.weak_count == 4, "with MIN_LEVEL 0 nothing is counted, zero sums included")
+
+
+def check_rejected_gate():
+    clean, tested = Foc(1), Foc(1)
+    for model in (clean, tested):
+        model.write_register(REG_EST_SHIFT, 4)
+        model.write_register(REG_MIN_LEVEL, 100)
+        model.write_register(REG_OFFSET + 7, 500)
+    gate_slot(tested, [Target(6, 99), Target(7, 4000), Target(8, ZERO)], drop=1)
+    untouched = (tested.weak_count == 0 and tested.tracked == clean.tracked
+                 and all(acc == (0, 0) for acc in tested.acc))
+    for model in (clean, tested):
+        gate_slot(model, [Target(6, 150), Target(7, 99)], seed=2)
+    check(untouched and tested.tracked == clean.tracked and tested.weak_count == clean.weak_count == 1,
+          "a rejected slot counts no UE, moves no offset and leaves no sum behind")
+
+
+def check_weak_saturation():
+    model = Foc(1)
+    model.write_register(REG_MIN_LEVEL, 1)
+    beats = [(0, ls_user(ue, 0, 1), int(ue == 127)) for ue in range(128)]
+    beats += [(0, ls_user(ue, 1, 1), int(ue == 127)) for ue in range(128)]
+    for _ in range(513):
+        for data, user, last in beats:
+            model.ls_beat(data, user, last)
+    check(model.weak_count == 0xFFFF and model.update_count == 513,
+          "WEAK_COUNT stops at FFFF after %d zero-sum UEs" % (513 * 128))
+
+
 # VECTOR REPLAY
 
 def read_hex(folder, name):
@@ -161,6 +230,7 @@ def replay(folder):
     desc = read_hex(folder, "desc.hex")
     ls = read_hex(folder, "ls.hex")
     updates = read_hex(folder, "updates.hex")
+    levels = read_hex(folder, "levels.hex") if len(config) > 8 and config[8] else []
     model = Foc(config[4])
     model.write_register(REG_EST_SHIFT, config[5])
     model.write_register(REG_LOOP_GAIN, config[6])
@@ -179,16 +249,26 @@ def replay(folder):
         for beat in model.antenna_symbol(user, [unpack_iq(word) for word in beats]):
             out.append((beat.last << 40) | (beat.user << 32) | ((beat.data[0] & 0xFFFF) << 16)
                        | (beat.data[1] & 0xFFFF))
-        for word in updates:
+        for k, word in enumerate(updates):
             if (word >> 16) & 0xFFFF == symbol:
+                for entry in levels:
+                    if entry >> 32 == k and (entry >> 16) & 0xFFFF != WRITE_PASS:
+                        model.write_register(REG_MIN_LEVEL, entry & 0xFFFF)
                 first, count = word >> 48, (word >> 32) & 0xFFFF
                 for beat in ls[first:first + count]:
                     model.ls_beat(beat & 0xFFFFFFFF, (beat >> 32) & 0xFFF, beat >> 44)
+                for entry in levels:
+                    if entry >> 32 == k and (entry >> 16) & 0xFFFF == WRITE_PASS:
+                        model.write_register(REG_MIN_LEVEL, entry & 0xFFFF)
 
+    # A case without level writes must end with MIN_LEVEL and WEAK_COUNT at 0.
     state = model.final_state()
-    status = [state["status"], state["reject_count"], state["update_count"]]
+    status = [state["status"], state["reject_count"], state["update_count"], state["min_level"],
+              state["weak_count"]]
+    expected_status = read_hex(folder, "final_status.hex")
+    expected_status += [0] * (len(status) - len(expected_status))
     return (out == read_hex(folder, "expected.hex") and state["offsets"] == read_hex(folder, "final_offsets.hex")
-            and status == read_hex(folder, "final_status.hex"))
+            and status == expected_status)
 
 
 def check_vectors():
@@ -203,6 +283,11 @@ def main():
     check_bypass()
     check_loop()
     check_rejection()
+    check_level_range()
+    check_threshold()
+    check_zero_sums()
+    check_rejected_gate()
+    check_weak_saturation()
     check_vectors()
     failed = results.count(False)
     print("%d passed, %d failed" % (len(results) - failed, failed))

@@ -16,6 +16,8 @@ QUARTER = 1 << 18
 SMALL_OFFSET = 2048
 RECIP = [0, 61231, 30615, 20410, 15308, 12246, 10205, 8747, 7654,
          6803, 6123, 5566, 5103, 4710, 4374, 4082]
+LEVEL_SHIFT = 9
+COUNTER_LIMIT = 0xFFFF
 
 REG_ID = 0x00
 REG_EST_SHIFT = 0x01
@@ -23,6 +25,8 @@ REG_LOOP_GAIN = 0x02
 REG_STATUS = 0x03
 REG_REJECT_COUNT = 0x04
 REG_UPDATE_COUNT = 0x05
+REG_MIN_LEVEL = 0x08
+REG_WEAK_COUNT = 0x09
 REG_OFFSET = 0x80
 ID_VALUE = 0xF0C1
 
@@ -84,7 +88,7 @@ def rotate(x, y, z):
 
 
 def vector(x, y):
-    """Angle of (x, y) in 2^-16 turn."""
+    """Angle of (x, y) in 2^-16 turn, and the final x, which is K |(x, y)| as truncated."""
     if x < 0:
         if y >= 0:
             x, y, z = y, -x, QUARTER
@@ -97,7 +101,7 @@ def vector(x, y):
             x, y, z = x - (y >> i), y + (x >> i), z - step
         else:
             x, y, z = x + (y >> i), y - (x >> i), z + step
-    return wrap(rnd(z, 4), 16)
+    return wrap(rnd(z, 4), 16), x
 
 
 # COEFFICIENT GENERATOR
@@ -268,9 +272,11 @@ class Foc:
         self.iterations = iterations
         self.est_shift = 8
         self.loop_gain = 64
+        self.min_level = 0
         self.status = 0
         self.reject_count = 0
         self.update_count = 0
+        self.weak_count = 0
 
         self.tracked = [0] * UES
         self.acc = [(0, 0)] * UES
@@ -295,6 +301,8 @@ class Foc:
             self.est_shift = data & 0xF
         elif address == REG_LOOP_GAIN:
             self.loop_gain = data & 0xFF
+        elif address == REG_MIN_LEVEL:
+            self.min_level = data
         elif address == REG_STATUS:
             self.status &= ~data
             self.intake.status &= ~data
@@ -311,6 +319,8 @@ class Foc:
             REG_STATUS: self.status | self.intake.status,
             REG_REJECT_COUNT: self.reject_count,
             REG_UPDATE_COUNT: self.update_count,
+            REG_MIN_LEVEL: self.min_level,
+            REG_WEAK_COUNT: self.weak_count,
         }.get(address, 0)
 
     # DESCRIPTORS
@@ -384,9 +394,15 @@ class Foc:
         mismatch = count2 != (self.count1 or 0)
         accepted = not (mismatch or self.overflow or spacing == 0)
 
+        # The whole pass is one event of the model, so it sees one MIN_LEVEL as the block's
+        # registered copy does. A ring write lands before or after it, never inside.
         for ue in sorted(self.touched):
             if accepted:
-                self.tracked[ue] = sat(self.tracked[ue] + rnd(self.loop_gain * self.measure(ue, spacing), 8), 16)
+                meas, level = self.measure(ue, spacing)
+                if level >= self.min_level:
+                    self.tracked[ue] = sat(self.tracked[ue] + rnd(self.loop_gain * meas, 8), 16)
+                else:
+                    self.weak_count = min(COUNTER_LIMIT, self.weak_count + 1)
             self.acc[ue] = (0, 0)
 
         if not accepted:
@@ -396,7 +412,7 @@ class Foc:
                 self.status |= STATUS_LS_OVERFLOW
             if spacing == 0:
                 self.status |= STATUS_LS_SPACING
-            self.reject_count = min(0xFFFF, self.reject_count + 1)
+            self.reject_count = min(COUNTER_LIMIT, self.reject_count + 1)
 
         self.touched = set()
         self.count1 = None
@@ -404,10 +420,12 @@ class Foc:
         self.update_count = (self.update_count + 1) & 0xFFFF
 
     def measure(self, ue, spacing):
+        """Residual and level of one UE's accumulated vector."""
         acc_re, acc_im = self.acc[ue]
         if (acc_re, acc_im) == (0, 0):
-            return 0
-        return rnd(vector(acc_re, acc_im) * RECIP[spacing], 16)
+            return 0, 0
+        angle, x = vector(acc_re, acc_im)
+        return rnd(angle * RECIP[spacing], 16), x >> LEVEL_SHIFT
 
     # EVENTS
 
@@ -436,5 +454,7 @@ class Foc:
             "status": self.read_register(REG_STATUS),
             "reject_count": self.reject_count,
             "update_count": self.update_count,
+            "min_level": self.min_level,
+            "weak_count": self.weak_count,
             "offsets": [value & 0xFFFF for value in self.tracked],
         }

@@ -7,9 +7,10 @@ import random
 import zlib
 from collections import namedtuple
 
-from foc_model import (Foc, SUBCARRIERS, STORE_DEPTH, REG_EST_SHIFT, REG_LOOP_GAIN,
-                       REG_OFFSET, REG_REJECT_COUNT, REG_STATUS, REG_UPDATE_COUNT,
-                       descriptor_word, frequency_index, pack_iq, sat, table_entry)
+from foc_model import (Foc, SUBCARRIERS, STORE_DEPTH, LEVEL_SHIFT, REG_EST_SHIFT, REG_LOOP_GAIN,
+                       REG_MIN_LEVEL, REG_OFFSET, REG_REJECT_COUNT, REG_STATUS, REG_UPDATE_COUNT,
+                       REG_WEAK_COUNT, descriptor_word, frequency_index, pack_iq, sat, table_entry,
+                       vector)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FFT_SIZE = 4096
@@ -18,8 +19,14 @@ AMPLITUDE = 6500.0
 BIN_NOISE = 3.0
 
 Slot = namedtuple("Slot", "symbols updates start", defaults=((), True))
-Update = namedtuple("Update", "spacing sent_spacing drop extra first hot surplus",
-                    defaults=(None, 0, 0, True, None, 0))
+Update = namedtuple("Update", "spacing sent_spacing drop extra first hot surplus targets min_level",
+                    defaults=(None, 0, 0, True, None, 0, None, ()))
+
+# MIN_LEVEL writes of an update: before its LS stream, once its second DMRS symbol has started,
+# or after its last estimate, while the slot-end pass runs
+WRITE_BEFORE = 0
+WRITE_SECOND = 1
+WRITE_PASS = 2
 
 
 # STIMULUS
@@ -132,6 +139,95 @@ class Channel:
 
 def ls_user(ue, second, spacing):
     return ue | (second << 7) | (spacing << 8)
+
+
+# DESIGNED LEVELS
+# A target names a UE and the level that its accumulated vector must reach exactly. ZERO sends
+# zero estimates, CANCEL nonzero ones whose products sum to zero, FULL saturates both sums.
+Target = namedtuple("Target", "ue level count", defaults=(1,))
+ZERO = "zero"
+CANCEL = "cancel"
+FULL = "full"
+CORDIC_GAIN = 1.646760
+
+
+def quarter_turns(pair, turns):
+    for _ in range(turns % 4):
+        pair = (-pair[1], pair[0])
+    return pair
+
+
+def accumulate(pairs, est_shift):
+    acc_re = acc_im = 0
+    for (e1r, e1i), (e2r, e2i) in pairs:
+        acc_re = sat(acc_re + ((e2r * e1r + e2i * e1i) >> est_shift), 24)
+        acc_im = sat(acc_im + ((e2i * e1r - e2r * e1i) >> est_shift), 24)
+    return acc_re, acc_im
+
+
+def level_of(acc):
+    return 0 if acc == (0, 0) else vector(*acc)[1] >> LEVEL_SHIFT
+
+
+def target_pairs(rng, target, est_shift):
+    """(first, second) estimate pairs of one target, in sending order."""
+    turns = rng.randrange(4)
+    if target.level == ZERO:
+        first = quarter_turns((rng.randint(1, 9000), rng.randint(-9000, 9000)), turns)
+        return [(first, (0, 0))] * target.count
+    if target.level == FULL:
+        first = quarter_turns((32767, 0), turns)
+        return [(first, quarter_turns((32767, 32767), turns))] * target.count
+    if target.level == CANCEL:
+        first = quarter_turns((5 << est_shift, 0), turns)
+        second = (rng.randint(100, 6000), rng.randint(-6000, 6000))
+        return [(first, quarter_turns(second, turns)),
+                (first, quarter_turns((-second[0], -second[1]), turns))] * target.count
+
+    # The first estimate is a multiple of 2^EST_SHIFT on an axis, so every product shifts
+    # exactly. The scale keeps the level within about one per unit of radius, so a scan in
+    # eighths of a unit finds the target.
+    count = target.count
+    scale = max(1, min(311 // count, math.ceil(target.level * 512 / (CORDIC_GAIN * count * 30000))))
+    first = quarter_turns((scale << est_shift, 0), turns)
+    if target.level < 30000:
+        angle = 2 * math.pi * rng.uniform(-0.45, 0.45)
+    else:
+        # Only a vector near a diagonal keeps both sums inside 24 bits at these levels.
+        angle = 2 * math.pi * (rng.choice((1, 3, 5, 7)) / 8 + rng.uniform(-0.0005, 0.0005))
+    centre = target.level * 512 / (CORDIC_GAIN * count * scale)
+    for step in range(-64, 65):
+        radius = centre + step / 8
+        second = (round(radius * math.cos(angle)), round(radius * math.sin(angle)))
+        if second == (0, 0) or max(abs(second[0]), abs(second[1])) > 32767:
+            continue
+        pairs = [(first, quarter_turns(second, turns))] * count
+        if level_of(accumulate(pairs, est_shift)) == target.level:
+            return pairs
+    raise ValueError("no estimates reach level %d for UE %d" % (target.level, target.ue))
+
+
+def designed_update(rng, update, est_shift):
+    """LS beats of both DMRS symbols for an update made of targets."""
+    runs = [target_pairs(rng, target, est_shift) for target in update.targets]
+    order = list(range(len(runs)))
+    rng.shuffle(order)
+    entries = []
+    for round_index in range(max(len(pairs) for pairs in runs)):
+        for index in order:
+            if round_index < len(runs[index]):
+                entries.append((update.targets[index].ue, runs[index][round_index]))
+
+    spacing = update.spacing if update.sent_spacing is None else update.sent_spacing
+    first = [(pack_iq(pair[0]), ls_user(ue, 0, spacing)) for ue, pair in entries]
+    second = [(pack_iq(pair[1]), ls_user(ue, 1, spacing)) for ue, pair in entries]
+    if update.drop:
+        second = second[:-update.drop]
+    beats = []
+    for stream in (first, second):
+        for i, (data, user) in enumerate(stream):
+            beats.append((data, user, int(i == len(stream) - 1)))
+    return beats
 
 
 def descriptor(*allocations):
@@ -285,15 +381,76 @@ def count_limit():
     return Case(8, 64, init, true, [allocations] * 4, slots)
 
 
+def min_level():
+    rng = random.Random(13)
+
+    # threshold, zero sums in each neighbourhood, a rejected slot, then fresh accumulators
+    first = [Target(2, ZERO), Target(3, 999), Target(4, 1000), Target(5, 1001, 2), Target(6, 5),
+             Target(7, CANCEL), Target(8, 20000, 3), Target(9, ZERO), Target(10, 1000, 4),
+             Target(11, CANCEL), Target(12, FULL, 2), Target(13, 0)]
+    rejected = [Target(3, 30000), Target(6, 1), Target(9, ZERO), Target(14, 2000, 2), Target(15, CANCEL)]
+    fresh = [Target(3, 2), Target(6, 3), Target(9, 4), Target(14, ZERO), Target(15, 3, 2), Target(16, CANCEL)]
+
+    # A long pass is judged at 60 throughout, although 120 is written while it runs.
+    long_pass = [Target(20, 59), Target(21, 60)]
+    for ue in range(22, 120):
+        if ue % 17 == 0:
+            long_pass.append(Target(ue, ZERO))
+        elif ue % 7 == 0:
+            long_pass.append(Target(ue, rng.randint(40, 59)))
+        else:
+            long_pass.append(Target(ue, rng.randint(60, 119), 1 + ue % 2))
+    following = [Target(20, 119), Target(21, 120), Target(22, 121), Target(23, ZERO), Target(24, 60),
+                 Target(25, 500, 2), Target(26, CANCEL), Target(27, 3000)]
+
+    # the top of the 16-bit compare and of the level range
+    top = [Target(2, ZERO), Target(8, 32767), Target(12, FULL)]
+    high = [Target(3, ZERO), Target(4, 32767), Target(5, 32768), Target(12, FULL, 3)]
+    peak = [Target(8, 38000), Target(12, FULL)]
+
+    # MIN_LEVEL 0 passes everything again, zero sums included
+    last = []
+    for ue in range(40, 72):
+        level = [ZERO, CANCEL, 0, 1, rng.randint(2, 30000)][ue % 5]
+        last.append(Target(ue, level, 1 + ue % 3 if level not in (CANCEL, 0) else 1))
+
+    updates = [
+        Update(4, targets=first, min_level=((WRITE_BEFORE, 1000),)),
+        Update(4, drop=1, targets=rejected),
+        Update(2, targets=fresh, min_level=((WRITE_BEFORE, 3),)),
+        Update(6, targets=long_pass, min_level=((WRITE_BEFORE, 40), (WRITE_SECOND, 60), (WRITE_PASS, 120))),
+        Update(9, targets=following),
+        Update(3, targets=top, min_level=((WRITE_BEFORE, 0xFFFF),)),
+        Update(5, targets=high, min_level=((WRITE_BEFORE, 0x8000),)),
+        Update(7, targets=peak, min_level=((WRITE_BEFORE, 38156),)),
+        Update(1, targets=last, min_level=((WRITE_BEFORE, 0), (WRITE_PASS, 0x5AA5))),
+    ]
+
+    # Each slot carries the UEs of the update before it, so that its output shows their offsets.
+    carried = [[t.ue for t in first]] + [[t.ue for t in update.targets] for update in updates[:-1]]
+    descriptors = []
+    for ues in carried:
+        ues = sorted(set(ues))[:16]
+        descriptors.append(descriptor(*[(ue, 16 * i + rng.randint(0, 3), rng.randint(4, 12))
+                                        for i, ue in enumerate(ues)]))
+    named = sorted({t.ue for update in updates for t in update.targets})
+    true = {ue: rng.randint(-3000, 3000) for ue in named}
+    init = [(ue, true[ue] + rng.randint(-400, 400)) for ue in named if ue < 30 or ue % 9 == 0]
+    slots = [Slot([((2 * i) % 14, (3 * i) % 8)], [update]) for i, update in enumerate(updates)]
+    return Case(4, 96, init, true, descriptors, slots)
+
+
 CASES = {"workload": workload, "stalls": stalls, "desc_limits": desc_limits,
-         "estimator": estimator, "ring": ring, "reset": reset, "count_limit": count_limit}
+         "estimator": estimator, "ring": ring, "reset": reset, "count_limit": count_limit,
+         "min_level": min_level}
 
 
 # CASE RUN
 
 class Vectors:
     def __init__(self):
-        for field in ("config", "bins", "expected", "desc", "ls", "updates", "init", "offsets", "status"):
+        for field in ("config", "bins", "expected", "desc", "ls", "updates", "levels", "init", "offsets",
+                      "status"):
             setattr(self, field, [])
 
 
@@ -342,13 +499,30 @@ def run_case(name, iterations, show_coefficients=False):
                 vectors.expected.append((beat.last << 40) | (beat.user << 32) | pack_iq(beat.data))
 
         for update in slot.updates:
-            beats = channel.ls_update(model.allocations, model.latched, ALL_ANTENNAS, update, model.est_shift)
+            index = len(vectors.updates)
+            writes = sorted(update.min_level)
+            for when, value in writes:
+                if when != WRITE_PASS:
+                    model.write_register(REG_MIN_LEVEL, value)
+                    vectors.levels.append((index, when, value))
+            if update.targets is None:
+                beats = channel.ls_update(model.allocations, model.latched, ALL_ANTENNAS, update, model.est_shift)
+            else:
+                beats = designed_update(rng, update, model.est_shift)
             record = [len(vectors.ls), len(beats), slot_first, 0xFFFF]
+            weak = model.weak_count
             for data, user, last in beats:
                 model.ls_beat(data, user, last)
                 vectors.ls.append((last << 44) | (user << 32) | data)
             vectors.updates.append(record)
             pending.append(record)
+            if update.targets is not None:
+                print("%s: update %d at MIN_LEVEL %d, %d UEs, %d weak" % (
+                    name, index, model.min_level, len(update.targets), model.weak_count - weak))
+            for when, value in writes:
+                if when == WRITE_PASS:
+                    model.write_register(REG_MIN_LEVEL, value)
+                    vectors.levels.append((index, when, value))
         for ue in case.watch:
             history[ue].append(model.tracked[ue])
 
@@ -361,7 +535,11 @@ def run_case(name, iterations, show_coefficients=False):
                       len(vectors.updates), iterations, case.est_shift, case.loop_gain, len(vectors.init)]
     vectors.offsets = state["offsets"]
     vectors.status = [state["status"], state["reject_count"], state["update_count"]]
+    if vectors.levels:
+        vectors.config.append(len(vectors.levels))
+        vectors.status += [state["min_level"], state["weak_count"]]
     assert state["status"] == model.read_register(REG_STATUS)
+    assert state["weak_count"] == model.read_register(REG_WEAK_COUNT)
     assert state["update_count"] == model.read_register(REG_UPDATE_COUNT)
     assert state["reject_count"] == model.read_register(REG_REJECT_COUNT)
     return vectors
@@ -376,20 +554,25 @@ FILES = [
     ("desc.hex", "desc", 65),
     ("ls.hex", "ls", 45),
     ("updates.hex", "updates", 64),
+    ("levels.hex", "levels", 48),
     ("init_offsets.hex", "init", 32),
     ("final_offsets.hex", "offsets", 16),
     ("final_status.hex", "status", 16),
 ]
 
 
-def write_case(name, iterations, vectors):
-    folder = os.path.join(ROOT, "tests", "cases", name)
+def write_case(name, iterations, vectors, cases):
+    folder = os.path.join(cases, name)
     os.makedirs(folder, exist_ok=True)
     header = "// generated by python3 model/gen_vectors.py --case %s --iterations %d\n" % (name, iterations)
     for filename, field, bits in FILES:
         values = getattr(vectors, field)
+        if field == "levels" and not values:
+            continue
         if field == "updates":
             values = [(a << 48) | (b << 32) | (c << 16) | d for a, b, c, d in values]
+        if field == "levels":
+            values = [(a << 32) | (b << 16) | c for a, b, c in values]
         digits = (bits + 3) // 4
         with open(os.path.join(folder, filename), "w") as handle:
             handle.write(header)
@@ -402,10 +585,12 @@ def main():
     parser.add_argument("--iterations", type=int, choices=(1, 2), default=1)
     parser.add_argument("--coefficients", action="store_true",
                         help="print the coefficient table entries of every antenna-symbol")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"),
+                        help="folder that receives the case folders (default tests/cases)")
     args = parser.parse_args()
     for name in [args.case] if args.case else CASES:
         vectors = run_case(name, args.iterations, args.coefficients)
-        write_case(name, args.iterations, vectors)
+        write_case(name, args.iterations, vectors, args.out)
         print("%s: %d antenna-symbols, %d descriptor beats, %d LS beats, %d updates, status %s" % (
             name, vectors.config[0], vectors.config[1], vectors.config[2], vectors.config[3],
             " ".join("%04x" % value for value in vectors.status)))

@@ -385,6 +385,7 @@ module foc #(
     // OFFSET ESTIMATOR
     logic [3:0]  cfg_est_shift;
     logic [7:0]  cfg_loop_gain;
+    logic [15:0] cfg_min_level;
     logic        tbl_req;
     logic        tbl_we;
     logic [6:0]  tbl_ue;
@@ -396,6 +397,7 @@ module foc #(
     logic        err_ls_spacing;
     logic        slot_rejected;
     logic        slot_update_done;
+    logic        ue_weak;
 
     foc_estimator u_estimator (
         .core_clk         (core_clk),
@@ -407,6 +409,7 @@ module foc #(
         .ls_skid_rst      (ls_skid_rst),
         .cfg_est_shift    (cfg_est_shift),
         .cfg_loop_gain    (cfg_loop_gain),
+        .cfg_min_level    (cfg_min_level),
         .ofs_lock_req     (ofs_lock_req),
         .ofs_lock_grant   (ofs_lock_grant),
         .ofs_rd_req       (ofs_rd_req),
@@ -423,7 +426,8 @@ module foc #(
         .err_ls_overflow  (err_ls_overflow),
         .err_ls_spacing   (err_ls_spacing),
         .slot_rejected    (slot_rejected),
-        .slot_update_done (slot_update_done)
+        .slot_update_done (slot_update_done),
+        .ue_weak          (ue_weak)
     );
 
     // RING NODE
@@ -493,11 +497,13 @@ module foc #(
         .tbl_rdata         (tbl_rdata),
         .cfg_est_shift     (cfg_est_shift),
         .cfg_loop_gain     (cfg_loop_gain),
+        .cfg_min_level     (cfg_min_level),
         .err_ls_mismatch   (err_ls_mismatch),
         .err_ls_overflow   (err_ls_overflow),
         .err_ls_spacing    (err_ls_spacing),
         .slot_rejected     (slot_rejected),
         .slot_update_done  (slot_update_done),
+        .ue_weak           (ue_weak),
         .err_desc          (err_desc),
         .err_desc_overflow (err_desc_overflow)
     );

@@ -6,7 +6,8 @@ module foc_cordic_vector (
     input  logic signed [23:0] x_in,
     input  logic signed [23:0] y_in,
     output logic               done,             // one cycle, angle valid until the next start
-    output logic signed [15:0] angle
+    output logic signed [15:0] angle,
+    output logic        [15:0] magnitude         // K |(x_in, y_in)| / 512, valid with angle
 );
 
     localparam logic signed [20:0] QUARTER = 21'sd262144;
@@ -104,6 +105,10 @@ module foc_cordic_vector (
             end
         end
     end
+
+    // MAGNITUDE
+    // x is positive once settled and below 2^25, so its bits 24:9 hold the scaled magnitude.
+    assign magnitude = x[24:9];
 
     // ROUNDING
     always_ff @(posedge clk) begin

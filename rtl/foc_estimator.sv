@@ -11,6 +11,7 @@ module foc_estimator (
 
     input  logic [3:0]  cfg_est_shift,
     input  logic [7:0]  cfg_loop_gain,
+    input  logic [15:0] cfg_min_level,
 
     input  logic        ofs_lock_req,
     output logic        ofs_lock_grant,
@@ -30,7 +31,8 @@ module foc_estimator (
     output logic        err_ls_overflow,
     output logic        err_ls_spacing,
     output logic        slot_rejected,
-    output logic        slot_update_done
+    output logic        slot_update_done,
+    output logic        ue_weak
 );
 
     // CLOCK GATE
@@ -188,6 +190,7 @@ module foc_estimator (
         .clk            (clk),
         .rst            (core_rst),
         .loop_gain      (cfg_loop_gain),
+        .min_level      (cfg_min_level),
         .pass_start     (pass_start),
         .reject         (reject_mismatch || reject_overflow || reject_spacing),
         .spacing        (spacing),
@@ -199,7 +202,8 @@ module foc_estimator (
         .table_ue       (pass_ue),
         .table_tracked  (pass_tracked),
         .pass_active    (pass_active),
-        .pass_finish    (pass_finish)
+        .pass_finish    (pass_finish),
+        .ue_weak        (ue_weak)
     );
 
     // OFFSET TABLE

@@ -19,12 +19,14 @@ module foc_regfile (
 
     output logic [3:0]  cfg_est_shift,
     output logic [7:0]  cfg_loop_gain,
+    output logic [15:0] cfg_min_level,
 
     input  logic        err_ls_mismatch,
     input  logic        err_ls_overflow,
     input  logic        err_ls_spacing,
     input  logic        slot_rejected,
     input  logic        slot_update_done,
+    input  logic        ue_weak,
     input  logic        err_desc,
     input  logic        err_desc_overflow
 );
@@ -35,6 +37,8 @@ module foc_regfile (
     localparam logic [7:0]  ADDR_STATUS       = 8'h03;
     localparam logic [7:0]  ADDR_REJECT_COUNT = 8'h04;
     localparam logic [7:0]  ADDR_UPDATE_COUNT = 8'h05;
+    localparam logic [7:0]  ADDR_MIN_LEVEL    = 8'h08;
+    localparam logic [7:0]  ADDR_WEAK_COUNT   = 8'h09;
     localparam logic [15:0] BLOCK_ID          = 16'hF0C1;
 
     // ACCESS DECODE
@@ -49,11 +53,14 @@ module foc_regfile (
         if (rst) begin
             cfg_est_shift <= 4'd8;
             cfg_loop_gain <= 8'd64;
+            cfg_min_level <= 16'd0;
         end else if (local_write) begin
             if (reg_addr == ADDR_EST_SHIFT)
                 cfg_est_shift <= reg_wdata[3:0];
             if (reg_addr == ADDR_LOOP_GAIN)
                 cfg_loop_gain <= reg_wdata[7:0];
+            if (reg_addr == ADDR_MIN_LEVEL)
+                cfg_min_level <= reg_wdata;
         end
     end
 
@@ -76,16 +83,20 @@ module foc_regfile (
     // COUNTERS
     logic [15:0] reject_count;
     logic [15:0] update_count;
+    logic [15:0] weak_count;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             reject_count <= 16'd0;
             update_count <= 16'd0;
+            weak_count   <= 16'd0;
         end else begin
             if (slot_rejected && reject_count != 16'hFFFF)
                 reject_count <= reject_count + 16'd1;
             if (slot_update_done)
                 update_count <= update_count + 16'd1;
+            if (ue_weak && weak_count != 16'hFFFF)
+                weak_count <= weak_count + 16'd1;
         end
     end
 
@@ -118,6 +129,8 @@ module foc_regfile (
             ADDR_STATUS:       local_rdata = {11'd0, status};
             ADDR_REJECT_COUNT: local_rdata = reject_count;
             ADDR_UPDATE_COUNT: local_rdata = update_count;
+            ADDR_MIN_LEVEL:    local_rdata = cfg_min_level;
+            ADDR_WEAK_COUNT:   local_rdata = weak_count;
             default:           local_rdata = 16'd0;
         endcase
     end

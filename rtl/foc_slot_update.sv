@@ -3,6 +3,7 @@ module foc_slot_update (
     input  logic         clk,
     input  logic         rst,
     input  logic [7:0]   loop_gain,
+    input  logic [15:0]  min_level,
 
     input  logic         pass_start,
     input  logic         reject,
@@ -17,7 +18,8 @@ module foc_slot_update (
     output logic [15:0]  table_tracked,
 
     output logic         pass_active,
-    output logic         pass_finish         // last cycle of the pass
+    output logic         pass_finish,        // last cycle of the pass
+    output logic         ue_weak             // one cycle for each UE that the level gate skips
 );
 
     localparam logic [3:0] IDLE   = 4'd0;
@@ -65,22 +67,45 @@ module foc_slot_update (
         end
     end
 
+    // LEVEL
+    // MIN_LEVEL is taken with the reciprocal, so a write during a pass applies from the next one.
+    logic [15:0] level;
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE)
+            level <= min_level;
+    end
+
     // ANGLE
     logic               cordic_start;
     logic               cordic_done;
     logic signed [15:0] angle;
+    logic        [15:0] magnitude;
 
     assign cordic_start = state == LOAD && !reject && !table_sum_zero;
 
     foc_cordic_vector u_cordic (
-        .clk   (clk),
-        .rst   (rst),
-        .start (cordic_start),
-        .x_in  (table_data[63:40]),
-        .y_in  (table_data[39:16]),
-        .done  (cordic_done),
-        .angle (angle)
+        .clk       (clk),
+        .rst       (rst),
+        .start     (cordic_start),
+        .x_in      (table_data[63:40]),
+        .y_in      (table_data[39:16]),
+        .done      (cordic_done),
+        .angle     (angle),
+        .magnitude (magnitude)
     );
+
+    // LEVEL GATE
+    // A UE whose sums are both zero has no magnitude, so it is weak for any level but zero. The
+    // flag is set afresh at LOAD, so that no earlier UE's outcome carries over.
+    logic below_level;
+
+    always_ff @(posedge clk) begin
+        if (state == LOAD)
+            below_level <= !reject && table_sum_zero && level != 16'd0;
+        else if (state == ROTATE && cordic_done)
+            below_level <= magnitude < level;
+    end
 
     // LOOP FILTER ARITHMETIC
     // angle x RECIP is split on the reciprocal's bytes and GAIN x meas on the gain's nibbles,
@@ -134,7 +159,7 @@ module foc_slot_update (
     always_ff @(posedge clk) begin
         if (state == LOAD)
             tracked <= table_data[15:0];
-        else if (state == SUM) begin
+        else if (state == SUM && !below_level) begin
             if (tracked_sum > 17'sd32767)
                 tracked <= 16'h7FFF;
             else if (tracked_sum < -17'sd32768)
@@ -205,5 +230,6 @@ module foc_slot_update (
 
     assign pass_active = state != IDLE;
     assign pass_finish = state == FINISH;
+    assign ue_weak     = state == WRITE && below_level;
 
 endmodule

@@ -10,6 +10,7 @@ module foc_tb;
     localparam int MAX_DESC_BEATS = 4096;
     localparam int MAX_LS_BEATS   = 65536;
     localparam int MAX_UPDATES    = 256;
+    localparam int MAX_LEVEL_WRITES = 64;
     localparam int OWN_SYMBOLS    = 4;
     localparam int OWN_BEATS      = SUBCARRIERS * OWN_SYMBOLS;
     localparam int OWN_DESC_BEATS = 64;
@@ -30,6 +31,8 @@ module foc_tb;
     localparam logic [7:0] ADDR_STATUS       = 8'h03;
     localparam logic [7:0] ADDR_REJECT_COUNT = 8'h04;
     localparam logic [7:0] ADDR_UPDATE_COUNT = 8'h05;
+    localparam logic [7:0] ADDR_MIN_LEVEL    = 8'h08;
+    localparam logic [7:0] ADDR_WEAK_COUNT   = 8'h09;
     localparam logic [7:0] ADDR_OFFSET       = 8'h80;
 
     localparam logic [15:0] ID_VALUE          = 16'hF0C1;
@@ -41,6 +44,11 @@ module foc_tb;
     localparam logic [15:0] STATUS_DESC_ERROR    = 16'h0004;
     localparam logic [15:0] STATUS_DESC_OVERFLOW = 16'h0008;
     localparam logic [15:0] STATUS_LS_SPACING    = 16'h0010;
+
+    // MIN_LEVEL WRITES OF A CASE
+    localparam int LEVEL_BEFORE = 0;   // before the update's LS stream
+    localparam int LEVEL_SECOND = 1;   // once its second DMRS symbol has started
+    localparam int LEVEL_PASS   = 2;   // after its last estimate, while the slot-end pass runs
 
     // RING CODES
     localparam logic [1:0] COMMAND_WRITE    = 2'd0;
@@ -215,15 +223,16 @@ module foc_tb;
     endfunction
 
     // CASE VECTORS
-    logic [31:0] config_mem       [8];
+    logic [31:0] config_mem       [9];
     logic [40:0] bin_mem          [MAX_BEATS];
     logic [40:0] expected_mem     [MAX_BEATS];
     logic [64:0] desc_mem         [MAX_DESC_BEATS];
     logic [44:0] ls_mem           [MAX_LS_BEATS];
     logic [63:0] update_mem       [MAX_UPDATES];
+    logic [47:0] level_mem        [MAX_LEVEL_WRITES];
     logic [31:0] init_mem         [UES];
     logic [15:0] final_offset_mem [UES];
-    logic [15:0] final_status_mem [3];
+    logic [15:0] final_status_mem [5];
 
     string case_name         = "";
     int    case_symbols      = 0;
@@ -231,15 +240,16 @@ module foc_tb;
     int    case_ls_beats     = 0;
     int    case_updates      = 0;
     int    case_inits        = 0;
+    int    case_level_writes = 0;
 
     task automatic load_case(input string name);
         string folder;
         if (case_override != "")
             name = case_override;
         folder = {"tests/cases/", name, "/"};
-        for (int i = 0; i < 8; i++)
+        for (int i = 0; i < 9; i++)
             config_mem[i] = '0;
-        for (int i = 0; i < 3; i++)
+        for (int i = 0; i < 5; i++)
             final_status_mem[i] = '0;
         $readmemh({folder, "config.hex"}, config_mem);
         case_name       = name;
@@ -248,10 +258,12 @@ module foc_tb;
         case_ls_beats   = int'(config_mem[2]);
         case_updates    = int'(config_mem[3]);
         case_inits      = int'(config_mem[7]);
+        case_level_writes = int'(config_mem[8]);
         if (case_symbols < 1 || case_symbols > MAX_SYMBOLS || case_desc_beats > MAX_DESC_BEATS
-                || case_ls_beats > MAX_LS_BEATS || case_updates > MAX_UPDATES || case_inits > UES)
-            fail($sformatf("case %s does not fit the bench: %0d symbols, %0d descriptor beats, %0d LS beats, %0d updates, %0d offsets",
-                           name, case_symbols, case_desc_beats, case_ls_beats, case_updates, case_inits));
+                || case_ls_beats > MAX_LS_BEATS || case_updates > MAX_UPDATES || case_inits > UES
+                || case_level_writes > MAX_LEVEL_WRITES)
+            fail($sformatf("case %s does not fit the bench: %0d symbols, %0d descriptor beats, %0d LS beats, %0d updates, %0d offsets, %0d MIN_LEVEL writes",
+                           name, case_symbols, case_desc_beats, case_ls_beats, case_updates, case_inits, case_level_writes));
         $readmemh({folder, "bins.hex"}, bin_mem, 0, case_symbols * SUBCARRIERS - 1);
         $readmemh({folder, "expected.hex"}, expected_mem, 0, case_symbols * SUBCARRIERS - 1);
         if (case_desc_beats > 0)
@@ -262,6 +274,8 @@ module foc_tb;
             $readmemh({folder, "updates.hex"}, update_mem, 0, case_updates - 1);
         if (case_inits > 0)
             $readmemh({folder, "init_offsets.hex"}, init_mem, 0, case_inits - 1);
+        if (case_level_writes > 0)
+            $readmemh({folder, "levels.hex"}, level_mem, 0, case_level_writes - 1);
         $readmemh({folder, "final_offsets.hex"}, final_offset_mem);
         $readmemh({folder, "final_status.hex"}, final_status_mem);
         $display("case %s: %0d antenna-symbols, %0d descriptor beats, %0d LS beats, %0d updates, ITERATIONS %0d, EST_SHIFT %0d, LOOP_GAIN %0d, %0d initial offsets",
@@ -759,7 +773,8 @@ module foc_tb;
 
     // RING DRIVER
     // One process steps every packet byte on the ring clock, so the callers stay small. A
-    // request may also release resets, in the same step as its first byte.
+    // request may also release the ring reset in the step of its first byte, and the core reset
+    // in the step of byte ring_release_byte.
     localparam int RING_IDLE = 0;
     localparam int RING_SEND = 1;
     localparam int RING_GAP  = 2;
@@ -775,6 +790,7 @@ module foc_tb;
     bit          ring_then_poll    = 1'b0;
     bit          ring_release_ring = 1'b0;
     bit          ring_release_core = 1'b0;
+    int          ring_release_byte = 1;
     logic [1:0]  ring_status       = '0;
     logic [15:0] ring_data         = '0;
     int          ring_state        = RING_IDLE;
@@ -791,10 +807,7 @@ module foc_tb;
         if (ring_state == RING_IDLE && ring_busy) begin
             if (ring_release_ring)
                 ring_rst_n = 1'b1;
-            if (ring_release_core)
-                core_rst_n = 1'b1;
             ring_release_ring = 1'b0;
-            ring_release_core = 1'b0;
             ring_polls = 0;
             if (ring_send_first) begin
                 ring_state        = RING_SEND;
@@ -825,6 +838,10 @@ module foc_tb;
                 ring_index++;
                 ring_bytes_sent++;
                 last_progress = core_cycle;
+                if (ring_release_core && ring_index == ring_release_byte) begin
+                    core_rst_n        = 1'b1;
+                    ring_release_core = 1'b0;
+                end
             end else begin
                 ring_in_valid = 1'b0;
                 ring_in_data  = 8'h00;
@@ -1076,13 +1093,42 @@ module foc_tb;
             reg_write(ADDR_OFFSET | 8'(init_mem[i][22:16]), init_mem[i][15:0]);
     endtask
 
-    task automatic case_schedule();
+    // Beat index of the first estimate of update k's second DMRS symbol.
+    function automatic int second_symbol_start(input int k);
         int first;
         int count;
-        int after;
-        int release_symbol;
+        first = int'(update_mem[k][63:48]);
+        count = int'(update_mem[k][47:32]);
+        for (int i = first; i < first + count; i++)
+            if (ls_mem[i][39])
+                return i;
+        return first + count;
+    endfunction
+
+    function automatic bit has_level_write(input int k, input int when);
+        for (int i = 0; i < case_level_writes; i++)
+            if (int'(level_mem[i][47:32]) == k && int'(level_mem[i][31:16]) == when)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic level_writes(input int k, input int when);
+        for (int i = 0; i < case_level_writes; i++)
+            if (int'(level_mem[i][47:32]) == k && int'(level_mem[i][31:16]) == when)
+                reg_write(ADDR_MIN_LEVEL, level_mem[i][15:0]);
+    endtask
+
+    int schedule_passed = -1;   // last update whose in-pass MIN_LEVEL write is done
+
+    task automatic case_schedule();
+        int          first;
+        int          count;
+        int          after;
+        int          release_symbol;
+        logic [15:0] updates;
         schedule_running = 1'b1;
         schedule_done    = 1'b0;
+        schedule_passed  = -1;
         for (int k = 0; k < case_updates && !schedule_abort; k++) begin
             first          = int'(update_mem[k][63:48]);
             count          = int'(update_mem[k][47:32]);
@@ -1094,13 +1140,32 @@ module foc_tb;
                 @(negedge core_clk);
             if (schedule_abort)
                 break;
+            level_writes(k, LEVEL_BEFORE);
             ls_on   = 1'b0;
             ls_own  = 1'b0;
             ls_next = first;
             ls_end  = first + count;
             ls_on   = 1'b1;
+
+            // A write meant for this pass must complete before the last estimate is taken.
+            if (has_level_write(k, LEVEL_SECOND)) begin
+                while (!(ls_next > second_symbol_start(k) || schedule_abort))
+                    @(negedge core_clk);
+                level_writes(k, LEVEL_SECOND);
+                if (ls_next >= ls_end && !schedule_abort)
+                    fail($sformatf("update %0d: MIN_LEVEL write completed after the last estimate", k));
+            end
             while (!(ls_next >= ls_end || schedule_abort))
                 @(negedge core_clk);
+
+            // A write meant for the next pass must complete while this one still runs.
+            if (has_level_write(k, LEVEL_PASS) && !schedule_abort) begin
+                level_writes(k, LEVEL_PASS);
+                reg_read(ADDR_UPDATE_COUNT, updates);
+                if (updates !== 16'(update_base + k))
+                    fail($sformatf("update %0d: pass had ended before its MIN_LEVEL write (UPDATE_COUNT %0d)", k, updates));
+                schedule_passed = k;
+            end
             if (release_symbol != 16'hFFFF && !schedule_abort) begin
                 wait_update_count(update_base + k + 1);
                 bin_symbol_limit = release_limit(k + 1);
@@ -1145,6 +1210,8 @@ module foc_tb;
     task automatic case_final();
         phase = {"final read-back of ", case_name};
         check_counters(final_status_mem[0], int'(final_status_mem[1]), update_base + int'(final_status_mem[2]), case_name);
+        reg_expect(ADDR_MIN_LEVEL, final_status_mem[3], {case_name, ": MIN_LEVEL"});
+        reg_expect(ADDR_WEAK_COUNT, final_status_mem[4], {case_name, ": WEAK_COUNT"});
         check_offsets(case_name);
         $display("case %s: %0d beats bit-exact, status, counters and offsets as expected", case_name, out_total);
     endtask
@@ -1254,6 +1321,8 @@ module foc_tb;
             "reset_ring":  run_reset_ring();
             "reset_both":  run_reset_both();
             "count_limit": run_count_limit();
+            "min_level":   run_min_level();
+            "weak_count":  run_weak_count();
             default:       fail({"unknown test ", test_name});
         endcase
         if (!failed) begin

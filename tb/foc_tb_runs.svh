@@ -48,19 +48,11 @@
 
     // Beat index inside update k's second DMRS symbol, half way through it.
     function automatic int second_symbol_middle(input int k);
-        int first;
-        int count;
         int start;
-        first = int'(update_mem[k][63:48]);
-        count = int'(update_mem[k][47:32]);
-        start = first + count;
-        for (int i = first; i < first + count; i++) begin
-            if (ls_mem[i][39]) begin
-                start = i;
-                break;
-            end
-        end
-        return start + (first + count - start) / 2;
+        int stop;
+        start = second_symbol_start(k);
+        stop  = int'(update_mem[k][63:48]) + int'(update_mem[k][47:32]);
+        return start + (stop - start) / 2;
     endfunction
 
     // Ordering rules of the case, with the LS stream also waiting for the register set-up.
@@ -884,4 +876,195 @@
             @(negedge core_clk);
         stop_traffic();
         check_counters(16'h0000, 0, 0, "after overlapping resets, ring first");
+    endtask
+
+    // RUN: MIN LEVEL
+    // The model's level gate case, first cut by a core reset in the pass that takes a MIN_LEVEL
+    // write, then whole.
+    task automatic run_min_level();
+        logic [15:0] updates;
+        logic [15:0] weak_count;
+        int          target;
+        power_on();
+        load_case("min_level");
+        target = -1;
+        for (int i = case_level_writes - 1; i >= 0; i--)
+            if (int'(level_mem[i][31:16]) == LEVEL_PASS)
+                target = int'(level_mem[i][47:32]);
+        if (target < 0)
+            fail("the min_level case has no MIN_LEVEL write during a pass");
+
+        // core reset in mid-update
+        wait_table_clear();
+        update_base = 0;
+        case_setup();
+        phase = {"streams of ", case_name, " up to a core reset"};
+        start_streams(1'b0);
+        fork
+            case_schedule();
+        join_none
+        while (!(schedule_passed == target || schedule_done))
+            @(negedge core_clk);
+        schedule_stop();
+        reg_read(ADDR_WEAK_COUNT, weak_count);
+        reg_read(ADDR_UPDATE_COUNT, updates);
+        if (updates !== 16'(target) || weak_count == 16'h0000)
+            fail($sformatf("core reset meant for the pass of update %0d: UPDATE_COUNT %0d, WEAK_COUNT %0d",
+                           target, updates, weak_count));
+        phase = "core reset in mid-update";
+        stop_traffic();
+        out_protocol_check = 1'b0;
+        core_reset(RESET_NS);
+        wait_table_clear();
+        check_counters(16'h0000, 0, 0, "after a core reset in mid-update");
+        reg_expect(ADDR_MIN_LEVEL, 16'h0000, "MIN_LEVEL after a core reset in mid-update");
+        reg_expect(ADDR_WEAK_COUNT, 16'h0000, "WEAK_COUNT after a core reset in mid-update");
+        for (int i = 0; i < case_inits; i++)
+            reg_expect(ADDR_OFFSET | 8'(init_mem[i][22:16]), 16'h0000, "table after a core reset in mid-update");
+        $display("%s: core reset with WEAK_COUNT at %0d in the pass of update %0d", phase, weak_count, target);
+
+        // the whole case again
+        run_case("min_level");
+    endtask
+
+    // RUN: WEAK COUNT
+    // One accepted slot whose single UE has both sums zero, so it is weak at any MIN_LEVEL above 0.
+    task automatic zero_slot(input int ue);
+        own_update(ue, 1, 1, 3, 1'b1);
+    endtask
+
+    // Reset of the given kind, then the first access the interface accepts after it. After a core
+    // reset alone its fifth byte reaches the node on rising ring_clk edge 4 (edge 3 still fails);
+    // after a ring reset its first byte goes out on edge 3.
+    task automatic reset_access(input int kind, input int edge_number, input bit write, input logic [7:0] address,
+                                input logic [15:0] write_data, output logic [1:0] status, output logic [15:0] read_data);
+        logic [63:0] packet;
+        packet = {next_random(STREAM_RING), next_random(STREAM_RING)};
+        packet[39:0] = {write_data[7:0], write_data[15:8], address, 6'b0, write ? COMMAND_WRITE : COMMAND_READ, 8'h00};
+        ring_lock();
+        case (kind)
+            KIND_CORE: begin
+                core_rst_n = 1'b0;
+                #(RESET_NS);
+                ring_release_byte = 6 - edge_number;
+                ring_release_core = 1'b1;
+                ring_run(packet, 5, 1'b1, 1'b1);
+            end
+            KIND_RING: begin
+                ring_reset(RESET_NS);
+                ring_run(packet, 5, 1'b1, 1'b1);
+            end
+            default: begin
+                both_reset(RESET_NS);
+                ring_run(packet, 5, 1'b1, 1'b1);
+            end
+        endcase
+        status    = ring_status;
+        read_data = ring_data;
+        ring_unlock();
+    endtask
+
+    task automatic first_access_step(input int kind, input int edge_number, input bit write, input logic [7:0] address,
+                                     input logic [15:0] write_data, input logic [1:0] expected_status,
+                                     input logic [15:0] expected, input string what);
+        logic [1:0]  status;
+        logic [15:0] data;
+        reset_access(kind, edge_number, write, address, write_data, status, data);
+        if (status != expected_status)
+            fail($sformatf("%s: first %s of %02h ended with status %0d, expected %0d", what, write ? "write" : "read",
+                           address, status, expected_status));
+        if (!write && data !== expected)
+            fail($sformatf("%s: first read of %02h returned %04h, expected %04h", what, address, data, expected));
+        reg_expect(address, expected, {what, ", read back"});
+        if (kind != KIND_RING)
+            wait_table_clear();
+    endtask
+
+    task automatic first_access_checks(input int kind);
+        string       what;
+        bit          core;
+        int          edge_number;
+        logic [15:0] level;
+        logic [15:0] weak_count;
+        logic [15:0] updates;
+        logic [15:0] value;
+        what        = kind == KIND_CORE ? "core reset" : kind == KIND_RING ? "ring reset" : "both resets";
+        core        = kind != KIND_RING;
+        edge_number = kind == KIND_CORE ? 4 : 0;
+        phase       = {"first access after ", what};
+        value       = 16'hA5C3 ^ 16'(kind);
+
+        // state that a core reset must clear
+        reg_write(ADDR_MIN_LEVEL, 16'h1357);
+        reg_read(ADDR_UPDATE_COUNT, updates);
+        zero_slot(10 + kind);
+        zero_slot(20 + kind);
+        wait_update_count(int'(updates) + 2);
+        reg_read(ADDR_WEAK_COUNT, weak_count);
+        if (weak_count == 16'h0000)
+            fail({what, ": zero-sum slots left WEAK_COUNT at 0"});
+        level = core ? 16'h0000 : 16'h1357;
+        weak_count = core ? 16'h0000 : weak_count;
+
+        first_access_step(kind, edge_number, 1'b0, ADDR_MIN_LEVEL, 16'h0000, NODE_DONE, level, {what, ", MIN_LEVEL"});
+        first_access_step(kind, edge_number, 1'b0, ADDR_WEAK_COUNT, 16'h0000, NODE_DONE, weak_count, {what, ", WEAK_COUNT"});
+        if (kind == KIND_CORE)
+            first_access_step(kind, 3, 1'b1, ADDR_MIN_LEVEL, value, NODE_ERROR, 16'h0000, {what, ", MIN_LEVEL on edge 3"});
+        first_access_step(kind, edge_number, 1'b1, ADDR_MIN_LEVEL, value, NODE_DONE, value, {what, ", MIN_LEVEL"});
+        first_access_step(kind, edge_number, 1'b1, ADDR_WEAK_COUNT, core ? 16'hFFFF : 16'h0000, NODE_DONE, weak_count,
+                          {what, ", WEAK_COUNT"});
+        if (!core) begin
+            reg_write(ADDR_WEAK_COUNT, ~weak_count);
+            reg_expect(ADDR_WEAK_COUNT, weak_count, {what, ", WEAK_COUNT after a write"});
+        end
+        $display("%s: MIN_LEVEL and WEAK_COUNT written and read in the first access", phase);
+    endtask
+
+    // One slot of zero-sum UEs 0 to ues - 1, one estimate each. With first_small, UE 0 has a
+    // small nonzero sum instead, whose level of 0 comes through the CORDIC.
+    task automatic prepare_zero_slot(input int ues, input bit first_small);
+        own_ls_beats = 0;
+        for (int ue = 0; ue < ues; ue++)
+            own_ls_add(ue, 1'b0, 1, 32'h0100_0000, ue == ues - 1);
+        for (int ue = 0; ue < ues; ue++)
+            own_ls_add(ue, 1'b1, 1, first_small && ue == 0 ? 32'h0100_0000 : 32'h0000_0000, ue == ues - 1);
+    endtask
+
+    localparam int FULL_SLOTS = 511;   // slots of 128 weak UEs below saturation
+
+    task automatic weak_saturation();
+        longint start;
+        phase = "WEAK_COUNT saturation";
+        core_reset(RESET_NS);
+        wait_table_clear();
+        reg_write(ADDR_MIN_LEVEL, 16'h0001);
+        start = core_cycle;
+
+        prepare_zero_slot(UES, 1'b0);
+        for (int slot = 0; slot < FULL_SLOTS; slot++)
+            send_own_ls();
+        wait_ls_sent();
+        check_counters(16'h0000, 0, FULL_SLOTS, "zero-sum slots");
+        reg_expect(ADDR_WEAK_COUNT, 16'(FULL_SLOTS * UES), "WEAK_COUNT below saturation");
+
+        // to exactly FFFF, then beyond it on the zero path and the CORDIC path
+        prepare_zero_slot(UES - 1, 1'b0);
+        send_own_ls();
+        wait_ls_sent();
+        check_counters(16'h0000, 0, FULL_SLOTS + 1, "slot to saturation");
+        reg_expect(ADDR_WEAK_COUNT, 16'hFFFF, "WEAK_COUNT at saturation");
+        prepare_zero_slot(UES, 1'b1);
+        send_own_ls();
+        wait_ls_sent();
+        check_counters(16'h0000, 0, FULL_SLOTS + 2, "slot beyond saturation");
+        reg_expect(ADDR_WEAK_COUNT, 16'hFFFF, "WEAK_COUNT beyond saturation");
+        $display("%s: %0d weak UEs in %0d cycles", phase, (FULL_SLOTS + 1) * UES + UES - 1, core_cycle - start);
+    endtask
+
+    task automatic run_weak_count();
+        power_on();
+        first_access_checks(KIND_CORE);
+        first_access_checks(KIND_RING);
+        first_access_checks(KIND_BOTH);
+        weak_saturation();
     endtask
