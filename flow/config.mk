@@ -63,9 +63,29 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FOC_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FOC_FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
+
+# SPARE CELLS
+# Modules for metal-only ECOs, created after global placement (flow/scripts/spare_cells.tcl). A
+# module's centre is within FOC_SPARE_GRID_REACH um of every point of its area, which leaves 5 um
+# of the 25 um reach for the spread of its cells. Logic spares are R with a quarter in SLVT,
+# buffers and delay cells L and R, the clock buffer the tree's leaf buffer.
+export FOC_SPARE_PREFIX = spare_
+export FOC_SPARE_GRID_REACH = 20
+export FOC_SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export FOC_SPARE_FLOP_SHIFT = 4
+export FOC_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export FOC_SPARE_TIE_FANOUT = 16
+export FOC_SPARE_MODULE = SDFHx1_ASAP7_75t_L:4 \
+	NAND2x1_ASAP7_75t_R:6 NAND2x1_ASAP7_75t_SL:2 NOR2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_SL:2 \
+	XOR2x1_ASAP7_75t_R:3 XOR2x1_ASAP7_75t_SL:1 INVx1_ASAP7_75t_R:6 INVx1_ASAP7_75t_SL:2 \
+	AOI22x1_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_SL:1 OAI22x1_ASAP7_75t_R:3 OAI22x1_ASAP7_75t_SL:1 \
+	AO22x1_ASAP7_75t_R:3 AO22x1_ASAP7_75t_SL:1 \
+	BUFx2_ASAP7_75t_L:1 BUFx2_ASAP7_75t_R:1 BUFx4_ASAP7_75t_L:1 BUFx4_ASAP7_75t_R:1 \
+	HB1xp67_ASAP7_75t_L:1 HB1xp67_ASAP7_75t_R:1 HB2xp67_ASAP7_75t_L:1 HB2xp67_ASAP7_75t_R:1 \
+	BUFx4_ASAP7_75t_SL:1
 
 # CLOCK TREE AND REPAIR
 # LVT clock buffers (the plan's estimate: about 300 ps of insertion against 385 ps in RVT).

@@ -50,9 +50,11 @@ proc clock_source {net} {
 
 set flops(core_clk) {}
 set flops(ring_clk) {}
+# Spare flops stay off the chains: their clock, SI and SE are tied until an ECO uses them.
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]
-    if {$scan_input eq "NULL" || ![[$inst getMaster] isSequential]} {
+    if {$scan_input eq "NULL" || ![[$inst getMaster] isSequential]
+            || [string match "$::env(FOC_SPARE_PREFIX)*" [$inst getName]]} {
         continue
     }
     lassign [clock_source [[$inst findITerm CLK] getNet]] clock branch
