@@ -72,11 +72,16 @@ export POST_DETAIL_PLACE_TCL = $(FOC_FLOW_DIR)/post_detail_place.tcl
 # module's centre is within FOC_SPARE_GRID_REACH um of every point of its area, which leaves 5 um
 # of the 25 um reach for the spread of its cells. Logic spares are R with a quarter in SLVT,
 # buffers and delay cells L and R, the clock buffer the tree's leaf buffer.
+# The place stage clears the floorplan's and the platform's settings, so the macro halo and the
+# tie cell's pin are given again here.
 export FOC_SPARE_PREFIX = spare_
 export FOC_SPARE_GRID_REACH = 20
+export FOC_SPARE_MACRO_HALO = 2
 export FOC_SPARE_FLOP = SDFHx1_ASAP7_75t_L
 export FOC_SPARE_FLOP_SHIFT = 4
+export FOC_SPARE_FLOP_LEAF = 6
 export FOC_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export FOC_SPARE_TIE_PORT = L
 export FOC_SPARE_TIE_FANOUT = 16
 export FOC_SPARE_MODULE = SDFHx1_ASAP7_75t_L:4 \
 	NAND2x1_ASAP7_75t_R:6 NAND2x1_ASAP7_75t_SL:2 NOR2x1_ASAP7_75t_R:6 NOR2x1_ASAP7_75t_SL:2 \

@@ -11,7 +11,7 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set prefix $::env(FOC_SPARE_PREFIX)
 set reach $::env(FOC_SPARE_GRID_REACH)
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set halo $::env(FOC_SPARE_MACRO_HALO)
 
 proc spare_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -130,7 +130,7 @@ foreach item $::env(FOC_SPARE_MODULE) {
     lappend module [list $master $count]
 }
 set tie_master [$db findMaster $::env(FOC_SPARE_TIE)]
-set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
+set tie_port $::env(FOC_SPARE_TIE_PORT)
 set tie_fanout $::env(FOC_SPARE_TIE_FANOUT)
 
 # Design flops after global placement, for the spare flops' place next to a clock leaf.
@@ -164,8 +164,10 @@ proc spare_place {inst x y} {
 # MODULES
 # Gates are laid in rows of about 8 um around the centre, for the detailed placer to legalize.
 # A module's flops stand at the design flop nearest its centre when that is within
-# FOC_SPARE_FLOP_SHIFT um, so that they sit among the leaves of a clock gate.
+# FOC_SPARE_FLOP_SHIFT um, so that they sit among the leaves of a clock gate. Farther from every
+# design flop, they move towards the nearest one until they are FOC_SPARE_FLOP_LEAF um from it.
 set flop_shift $::env(FOC_SPARE_FLOP_SHIFT)
+set flop_leaf $::env(FOC_SPARE_FLOP_LEAF)
 set count 0
 set created 0
 set ::spare_kept {}
@@ -174,11 +176,14 @@ foreach centre $centres {
     set tag [format "%s%02d" $prefix $count]
     incr count
     lassign [spare_nearest $design_flops $cx $cy] flop_point flop_distance
+    set fx $cx
+    set fy $cy
     if {$flop_point ne "" && $flop_distance <= $flop_shift} {
         lassign $flop_point fx fy
-    } else {
-        set fx $cx
-        set fy $cy
+    } elseif {$flop_point ne "" && $flop_distance > $flop_leaf} {
+        set step [expr {($flop_distance - $flop_leaf) / $flop_distance}]
+        set fx [expr {$cx + $step * ([lindex $flop_point 0] - $cx)}]
+        set fy [expr {$cy + $step * ([lindex $flop_point 1] - $cy)}]
     }
 
     set kept {}
