@@ -94,6 +94,7 @@ signoff-checks:
 		OWN_GDS=$(SIGNOFF_STAGE).gds || status=1; \
 	$(MAKE) floorplan-check FLOORPLAN_CHAINS_ODB=$(SIGNOFF_STAGE).odb \
 		FLOORPLAN_CHAINS_REPORT=$(SIGNOFF_REPORTS)/scan_chains.rpt || status=1; \
+	$(MAKE) spare-check-broken SPARE_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) reset-x-netlist NETLIST=$(SIGNOFF_STAGE).v || status=1; \
@@ -128,7 +129,7 @@ CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
 CI_FLOW := synth floorplan global-place
-CI_CHECKS := flow-check-func flow-check-shift floorplan-check
+CI_CHECKS := flow-check-func flow-check-shift floorplan-check spare-check-broken
 CI_LANE = $(MAKE) --no-print-directory ci-lane
 
 .PHONY: ci-lane ci-bench ci-mutants ci-coverage

@@ -51,3 +51,30 @@ cell-check:
 	openroad -python -no_init -no_splash -exit $(OWN_ROOT)/scripts/cell_check.py $(OWN_ODB) \
 		--slvt-max $(OWN_SLVT_MAX) > $(OWN_REPORTS)/cells.rpt 2>&1; \
 		$(call own_show,$(OWN_REPORTS)/cells.rpt)
+
+# SPARE CHECK ON A BROKEN COPY
+# Passes only when the floorplan check fails on a copy of the placed database that lacks one
+# spare module, its cells and its tie nets.
+SPARE_ODB ?= $(or $(FLOW_CHECK_ODB),$(OWN_RESULTS)/3_3_place_gp.odb)
+SPARE_FLOORPLAN ?= $(dir $(SPARE_ODB))2_floorplan.odb
+# Without spare_51, 182 registers of release 1.2's placement with spares also fall out of reach.
+SPARE_DROP ?= spare_51
+SPARE_BROKEN ?= $(OWN_ROOT)/build/spare_broken
+SPARE_COPY = $(SPARE_BROKEN)/$(notdir $(SPARE_ODB))
+
+.PHONY: spare-check-broken
+
+spare-check-broken:
+	mkdir -p $(SPARE_BROKEN)
+	cd $(OWN_ROOT) && openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(SPARE_ODB) \
+		--drop-module $(SPARE_DROP) --write $(SPARE_COPY) > $(SPARE_BROKEN)/copy.log 2>&1; \
+		status=$$?; grep -E '^(INFO|FAIL)' $(SPARE_BROKEN)/copy.log; exit $$status
+	cd $(OWN_ROOT) && openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(SPARE_COPY) \
+		--floorplan $(SPARE_FLOORPLAN) > $(SPARE_BROKEN)/check.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|INFO) .*spare' $(SPARE_BROKEN)/check.log; \
+		if [ $$status -ne 0 ] && grep -q '^FAIL spare cells by master' $(SPARE_BROKEN)/check.log \
+			&& grep -Eq '^FAIL [0-9]+ spare modules' $(SPARE_BROKEN)/check.log; then \
+			echo "spare-check-broken: the check fails without $(SPARE_DROP), as it must"; \
+		else \
+			echo "spare-check-broken: the check did not fail without $(SPARE_DROP)"; exit 1; \
+		fi

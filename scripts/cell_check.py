@@ -7,6 +7,7 @@ import odb
 
 SLVT_MAX_PCT = 32.0
 HALO = 2.0
+SPARE_PREFIX = "spare_"
 EXCLUDED_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "BLOCK"}
 
 
@@ -33,6 +34,7 @@ def main():
     parser.add_argument("odb", help="final database, e.g. 6_final.odb")
     parser.add_argument("--slvt-max", type=float, default=SLVT_MAX_PCT, help="SLVT share limit, percent of cells")
     parser.add_argument("--halo", type=float, default=HALO, help="macro halo in um")
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX, help="name prefix of the spare cells")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.odb):
         print(f"FAIL no file {arguments.odb}")
@@ -55,6 +57,7 @@ def main():
     cell_area = 0.0
     slvt = 0
     slvt_area = 0.0
+    spares = collections.Counter()
     macros = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -70,9 +73,15 @@ def main():
             continue
         area = master.getWidth() * master.getHeight() / unit ** 2
         cell_area += area
-        if master.getName().endswith("_SL"):
+        slvt_cell = master.getName().endswith("_SL")
+        if slvt_cell:
             slvt += 1
             slvt_area += area
+        if inst.getName().startswith(arguments.spare_prefix):
+            spares["cells"] += 1
+            spares["area"] += area
+            spares["slvt"] += slvt_cell
+            spares["slvt_area"] += area * slvt_cell
     cells = sum(count for kind, count in counts.items()
                 if kind not in EXCLUDED_TYPES and not kind.startswith("ENDCAP"))
     print("INFO instances by class: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
@@ -85,16 +94,27 @@ def main():
     # figure over the whole core is given beside it. No limit applies after placement.
     blocked = union_area(macros)
     placeable = core_area - blocked
+    design_area = cell_area - spares["area"]
     print(f"INFO {cells} standard cells, {cell_area:.1f} um2, taps and fill left out")
+    print(f"INFO spare cells ({arguments.spare_prefix}*) {spares['cells']}, {spares['area']:.1f} um2, "
+          f"{100 * spares['area'] / cell_area:.2f}% of the cell area, {spares['slvt']} in SLVT")
     print(f"INFO core {core_area:.1f} um2, {len(macros)} macros with {arguments.halo} um halos {blocked:.1f} um2")
-    print(f"INFO utilization {100 * cell_area / placeable:.1f}% of the core less macros and halos (held figure)")
-    print(f"INFO utilization {100 * cell_area / core_area:.1f}% of the whole core")
+    print(f"INFO utilization {100 * cell_area / placeable:.1f}% of the core less macros and halos (held figure), "
+          f"{100 * design_area / placeable:.1f}% without spares")
+    print(f"INFO utilization {100 * cell_area / core_area:.1f}% of the whole core, "
+          f"{100 * design_area / core_area:.1f}% without spares")
 
     # SLVT SHARE
+    # The limit holds on every cell, spares included.
     share = 100 * slvt / cells
     passed = share <= arguments.slvt_max
     print(f"{'PASS' if passed else 'FAIL'} SLVT share {share:.1f}% ({slvt} of {cells} cells, "
           f"{100 * slvt_area / cell_area:.1f}% of their area) limit {arguments.slvt_max:g}%")
+    design_cells = cells - spares["cells"]
+    if design_cells:
+        print(f"INFO SLVT share without spares {100 * (slvt - spares['slvt']) / design_cells:.1f}% "
+              f"({slvt - spares['slvt']} of {design_cells} cells, "
+              f"{100 * (slvt_area - spares['slvt_area']) / design_area:.1f}% of their area)")
     return 0 if passed else 1
 
 

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import fnmatch
 import os
 import re
@@ -46,6 +47,35 @@ REPORTS = "build/flow/reports/asap7/foc/base"
 # On the tree of release 1.0 the leaf order put 10,929 of 11,471 shift paths (95%) on a shared
 # leaf driver, against 68% for the order by location. The bar leaves room for a changed tree.
 SHARED_LEAF = 90.0
+
+# Spare modules as specified, each with its own tie cells (seven for the gates' 105 inputs, one
+# for the flops' 16).
+SPARE_PREFIX = "spare_"
+SPARE_MODULES = 53
+SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
+SPARE_TIE = "TIELOx1_ASAP7_75t_L"
+SPARE_TIE_PIN = "L"
+SPARE_TIES = 8
+SPARE_TIE_FANOUT = 16
+SPARE_MIX = {
+    SPARE_FLOP: 4,
+    "NAND2x1_ASAP7_75t_R": 6, "NAND2x1_ASAP7_75t_SL": 2,
+    "NOR2x1_ASAP7_75t_R": 6, "NOR2x1_ASAP7_75t_SL": 2,
+    "XOR2x1_ASAP7_75t_R": 3, "XOR2x1_ASAP7_75t_SL": 1,
+    "INVx1_ASAP7_75t_R": 6, "INVx1_ASAP7_75t_SL": 2,
+    "AOI22x1_ASAP7_75t_R": 3, "AOI22x1_ASAP7_75t_SL": 1,
+    "OAI22x1_ASAP7_75t_R": 3, "OAI22x1_ASAP7_75t_SL": 1,
+    "AO22x1_ASAP7_75t_R": 3, "AO22x1_ASAP7_75t_SL": 1,
+    "BUFx2_ASAP7_75t_L": 1, "BUFx2_ASAP7_75t_R": 1, "BUFx4_ASAP7_75t_L": 1, "BUFx4_ASAP7_75t_R": 1,
+    "HB1xp67_ASAP7_75t_L": 1, "HB1xp67_ASAP7_75t_R": 1, "HB2xp67_ASAP7_75t_L": 1, "HB2xp67_ASAP7_75t_R": 1,
+    "BUFx4_ASAP7_75t_SL": 1,
+}
+SPARE_LOGIC = ("NAND2", "NOR2", "XOR2", "INV", "AOI22", "OAI22", "AO22")
+SPARE_REACH = 25.0
+SPARE_REACH_FLOPS = 4
+SPARE_REACH_GATES = 40
+SPARE_LEAF_REACH = 10.0
+CLOCK_PORTS = ["core_clk", "ring_clk"]
 
 results = []
 
@@ -149,7 +179,228 @@ def leaf_driver(flop):
     return driver.getInst().getName() if driver else "port"
 
 
-def check_chains(path, report_path):
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
+def make_setting(path, name):
+    value = None
+    for line in open(path).read().replace("\\\n", " ").splitlines():
+        match = re.match(rf"\s*(?:export\s+)?{name}\s*[:?]?=(.*)", line)
+        if match:
+            value = match[1].split("#")[0].strip()
+    return value
+
+
+def check_spare_settings(path):
+    name = f"spare settings of {os.path.basename(path)} as specified"
+    if not os.path.exists(path):
+        check(name, False, f"no {path}")
+        return
+    wanted = {"FOC_SPARE_PREFIX": SPARE_PREFIX, "FOC_SPARE_FLOP": SPARE_FLOP, "FOC_SPARE_TIE": SPARE_TIE,
+              "FOC_SPARE_TIE_FANOUT": str(SPARE_TIE_FANOUT)}
+    wrong = [f"{setting} {make_setting(path, setting)}" for setting, value in wanted.items()
+             if make_setting(path, setting) != value]
+    mix = collections.Counter()
+    for item in (make_setting(path, "FOC_SPARE_MODULE") or "").split():
+        master, _, count = item.partition(":")
+        if count.isdigit():
+            mix[master] += int(count)
+        else:
+            wrong.append(f"FOC_SPARE_MODULE item {item} unparsed")
+    wrong += [f"FOC_SPARE_MODULE {master} {mix[master]} against {SPARE_MIX.get(master, 0)}"
+              for master in sorted(set(mix) | set(SPARE_MIX)) if mix[master] != SPARE_MIX.get(master, 0)]
+    check(name, not wrong, "; ".join(wrong[:6]) if wrong
+          else f"prefix {SPARE_PREFIX}, {sum(mix.values())} cells of {len(mix)} masters and their tie cells per module")
+
+
+def clock_nets(block):
+    # Nets from the clock ports down through clock buffers, inverters and clock gates.
+    found, nets = set(), [block.findBTerm(name).getNet() for name in CLOCK_PORTS if block.findBTerm(name)]
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in found:
+            continue
+        found.add(net.getId())
+        for term in net.getITerms():
+            if term.getMTerm().getIoType() != "INPUT":
+                continue
+            master = term.getInst().getMaster().getName()
+            if master.startswith("ICG") and term.getMTerm().getName() == "CLK":
+                nets.append(term.getInst().findITerm("GCLK").getNet())
+            elif re.match(r"(BUF|HB|INV|CKINV|CLKBUF)", master):
+                nets += [out.getNet() for out in term.getInst().getITerms() if out.isOutputSignal()]
+    return found
+
+
+def buckets(points, size):
+    grid = {}
+    for point in points:
+        grid.setdefault((int(point[0] // size), int(point[1] // size)), []).append(point)
+    return grid
+
+
+def near(grid, size, x, y, reach):
+    column, row = int(x // size), int(y // size)
+    return [point for dx in (-1, 0, 1) for dy in (-1, 0, 1) for point in grid.get((column + dx, row + dy), ())
+            if (point[0] - x) ** 2 + (point[1] - y) ** 2 <= reach * reach]
+
+
+def check_spares(block, where=""):
+    unit = block.getDbUnitsPerMicron()
+
+    def centre(shape):
+        return ((shape.xMin() + shape.xMax()) / 2 / unit, (shape.yMin() + shape.yMax()) / 2 / unit)
+
+    spares = [inst for inst in block.getInsts() if is_spare(inst)]
+    none = f"no cell named {SPARE_PREFIX}*"
+    modules = collections.defaultdict(list)
+    for inst in spares:
+        match = re.match(rf"({SPARE_PREFIX}\d+)_", inst.getName())
+        modules[match[1] if match else inst.getName()].append(inst)
+    flops, ties, gates = [], [], []
+    for inst in spares:
+        if inst.getMaster().isSequential() and inst.findITerm("CLK") is not None:
+            flops.append(inst)
+        elif inst.getMaster().getName() == SPARE_TIE:
+            ties.append(inst)
+        else:
+            gates.append(inst)
+
+    # COUNTS
+    content = collections.Counter(SPARE_MIX)
+    content[SPARE_TIE] = SPARE_TIES
+    expected = {master: SPARE_MODULES * count for master, count in content.items()}
+    counts = collections.Counter(inst.getMaster().getName() for inst in spares)
+    wrong = [f"{master} {counts[master]} of {expected.get(master, 0)}"
+             for master in sorted(set(counts) | set(expected)) if counts[master] != expected.get(master, 0)]
+    check(f"spare cells by master{where}", not wrong,
+          f"{len(spares)} of {sum(expected.values())} cells, " + ", ".join(wrong[:4]) if wrong
+          else f"{len(spares)} cells, {SPARE_MODULES} modules times the specified mix")
+    names = {f"{SPARE_PREFIX}{index:02d}" for index in range(SPARE_MODULES)}
+    missing = sorted(names - set(modules))
+    extra = sorted(set(modules) - names)
+    odd = sorted(name for name in set(modules) & names
+                 if collections.Counter(inst.getMaster().getName() for inst in modules[name]) != content)
+    problems = [f"{label} {', '.join(items[:4])}" for label, items in
+                (("missing", missing), ("unexpected", extra), ("other content", odd)) if items]
+    check(f"{SPARE_MODULES} spare modules of {sum(content.values())} cells{where}", not problems,
+          f"{len(modules)} modules" + (", " + "; ".join(problems) if problems else ""))
+
+    # TIES AND OPEN OUTPUTS
+    tie_nets, bad_ties = {}, []
+    for tie in ties:
+        term = tie.findITerm(SPARE_TIE_PIN)
+        net = term.getNet() if term else None
+        loads = [load for load in net.getITerms() if load.getId() != term.getId()] if net else []
+        if (net is None or net.getName() != tie.getName() or net.getBTerms() or len(loads) > SPARE_TIE_FANOUT
+                or any(not load.isInputSignal() or not is_spare(load.getInst()) for load in loads)):
+            bad_ties.append(tie.getName())
+        else:
+            tie_nets[net.getName()] = net
+    check(f"every spare tie net driven by its tie cell, at most {SPARE_TIE_FANOUT} spare inputs{where}",
+          ties and not bad_ties, ", ".join(bad_ties[:5]) if bad_ties else f"{len(tie_nets)} tie nets" if ties else none)
+
+    def untied(inst, kind):
+        module = re.match(rf"({SPARE_PREFIX}\d+)_", inst.getName())
+        pattern = rf"{module[1] if module else None}_{kind}\d+"
+        inputs = [term for term in inst.getITerms()
+                  if term.getSigType() not in ("POWER", "GROUND") and term.getMTerm().getIoType() == "INPUT"]
+        faults = [term.getMTerm().getName() for term in inputs if term.getNet() is None
+                  or term.getNet().getName() not in tie_nets or not re.fullmatch(pattern, term.getNet().getName())]
+        faults += [f"{term.getMTerm().getName()} driving" for term in inst.getITerms()
+                   if term.isOutputSignal() and term.getNet() is not None]
+        return inputs, faults
+
+    wrong = []
+    for inst in flops:
+        inputs, faults = untied(inst, "flop_tie")
+        if sorted(term.getMTerm().getName() for term in inputs) != ["CLK", "D", "SE", "SI"] or faults:
+            wrong.append(f"{inst.getName()} ({', '.join(faults) or 'pins'})")
+    check(f"every spare flop's CLK, SE, SI and D on its module's flop tie net, QN open{where}",
+          flops and not wrong, ", ".join(wrong[:5]) if wrong else f"{len(flops)} spare flops" if flops else none)
+    wrong = []
+    for inst in gates:
+        inputs, faults = untied(inst, "tie")
+        if not inputs or faults:
+            wrong.append(f"{inst.getName()} ({', '.join(faults) or 'no inputs'})")
+    check(f"every spare gate's inputs on its module's tie nets, outputs open{where}",
+          gates and not wrong, ", ".join(wrong[:5]) if wrong else f"{len(gates)} spare gates" if gates else none)
+
+    # DONT_TOUCH
+    # The tree builder stops at a dont_touch flop, so the flops and their tie stay free.
+    kept, free = list(gates), list(flops)
+    for tie in ties:
+        items = [tie] + [net for net in [block.findNet(tie.getName())] if net is not None]
+        (free if "_flop_tie" in tie.getName() else kept).extend(items)
+    wrong = [item.getName() for item in kept if not item.isDoNotTouch()] + \
+        [f"{item.getName()} dont_touch" for item in free if item.isDoNotTouch()]
+    check(f"spare gates, gate tie cells and their nets dont_touch, spare flops and flop ties not{where}",
+          spares and not wrong, ", ".join(wrong[:5]) if wrong else f"{len(kept)} kept, {len(free)} free" if spares else none)
+
+    # CLOCK NETS
+    clocks = clock_nets(block)
+    clocked = [inst.getName() for inst in spares
+               if any(term.getNet() is not None and term.getNet().getId() in clocks for term in inst.getITerms())]
+    check(f"no spare on a clock net{where}", spares and not clocked,
+          ", ".join(clocked[:5]) if clocked else f"{len(clocks)} nets from {' and '.join(CLOCK_PORTS)}" if spares else none)
+
+    # REACH
+    registers = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
+                 and inst.getMaster().isSequential() and not is_spare(inst)]
+    logic = [inst for inst in gates if re.match(r"[A-Z]+\d*", inst.getMaster().getName())[0] in SPARE_LOGIC]
+    flop_grid = buckets([centre(inst.getBBox()) for inst in flops], SPARE_REACH)
+    logic_grid = buckets([centre(inst.getBBox()) for inst in logic], SPARE_REACH)
+    reach = []
+    for inst in registers:
+        x, y = centre(inst.getBBox())
+        reach.append((len(near(flop_grid, SPARE_REACH, x, y, SPARE_REACH)),
+                      len(near(logic_grid, SPARE_REACH, x, y, SPARE_REACH)), inst.getName()))
+    short = sum(1 for flop_count, gate_count, _ in reach
+                if flop_count < SPARE_REACH_FLOPS or gate_count < SPARE_REACH_GATES)
+    gating = sum(1 for inst in registers if inst.getMaster().getName().startswith("ICG"))
+    detail = f"{len(registers)} registers with {gating} clock gates" + (f", {short} short" if short else "")
+    if reach:
+        fewest_flops = min(reach)
+        fewest_gates = min(reach, key=lambda item: (item[1], item[0]))
+        detail += (f", centre to centre, fewest {fewest_flops[0]} spare flops"
+                   f" at {fewest_flops[2]}, fewest {fewest_gates[1]} spare gates at {fewest_gates[2]}")
+    check(f"every register within {SPARE_REACH:g} um of {SPARE_REACH_FLOPS} spare flops and "
+          f"{SPARE_REACH_GATES} spare gates{where}", reach and not short, detail)
+
+    # CLOCK LEAVES
+    # Measured from a spare flop's CLK pin to the nearest CLK pin of a design flop. Before the
+    # tree the design flops hang on the port nets and the clock gates, so no leaf exists yet.
+    sinks = [(inst, inst.findITerm("CLK")) for inst in registers if not inst.getMaster().getName().startswith("ICG")]
+    sinks = [(inst, term) for inst, term in sinks if term is not None and term.getNet() is not None]
+    on_port = sum(1 for _, term in sinks if term.getNet().getBTerms())
+    pins = {centre(term.getBBox()): term for _, term in sinks}
+    pin_grid = buckets(list(pins), SPARE_LEAF_REACH)
+    worst, beyond = (None, 0.0, None), 0
+    for inst in flops if pins else []:
+        x, y = centre(inst.findITerm("CLK").getBBox())
+        found = near(pin_grid, SPARE_LEAF_REACH, x, y, SPARE_LEAF_REACH) or list(pins)
+        point = min(found, key=lambda point: (point[0] - x) ** 2 + (point[1] - y) ** 2)
+        distance = ((point[0] - x) ** 2 + (point[1] - y) ** 2) ** 0.5
+        beyond += distance > SPARE_LEAF_REACH
+        if worst[0] is None or distance > worst[1]:
+            worst = (inst.getName(), distance, pins[point])
+    name = f"every spare flop within {SPARE_LEAF_REACH:g} um of a clock leaf net{where}"
+    figure = "no design flop CLK pin" if flops else "no spare flop"
+    if worst[0] is not None:
+        leaf = worst[2].getNet()
+        driver = leaf.getFirstOutput()
+        figure = (f"{beyond} of {len(flops)} spare flops beyond, "
+                  f"farthest {worst[0]} {worst[1]:.1f} um from {worst[2].getInst().getName()}/CLK on "
+                  f"{leaf.getName()} (driver {driver.getInst().getName() if driver else 'port'}), CLK pin to CLK pin")
+    if not sinks or on_port:
+        print(f"INFO {name}: not judged, no clock tree yet ({on_port} of {len(sinks)} design flops' CLK pins "
+              f"on a clock port's net, so the leaf nets are not known); now {figure}")
+    else:
+        check(name, worst[0] is not None and worst[1] <= SPARE_LEAF_REACH, figure)
+
+
+def check_chains(path, report_path, placed):
     missing = [name for name in (path, report_path) if not os.path.exists(name)]
     check("chain database and report present", not missing, ", ".join(missing))
     if missing:
@@ -204,7 +455,7 @@ def check_chains(path, report_path):
     # COVERAGE
     chained = [flop.getName() for _, flops, _ in chains for flop in flops]
     scan = {inst.getName() for inst in block.getInsts()
-            if inst.getMaster().isSequential() and inst.getMaster().getName().startswith("SDF")}
+            if inst.getMaster().isSequential() and inst.getMaster().getName().startswith("SDF") and not is_spare(inst)}
     twice = len(chained) - len(set(chained))
     left = sorted(scan - set(chained))
     check("every scan flop on exactly one chain", not twice and not left,
@@ -216,6 +467,31 @@ def check_chains(path, report_path):
     check(f"at least {SHARED_LEAF:.0f}% of shift paths on a shared leaf driver", share >= SHARED_LEAF,
           f"{shared} of {pairs}, {share:.1f}%")
 
+    # SPARES
+    spare_chained = [name for name in chained if name.startswith(SPARE_PREFIX)]
+    check("no spare flop on a scan chain", not spare_chained,
+          ", ".join(spare_chained[:5]) if spare_chained else f"{len(chained)} chained flops")
+    if os.path.realpath(path) != os.path.realpath(placed):
+        check_spares(block, f" in {os.path.basename(path)}")
+
+
+def write_without(path, module, copy):
+    # A dont_touch cell or net can be neither disconnected nor destroyed, so the flag is cleared first.
+    database, block = load(path)
+    stem = f"{module}_"
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith(stem)]
+    nets = [net for net in block.getNets() if net.getName().startswith(stem)]
+    for item in nets + cells:
+        item.setDoNotTouch(False)
+    for inst in cells:
+        odb.dbInst.destroy(inst)
+    for net in nets:
+        odb.dbNet.destroy(net)
+    os.makedirs(os.path.dirname(os.path.abspath(copy)), exist_ok=True)
+    odb.write_db(database, copy)
+    print(f"{'INFO' if cells else 'FAIL'} {copy} written without {module}: {len(cells)} cells and {len(nets)} nets left out")
+    return 0 if cells else 1
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -225,9 +501,15 @@ def main():
     parser.add_argument("--flow-dir", default="flow", help="folder of the flow hooks")
     parser.add_argument("--chains", help="database with stitched chains, e.g. 7_eco.odb")
     parser.add_argument("--chains-report", help=f"chain report (default: {REPORTS}/scan_chains.rpt)")
+    parser.add_argument("--drop-module", help="spare module to leave out of a copy, e.g. spare_07")
+    parser.add_argument("--write", help="copy of the database without --drop-module, written instead of checking")
     arguments = parser.parse_args()
     if arguments.chains_report and not arguments.chains:
         parser.error("--chains-report needs --chains")
+    if bool(arguments.drop_module) != bool(arguments.write):
+        parser.error("--drop-module and --write go together")
+    if arguments.write:
+        return write_without(arguments.odb, arguments.drop_module, arguments.write)
     floorplan_path = arguments.floorplan or os.path.join(os.path.dirname(arguments.odb), "2_floorplan.odb")
 
     database, block = load(arguments.odb)
@@ -433,13 +715,15 @@ def main():
             net = inputs[0].getNet()
         return net
 
-    plain, scan, off_enable, kept = [], 0, [], 0
+    plain, scan, off_enable, kept, spare_flops = [], 0, [], 0, 0
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
         if master.getType() != "CORE" or not master.isSequential() or name.startswith("ICG"):
             continue
-        if name.startswith("DFFASRHQN"):
+        if is_spare(inst):
+            spare_flops += 1
+        elif name.startswith("DFFASRHQN"):
             kept += 1
         elif name.startswith("SDF"):
             scan += 1
@@ -449,8 +733,13 @@ def main():
         else:
             plain.append(f"{inst.getName()} ({name})")
     check("every functional flop a scan flop", not plain and scan > 0,
-          ", ".join(plain[:5]) if plain else f"{scan} scan flops, {kept} reset synchronizer flops kept")
+          ", ".join(plain[:5]) if plain
+          else f"{scan} scan flops, {kept} reset synchronizer flops kept, {spare_flops} spare flops left out")
     check("every scan flop's SE on scan_en", not off_enable, ", ".join(off_enable[:5]))
+
+    # SPARE CELLS
+    check_spare_settings(arguments.config)
+    check_spares(block)
 
     # SCAN ORDER IN THE FLOW
     def first_line(name, pattern):
@@ -514,7 +803,8 @@ def main():
 
     # CHAINS
     if arguments.chains:
-        check_chains(arguments.chains, arguments.chains_report or os.path.join(REPORTS, "scan_chains.rpt"))
+        check_chains(arguments.chains, arguments.chains_report or os.path.join(REPORTS, "scan_chains.rpt"),
+                     arguments.odb)
 
     failed = results.count(False)
     print(f"floorplan: {len(results) - failed} passed, {failed} failed")

@@ -12,6 +12,12 @@ proc is_hold {inst} {
   string match hold* [$inst getName]
 }
 
+# Spare buffers and delay cells keep their own names, so they never count as hold cells.
+set spare_prefix spare_
+if { [info exists ::env(FOC_SPARE_PREFIX)] && $::env(FOC_SPARE_PREFIX) ne "" } {
+  set spare_prefix $::env(FOC_SPARE_PREFIX)
+}
+
 # Pins at the end of the hold chain that starts at inst.
 proc chain_ends {inst} {
   set ends {}
@@ -82,9 +88,13 @@ proc kind {iterm source} {
 }
 
 set total 0
+set spares 0
 array set count {scan_same_leaf 0 scan_cross_leaf 0 macro 0 register 0 logic 0 mixed 0}
 array set masters {}
 foreach inst [$block getInsts] {
+  if { [string match ${spare_prefix}* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+    incr spares
+  }
   if { ![is_hold $inst] } {
     continue
   }
@@ -99,6 +109,7 @@ foreach inst [$block getInsts] {
     incr count(mixed)
   }
 }
+puts "spare buffers and delay cells $spares (${spare_prefix}*), not counted"
 if { $total == 0 } {
   puts "FAIL no hold buffer (instances named hold*) in $::env(HOLD_ODB)"
   exit 1

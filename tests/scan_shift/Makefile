@@ -14,8 +14,11 @@ MODELS  := $(BUILD)/gates.v scan_cells.sv $(ROOT)/tb/models/*.sv
 
 LENGTHS = $(shell awk '$$1 ~ /^[0-9]+$$/ {printf "+length%d=%d ", $$1, $$2}' $(CHAINS))
 
-# Cutting one SI in a copy of the netlist must make the run fail.
+# Cutting one SI in a copy of the netlist must make the run fail. Spare flops are skipped, because
+# their SI is tied and a cut there changes nothing. An instance's name stands on the line of its
+# master, ahead of its pins.
 CUT ?= 5000
+SPARE_PREFIX ?= spare_
 
 .PHONY: run broken
 
@@ -29,7 +32,8 @@ run: $(BUILD)/gates.v
 	grep -q "scan_shift: PASS" $(BUILD)/sim.log
 
 broken: $(BUILD)/gates.v
-	awk '/\.SI\(/ && ++count == $(CUT) {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")} {print}' \
+	awk '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ {cell = $$2} \
+		/\.SI\(/ && cell !~ /^\\?$(SPARE_PREFIX)/ && ++count == $(CUT) {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)")} {print}' \
 		$(NETLIST) > $(BUILD)/broken.v
 	iverilog -g2012 -o $(BUILD)/broken -s scan_shift_tb $(MODELS) $(BUILD)/broken.v scan_shift_tb.sv
 	vvp -n $(BUILD)/broken $(LENGTHS) | tee $(BUILD)/broken.log
