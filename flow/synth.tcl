@@ -2,7 +2,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+# Flops stay out of the memory read ports (-nordff). memory_dff moved the address registers of the
+# CORDIC arctangent tables and of some queues into their read ports, and memory_map then built
+# read data registers in their place, which match no RTL register and had generated names.
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -nordff \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
 # COARSE SYNTHESIS
@@ -20,7 +23,20 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # FINE SYNTHESIS
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# The fine steps of synth, written out for the pass after the gate mapping. The mapped adders
+# show a constant D input on some flops without reset, and opt_dff replaced each of them by that
+# constant. Where the constant is 1 (coef_gen's subcarrier_range[1:0]), the comparison with the
+# RTL failed; flops loading 0 that were kept were left undecided. The flops therefore start at 0
+# in that pass, so that only those loading 0 go, and the later passes keep the rest (-keepdc).
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setundef -zero -init t:\$_*DFF*
+opt -fast
+setattr -unset init
+hierarchy -check -top $::env(DESIGN_NAME)
+check
 chformal -remove
 delete t:\$print
 
@@ -29,14 +45,14 @@ delete t:\$print
 # keeps the RTL's register names for equivalence and for the SDC's exceptions.
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # MAPPING
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)
 }
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 log_cmd abc {*}$abc_args
 splitnets

@@ -62,11 +62,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through two-flop synchronizers in its own domain and in the other one"
 
-# REGISTERS THAT SYNTHESIS RENAMED
-[[retimed]]
-registers = ["u_estimator.u_slot_update.u_cordic.z*", "u_coef_gen.coef_wr_data*"]
-reason = "synthesis rebuilt the vectoring CORDIC's angle register and two bits of the coefficient write data as flops with generated names (18 of them), so the comparison with the RTL rests on the random runs there"
-
 # SCAN PORTS IN THE FUNC MODE
 # The chains are idle in the func mode. Their ports get a zero budget against the mean clock
 # arrival (10 ps for the outputs), so that the layout flow, which leaves scan enable free, times
