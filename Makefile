@@ -111,6 +111,7 @@ signoff-reports:
 -include flow/views.mk
 -include flow/reports.mk
 -include flow/eco.mk
+-include flow/metal_eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow through global placement, with CI_CORES split between

@@ -4,10 +4,10 @@ In the routing session the held nets are special wires, and the detailed router 
 end-of-line nor corner spacing between a routed wire and a special one (r23b: 52 such markers
 in the spliced block, none in the session). This check reads the spliced DEF as the block is,
 runs the router's own rule check over the area of the routed nets, and drops the markers that
-release 1.1's database has at the same place. Every signal net that an added marker names is
+the start database has at the same place. Every signal net that an added marker names is
 listed for the next round.
 
-With --start, it checks release 1.1's database over the whole die and writes the markers that
+With --start, it checks the start database over the whole die and writes the markers that
 the rounds compare against.
 """
 import argparse
@@ -20,10 +20,10 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--threads", type=int, default=8)
-parser.add_argument("--start", help="release 1.1's database: check the whole die")
+parser.add_argument("--start", help="the database before the ECO: check the whole die")
 parser.add_argument("--def-in", help="a round's spliced block")
 parser.add_argument("--nets", help="every net routed so far: the check covers their wires")
-parser.add_argument("--baseline", help="the markers of release 1.1's database")
+parser.add_argument("--baseline", help="the markers of the start database")
 parser.add_argument("--report", required=True, help="the router's marker report")
 parser.add_argument("--named-out", help="signal nets that the added markers name")
 parser.add_argument("--margin", type=float, default=2.0, help="um around the routed wires")
@@ -94,7 +94,7 @@ found = markers(arguments.report)
 seconds = time.time() - started
 area = f"({box[0] / units:.1f}, {box[1] / units:.1f}) to ({box[2] / units:.1f}, {box[3] / units:.1f}) um"
 if arguments.start:
-    print(f"check: release 1.1's database, {len(found)} markers over the die {area} ({seconds:.0f} s)")
+    print(f"check: start database, {len(found)} markers over the die {area} ({seconds:.0f} s)")
     raise SystemExit(0)
 
 start = set(markers(arguments.baseline))
@@ -106,7 +106,7 @@ for kind, layer, place, sources in added:
         net = block.findNet(name) if owner == "net" else None
         if net is not None and not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
             named.add(name)
-print(f"check: {len(found)} markers over {area}, {len(found) - len(added)} of them in release 1.1's "
+print(f"check: {len(found)} markers over {area}, {len(found) - len(added)} of them in the start "
       f"database, {len(added)} added, naming {len(named)} signal nets ({seconds:.0f} s)")
 for kind, layer, place, sources in added:
     print(f"added: {kind} on {layer} at {place[0]:.3f} {place[1]:.3f} um: {' '.join(sources)}")

@@ -75,7 +75,7 @@ print(f"held nets: {len(held_shapes)}, {len(obstructions)} shapes, {len(spacers)
 
 # ROUTING
 # The global router finds the clock nets through the constraints, and keeps them on M4 to M7 as
-# the flow did; without them the clock leaves went down to M2 among the cones' nets.
+# the flow did; without them the clock leaves went down to M2 among the changed nets.
 for liberty in arguments.liberty:
     design.evalTclString(f"read_liberty {liberty}")
 design.evalTclString(f"read_sdc {arguments.sdc}")
