@@ -240,7 +240,43 @@ run r01). Throughput does not depend on ``ITERATIONS``.
 The planned size is therefore corrected to the measured one: about 90,000 placed standard cells
 before hold repair (84,168 synthesized and 91,412 placed, runs r01 and r06), against the original
 estimate of 50,000. No function was cut or padded to reach either figure. Hold buffers depend on
-the clock tree and the hold margin, so every run counts them apart from the rest.
+the clock tree and the hold margin, so every run counts them apart from the rest, and so it
+counts the 3,233 spare cells (Spare cells).
+
+Release 1.3 implements the folded RTL and the spare cells afresh from synthesis, so its cell
+area and workload power are bounded by release 1.1's (12,214 um2 and 77.19 mW, run r21) plus
+what each addition brings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cell area (um2)
+     - Workload power at TT (mW)
+   * - release 1.1, run r21
+     - 12,214
+     - 77.19
+   * - folded RTL, growth at synthesis
+     - +78.7
+     - +0.13
+   * - spare cells
+     - +353.1
+     - +0.007 (leakage)
+   * - sum
+     - 12,645.8
+     - 77.32
+   * - bound, with 2%
+     - 12,899
+     - 78.87
+
+The growth at synthesis is the chip area of the folded RTL less that of release 1.1's RTL with
+the same synthesis settings (26,346.2 against 26,267.5 um2). Its power is the standard cells'
+share of release 1.1's workload power (16.8 mW, the macros taking 60.4 mW) scaled by that area
+over release 1.1's synthesized cell area (10,457.5 um2). The spares' figures are those of the
+Spare cells section. The 2% is the tolerance that the recorded figures of a run are held to
+from one build to the next. A full resynthesis maps the whole design afresh, so release 1.2's
+ECO figures (12,267 um2, 77.26 mW) are not a bound here. The register-name change of synthesis
+took 39.1 um2 off the folded RTL's chip area (26,307.1 um2), which falls inside the tolerance.
 
 Pipeline and latency
 --------------------
@@ -464,8 +500,8 @@ A mode change is made with the block in reset.
 Scan
 ~~~~
 
-Every flop except those of the reset synchronizers is an ``SDFH`` scan flop with ``SE`` on
-``scan_en``. They form eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
+Every flop except those of the reset synchronizers and the spare flops is an ``SDFH`` scan flop
+with ``SE`` on ``scan_en``. They form eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
 the ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes the two clocks.
 
 - At detailed placement our own script stitches the chains by location. The ``core_clk`` flops
@@ -477,6 +513,10 @@ the ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain mixes the
   a flop's clock net. Each chain keeps its ports, its first and last flop and its set of flops,
   and with them its clock and length. No cell moves. Most shift paths then run between two flops
   on one leaf and see no tree skew. The order inside a chain is final only after this step.
+
+The spare flops (Spare cells) are on no chain. Their clock, ``SE`` and ``SI`` are tied until
+an ECO takes them into the logic, so the placement stitch and the order by leaf leave the
+``spare_`` prefix out, and the floorplan and scan check counts them apart from the chained flops.
 
 No lockup latch is placed. A ``core_clk`` chain passes only between leaves of the one balanced
 tree, whose clock gates are open in shift because their ``SE`` is ``scan_en``, and every shift
@@ -581,6 +621,117 @@ and M7 vertical straps; nothing above M7. The package lands on the M7 straps of 
 stay within 3% per rail (21 mV at 0.7 V), with 3 mW per ``fakeram_256x128`` and 1 mW for the
 ``fakeram7_128x64``.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a later functional fix of up to 4 flops and 40 gates in
+any unit can be built by changing only metal and via layers. The spares stand in modules on a
+grid over every standard-cell area, and each module holds a whole fix.
+
+A spare gate 40 um from the logic that it joins costs about 35 to 45 ps per leg at SS, against
+21 ps for a local leg, so a leg grows by 0.35 to 0.6 ps per um. A fix built inside one module
+adds two long legs to each path through it, into the module and back out. We allow 30 ps for
+the two at SS, 15 ps a leg, which at the higher rate sets the reach at 25 um. In release 1.2's
+endpoint table at SS (run r25, the ECO stage's own extraction), 13,151 of the 13,269 register
+data endpoints (99.1%) had at least 30 ps of setup slack. Of the other 118, 100 are in the
+estimator, 16 in the cancellation pipeline and one each in the register file and the
+coefficient generator; the worst reads +5.4 ps there and +7.3 ps in sign-off. A fix on those
+paths cannot be built from spares without a base-layer change. Every register must therefore have at least 4 spare flops and 40 spare
+logic gates within 25 um.
+
+.. list-table:: One module
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``SDFHx1`` L
+     - 4
+     - new flops, the design's own flop
+   * - ``NAND2x1``, ``NOR2x1``
+     - 8 each, 2 of them SL
+     - logic
+   * - ``INVx1``
+     - 8, 2 of them SL
+     - logic, the inverter of a mux
+   * - ``XOR2x1``, ``AOI22x1``, ``OAI22x1``
+     - 4 each, 1 of them SL
+     - logic
+   * - ``AO22x1``
+     - 4, 1 of them SL
+     - a 2:1 mux with an ``INVx1`` (the 7.5-track libraries have no mux cell)
+   * - ``BUFx2``, ``BUFx4``
+     - one each in L and R
+     - setup repair, loads
+   * - ``HB1xp67``, ``HB2xp67``
+     - one each in L and R
+     - hold repair
+   * - ``BUFx4`` SL
+     - 1
+     - clock buffer, the tree's leaf buffer
+   * - ``TIELOx1`` L
+     - 8
+     - ties, at most 16 inputs each
+
+The logic gates are R with a quarter in SL, beside the buffers and delay cells in L and R. A
+metal-only change cannot swap a cell's threshold voltage, so setup and hold repair after it
+choose among these. A module has 61 cells and 6.66 um2 of cell area.
+
+Each standard-cell area is a rectangle of the core outside the macros and their halos: the south
+band under the columns, the estimator channel (its part below the DMRS store macro, which takes
+the space under the offset-table column, and its part above), the two pair channels, the reader
+band and the east region. Each gets the fewest modules, in rows and columns, whose centres lie
+within 20 um of every point of it. The other 5 um of the reach covers the spread of a module's
+cells, which stand in rows of about 8 um around the centre before legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Size (um)
+     - Modules
+   * - south band
+     - 281.3 x 15.9
+     - 8 x 1
+   * - estimator channel, lower
+     - 31.8 x 62.4
+     - 1 x 3
+   * - estimator channel, upper
+     - 15.0 x 108.5
+     - 1 x 3
+   * - bank 0 channel, reader band, bank 1 channel
+     - 15.0 x 171.0 each
+     - 1 x 5 each
+   * - east region
+     - 102.8 x 171.0
+     - 4 x 6
+   * - total
+     -
+     - 53 modules, 3,233 cells
+
+A module's flops stand at the design flop nearest its centre when that is within 4 um, so that
+they sit among the leaves of a clock gate. Every spare flop must be within 10 um of a clock leaf
+net: a 40 um clock stub adds about 6 fF, the load of 13 flops, and some 15 ps of slew to a leaf
+that may already be at 57 ps of its 60 ps.
+
+The spares are created after global placement (``flow/post_global_place.tcl``) and legalized by
+the detailed placer with the rest. All their cells and tie nets are named with the prefix
+``spare_`` (module ``spare_NN``, cells such as ``spare_07_NAND2x1_R_3``). Every input is tied low
+and every output is left open. Gates, their tie cells and tie nets are ``dont_touch``, so the
+resizer, the hold repair and the timing ECO leave them alone. Flops are not ``dont_touch``,
+because such a flop stops the tree builder (ODB-0370). Their clock, scan enable, scan input and
+data are tied, so the tree does not see them and no path is timed through them.
+
+The set costs 353.1 um2 of cell area (2.9% of release 1.1's 12,214 um2), 0.67 points of
+starting utilization on the core's 52,556 um2, and 6.5 uW of leakage at TT (41.2 uW at SS),
+by OpenSTA's power report on the set as created on release 1.2's global placement. Tied and
+unclocked, the spares do not switch in the workload. Every run counts spares apart
+from the other cells, as it counts hold cells. The floorplan and scan check holds the set to this
+section: its count by kind, every spare flop's clock, scan enable, scan input and data on tie
+nets, the gates' inputs on tie nets and outputs open, no spare on a chain or a clock net, every
+register within 25 um of 4 spare flops and 40 spare gates, and, once the tree is built, every
+spare flop within 10 um of a leaf net.
+
 Timing budgets
 --------------
 
@@ -636,65 +787,161 @@ path across two clock-gate branches that the repair had left 2 ps under its marg
 RTL freeze
 ----------
 
-The RTL is frozen at commit 953fd2f, whose ``rtl/`` tree every run from r06 on was built from.
-From then on a change under ``rtl/`` needs a reason from a report, a review row or a failing test,
-and its commit message names that reason.
+The RTL is frozen at commit 180859f. It is release 1.1's RTL (frozen at 953fd2f, whose ``rtl/``
+tree every run from r06 to r25 was built from) with release 1.2's level gate folded in, for the
+reason that release 1.2 shipped it as an ECO (design review, rows E1 to E22). A change under
+``rtl/`` needs a reason from a report, a review row or a failing test, and its commit message
+names that reason.
 
-Release 1.2 ECO
----------------
+Metal-only ECO
+--------------
 
-Release 1.2 adds the level gate (``MIN_LEVEL``, ``WEAK_COUNT``) to release 1.1's routed block
-without reopening its closure. The checkout keeps release 1.1's RTL, testbench and model, so
-``make`` still rebuilds that database. The change lives as patches in ``eco/min_level/``, which
-``make min-level-source`` applies to a copy under ``build/min_level``. The ECO stage
-(``flow/min_level.mk``) starts from release 1.1's final database (``7_eco.odb``) and writes a
-database after each step:
+The block carries spare cells (Spare cells), so that a later change can be made on its routed
+database by changing only metal and via layers. Such an ECO adds, removes, moves and resizes no
+cell. It takes spares into the logic and reroutes the nets whose pins it changes, with every
+other net held. The base layers (wells, active, gate, local interconnect, contacts and the
+threshold-voltage implants) stay exactly as in the start database. The ECO starts from the
+released routed block (``7_eco.odb`` and its SPEF). The stage is ``flow/metal_eco.mk``, and it
+writes a file after each step into ``build/flow/results/asap7/foc/<ECO name>/``.
 
-- The patched RTL is synthesized with the flow's own settings. The fan-in cones of the new
-  registers are followed back to registers, macros and ports in the new netlist. Register names
-  match between the netlists. Gate and net names do not.
-- A cone gate whose function and input nets, seen through data buffers, equal those of a gate
-  already in the block is not copied, and that gate's output serves instead. The rest is
-  copied onto the new scan flops, the new netlist's buffers included: without them one decode
-  gate of r23 drove 32 loads and missed the slew limit.
-- The registers whose next state changed (the tracked offset of the slot-end pass and the ring
-  read data) keep their release 1.1 cones. A patch module (``eco/min_level/patch.sv``),
-  synthesized on the flow's libraries, takes their release 1.1 next state and gives the new one,
-  and only its gates are added. The tracked offset keeps its value in the SUM step of a weak UE.
-  The read data takes ``MIN_LEVEL`` or ``WEAK_COUNT`` on a local read of 0x08 or 0x09 out of
-  reset, where release 1.1 gave 0; the next state of the acknowledge, which is 1 for exactly
-  those accesses, stands in for the reset. Copied whole from the new netlist, the two cones had
-  403 gates, and routing them among held wires left over 100 router markers after 30 passes.
-- Gates left driving nothing are swept.
-- Each new cell is placed at the mean position of what it connects to, moved to the nearest
-  5 um bin that stays below 60% of its row area, and legalized with every other cell locked. A
-  new cell with a signal pin under which held wires take every M2 track is moved again. Fill and
-  decap cells give way where a new cell lands and come back around it.
-- New flops are scan flops. Each hangs on the clock leaf of the nearest flop of its own clock
-  gate (at most three new flops on one leaf) and follows that flop in its chain, on the same
-  scan enable net.
-- Only nets whose pins changed are routed, and held nets whose M2 lies over a new cell's own M2
-  (flops carry M2 inside). The router runs in a session of its own from the DEF, in which every
-  other net is special and has no wires. Their shapes are obstructions for global route, which
-  counts them against each layer's capacity, and for detailed route, where each held net's
-  shapes on a layer are first joined into the fewest rectangles, so that no two of them make a
-  corner that the net's merged shape does not have. The routing session reads the typical
-  Liberty and the func SDC, so that the rerouted clock leaves stay on M4 to M7. The routed
-  nets' wiring is spliced into the block's DEF.
-- The router checks neither end-of-line nor corner spacing against shapes that it holds fixed,
-  so each spliced round is checked again by the router's own rule check with every net a
-  regular net, and compared with the same check of release 1.1's database. Every net that an
-  added marker names, held or routed, loses its wires and is routed in the next round with the
-  rest held; a net named again after two rounds takes the held nets within 0.3 um of its
-  markers along. Up to eight rounds; the last check names what is left. The spliced DEF is read
-  back as the final database.
-- Release 1.1's timing ECO (SLVT swaps within 5 ps of failing at SS) runs on the routed ECO.
-- Every endpoint is timed before and after the ECO in both modes at SS and FF. An endpoint that
-  the ECO takes below zero is repaired with the smallest change that meets it: at FF hold, the
-  driving cell takes its slower threshold-voltage twin, which shares outline and pins, so no
-  wire changes.
+Taking a spare into the logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release 1.2 sign-off configuration (``signoff/foc_min_level.toml``) reads the patched copy
-and the ECO's database, and its ``[frozen]`` table compares the result with release 1.1's
-database. The stage's time from that database to GDS is an own check with a limit of one hour at
-eight threads.
+Each ECO has its own edit step, written with the change. It writes the edited database that the
+stage starts from (``METAL_ECO_EDITED``):
+
+- The change is synthesized onto the spare functions only, so that each of its gates maps onto
+  a spare. Every gate takes the nearest free spare of its function.
+- A spare gate and its tie net have their dont_touch cleared first, because a dont_touch
+  cell's pins cannot be connected (ODB-0369).
+- Each input that the function uses leaves its tie net and joins its logic net. An unused input
+  stays tied. The output is connected to the net that it drives.
+- Where the change gives a net a new driver, the net is cut. The loads that move go onto a net of
+  their own, and the old driver keeps the rest.
+- The tie cells stay in place, also those whose net has no load left, since no cell is removed.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops stand among the leaves of the clock gates (Spare cells). The edit step wires their ``D`` and
+``QN``. The flops that join the logic are then listed in ``METAL_ECO_FLOPS``, one a line, each
+with the clock that must reach it (``port core_clk`` or ``gate INSTANCE`` of its clock gate).
+``flow/scripts/eco_join_flops.py`` connects each flop in the same way as release 1.2 connected
+its new flops:
+
+- It hangs on the clock leaf of the nearest flop that its own clock gate (or the clock port)
+  already clocks. A leaf takes at most three added flops, so that no leaf driver sees much more
+  load than the tree was sized for. Beyond that the next nearest flop's leaf is used.
+- It takes that flop's ``SE`` net and follows that flop in its chain: the flop's scan successor
+  moves to the spare's ``QN``, and the spare's ``SI`` takes the old shift net.
+- A flop whose ``QN`` is on no net, or whose ``SI`` is already on a chain, stops the step.
+
+The step writes the chain report (``scan_chains.rpt``). On the ECO's final database we run our
+own clock check (insertion delay, skew, clock slew and port-register arrival at SS, TT and FF),
+the floorplan check against that chain report and the scan-shift simulation, as release 1.2
+did.
+
+Setup and hold
+~~~~~~~~~~~~~~
+
+We time every endpoint before and after the ECO, in both modes at SS and FF. An endpoint that
+the ECO takes below zero is repaired in the edit step, and the stage runs again from its first
+step:
+
+- For hold, a spare delay cell (``HB1xp67`` or ``HB2xp67``) or buffer is cut into the net just
+  ahead of the endpoint. The endpoint pin moves to the cell's output net, and the cell's input
+  joins the old net. We take the smallest cell whose delay at FF covers the shortfall.
+- For setup, a spare buffer is cut into a net to take far or many loads off a slow driver.
+- No cell takes another threshold-voltage twin. A twin shares outline and pins but changes the
+  implant layers, which a metal-only ECO may not change. For that reason the stage never calls
+  the base flow's timing ECO (``eco_timing.tcl``), whose SLVT swaps are such twins.
+
+Layers
+~~~~~~
+
+Only the metal and via layers M1 to M7 and V1 to V6 may change. The routing session routes
+signals on M2 to M7 and clocks on M4 to M7, and M1 and V1 change only where the router reaches a
+pin.
+
+Stage
+~~~~~
+
+``make metal-eco METAL_ECO_NAME=<name>`` runs the steps below. Each writes its own file, so a
+failed step leaves the ones before it in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Output
+     - Script
+   * - Edit, the ECO's own
+     - ``8_1_edit.odb``
+     - written with the change
+   * - Spare flops on leaves and chains, when ``METAL_ECO_FLOPS`` is set
+     - ``8_1_flops.odb``, ``scan_chains.rpt``
+     - ``eco_join_flops.py``
+   * - Router rule check of the start database, over the whole die
+     - ``8_2_start_drc.rpt``
+     - ``eco_route_check.py``
+   * - Wires off the nets whose pins changed
+     - ``8_2_unrouted.def``, ``8_2_nets.txt``
+     - ``eco_unroute.py``
+   * - Round 1: those nets routed with every other net held, spliced into the DEF
+     - ``8_2_round1.def``
+     - ``eco_route.py``, ``eco_splice.py``
+   * - Rounds 2 to 8: rule check of the spliced block, freed nets routed again
+     - ``8_2_route.def``, ``8_2_routed_nets.txt``
+     - ``eco_route_check.py``, ``eco_splice.py``, ``eco_route.py``
+   * - Spliced DEF read back as the database, with the placement statuses of the wired one
+     - ``8_<name>.odb``, ``8_<name>.v``
+     - ``eco_finish.py``
+   * - Extraction
+     - ``8_<name>.spef``
+     - ``eco_extract.tcl``
+   * - GDS, streamed from the spliced DEF
+     - ``8_<name>.gds``
+     - the flow's ``def2stream.py``
+   * - Endpoint tables before and after, both modes at SS and FF, and their comparison
+     - ``timing/``, ``endpoints.rpt``
+     - ``eco_endpoints.tcl``, ``eco_compare.py``
+
+The routing session reads the DEF, in which every net that is not routed is special and has no
+wires. For global route its shapes are obstructions, which count against each layer's capacity.
+For detailed route each held net's shapes on a layer are first joined into the fewest
+rectangles, so that no two of them make a corner that the net's merged shape does not have. The
+session reads the typical Liberty and the func SDC to find the clock nets.
+
+The router checks neither end-of-line nor corner spacing against shapes that it holds fixed.
+Each spliced round is therefore checked again by the router's own rule check with every net a
+regular net, and compared with the same check of the start database. Every net that an added
+marker names, held or routed, loses its wires and is routed in the next round with the rest
+held. A net named again after two rounds takes the held nets within 0.3 um of its markers along.
+Up to eight rounds are routed, and the last check states how many nets the markers still name.
+
+The start database's rule check and its four endpoint tables run beside the unroute and the
+first round, so for that time the stage takes up to twice ``NUM_CORES`` threads.
+
+Sign-off
+~~~~~~~~
+
+The ECO has a sign-off configuration of its own with the block's limits. Its ``[frozen]`` table
+compares the final database with the released one:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/results/asap7/foc/base/7_eco.odb"
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+   except = ["spare_07_SDFHx1_L_2", "spare_07_SDFHx1_L_3"]
+   reason = "the spare flops that the ECO takes join existing clock leaves of their own gate"
+
+- ``start`` is the released routed block.
+- ``keep`` holds the ports, pin shapes and order and the outline. ``placement`` allows no start
+  cell to move or go, and ``base_layers`` requires the same cells in the same places, fill
+  included, which is the metal-only rule. ``netlist`` and ``logic`` are not kept, since the ECO
+  changes the logic.
+- ``clock_tree`` also counts an added sink, so ``except`` lists by name exactly the spare flops
+  that join leaves (the names above are examples), and ``reason`` says why.
+- ``layers`` is left out. It holds the wires, vias and fill of the layers that it names, and the
+  rerouted nets may use every one of M1 to M7 and V1 to V6.
