@@ -17,7 +17,7 @@ def box_um(box):
 
 
 shapes = {"die": box_um(block.getDieArea()), "core": box_um(block.getCoreArea()),
-          "macro": [], "cell": [], "flop": [], "tap": [], "soft": [], "hard": [], "pin": [],
+          "macro": [], "cell": [], "flop": [], "spare": [], "tap": [], "soft": [], "hard": [], "pin": [],
           "m6": [], "m7": []}
 
 # INSTANCES
@@ -29,6 +29,8 @@ for inst in block.getInsts():
         shapes["macro"].append(box_um(inst.getBBox()))
     elif name.startswith("TAP"):
         shapes["tap"].append(box_um(inst.getBBox()))
+    elif inst.getName().startswith("spare_"):
+        shapes["spare"].append(box_um(inst.getBBox()))
     elif name.startswith("SDF"):
         shapes["flop"].append(box_um(inst.getBBox()))
     else:

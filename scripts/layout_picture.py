@@ -10,8 +10,10 @@ STYLE = {
     "core": (1, 0x888888, 1), "m7": (3, 0xa0a0ff, 0), "m6": (2, 0xc8c8ff, 0),
     "cell": (10, 0x20a020, 0), "flop": (11, 0xd08000, 0), "tap": (12, 0x000000, 0),
     "macro": (20, 0x4060c0, 2), "soft": (14, 0xff0000, 1), "hard": (15, 0x800000, 1),
-    "pin": (30, 0xff0000, 0),
+    "spare": (25, 0xd000d0, 0), "pin": (30, 0xff0000, 0),
 }
+# Pins and spare cells are drawn larger than they are, so that they show at the picture's scale.
+GROW = {"pin": 0.4, "spare": 0.5}
 
 with open(sys.argv[1]) as source:
     shapes = json.load(source)
@@ -21,12 +23,11 @@ layout = kdb.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("TOP")
 for kind, (number, _, _) in STYLE.items():
-    boxes = shapes[kind] if kind != "core" else [shapes["core"]]
+    boxes = shapes.get(kind, []) if kind != "core" else [shapes["core"]]
     layer = layout.layer(number, 0)
+    grow = GROW.get(kind, 0.0)
     for x1, y1, x2, y2 in boxes:
-        if kind == "pin":
-            x1, y1, x2, y2 = x1 - 0.4, y1 - 0.4, x2 + 0.4, y2 + 0.4
-        top.shapes(layer).insert(kdb.DBox(x1, y1, x2, y2))
+        top.shapes(layer).insert(kdb.DBox(x1 - grow, y1 - grow, x2 + grow, y2 + grow))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
