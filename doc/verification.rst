@@ -51,11 +51,11 @@ on reading alone.
        write. It differs only in a word that ``ls_tlast`` closes early, in a lane beyond the
        symbol's estimate count, which the second symbol never reads.
 
-Release 1.2
------------
+Level-gate runs
+---------------
 
-The patched testbench (``eco/min_level/tb.patch``) keeps release 1.1's ten runs as they are and
-adds two, both bit-exact against the patched model:
+Release 1.2 added two runs for the level gate, and release 1.3 folded them with the gate into
+the testbench, the RTL and the model. Both are bit-exact against the model:
 
 .. list-table::
    :header-rows: 1
@@ -75,16 +75,13 @@ adds two, both bit-exact against the patched model:
        after a core reset, a ring reset and both (and a write one ring edge earlier, which must end
        with error), then ``WEAK_COUNT`` saturation with zero-sum UEs (467,843 cycles, about 2.3 s).
 
-The saturation run fits in the bench, whose twelve runs took 15 to 17 s together against release
-1.1's 12 to 14 s on the same machine, so it also runs in CI. The case is written by the patched
-generator (``make min-level-vectors``). Release 1.1's seven cases come out of it byte for byte,
-and the patched model's self-check replays all eight (``make min-level-model-check``).
-
-On the patched RTL ``signoff`` (configuration ``signoff/foc_min_level.toml``) passed the bench,
-coverage (99.8% of lines, 99.7% of branches) and mutants: 26 of 30 over all logic and 18 of 20 in
-control logic, with the same six survivors as release 1.1, all in logic that the change does not
-touch (table above). Release 1.1's testbench passes on the patched RTL, and both new runs fail on
+``model/gen_vectors.py`` writes the case with the seven others, which come out of it byte for
+byte as before, and ``model/check_model.py`` replays all eight. In release 1.2 both runs failed on
 release 1.1's RTL (``min_level`` on the first slot after a gated update, ``weak_count`` when
-``WEAK_COUNT`` stays 0). Four single faults in a scratch copy of the gate (the level read live
+``WEAK_COUNT`` stays 0), and four single faults in a scratch copy of the gate (the level read live
 during the pass, ``<=`` for ``<``, a stale weak flag on zero-sum UEs, a rejected slot counting)
 were each caught by ``min_level``; that copy is not part of the project.
+
+On the folded RTL of 180859f ``signoff`` passed the bench (16 of 16 items, twelve runs), coverage
+(99.8% of lines, 99.7% of branches) and mutants: 26 of 30 over all logic and 18 of 20 in control
+logic, with the same six survivors as before (table above).

@@ -422,3 +422,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (signoff routing), deck clean, LVS 0 shorts, 0 opens
      - 93,813 / 12,267
+   * - r26_spare_trial
+     - 03d2c29, 6f379d7
+     - clock tree, four threads, 53 spare modules, release 1.2's synthesis script on the folded RTL; first attempt stopped at the spare hook (MACRO_PLACE_HALO cleared by the place stage)
+     - -0.7 (placement)
+     - -0.003 (placement)
+     - not judged
+     - not run (263.5 at TT, placement parasitics)
+     - not run (50.7 at TT)
+     - 919 after the tree
+     - not run
+     - not run
+     - 28,364 design area at detailed placement, 3,233 spare cells
