@@ -241,7 +241,7 @@ The planned size is therefore corrected to the measured one: about 90,000 placed
 before hold repair (84,168 synthesized and 91,412 placed, runs r01 and r06), against the original
 estimate of 50,000. No function was cut or padded to reach either figure. Hold buffers depend on
 the clock tree and the hold margin, so every run counts them apart from the rest, and so it
-counts the 3,111 spare cells (Spare cells).
+counts the 3,050 spare cells (Spare cells).
 
 Release 1.3 implements the folded RTL and the spare cells afresh from synthesis, so its cell
 area and workload power are bounded by release 1.1's (12,214 um2 and 77.19 mW, run r21) plus
@@ -260,13 +260,13 @@ what each addition brings:
      - +78.7
      - +0.13
    * - spare cells
-     - +339.8
+     - +333.1
      - +0.006 (leakage)
    * - sum
-     - 12,632.5
+     - 12,625.8
      - 77.32
    * - bound, with 2%
-     - 12,885
+     - 12,878
      - 78.87
 
 The growth at synthesis is the chip area of the folded RTL less that of release 1.1's RTL with
@@ -683,8 +683,8 @@ the space under the offset-table column, and its part above), the two pair chann
 band and the east region. Each gets the fewest grid points, in rows and columns, that lie within
 20 um of every point of it. The other 5 um of the reach covers the spread of a module's cells,
 which stand in rows of about 8 um around the centre before legalization. A grid point with no
-register within 20 um serves none and gets no module: two in the west of the south band, where
-the columns' feet hold no logic.
+register within 20 um serves none and gets no module: three in the west of the south band, where
+the columns' feet hold little logic (release 1.3's placement, run r27).
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +694,7 @@ the columns' feet hold no logic.
      - Grid
    * - south band
      - 281.3 x 15.9
-     - 8 x 1, 6 modules
+     - 8 x 1, 5 modules
    * - estimator channel, lower
      - 31.8 x 62.4
      - 1 x 3
@@ -709,7 +709,7 @@ the columns' feet hold no logic.
      - 4 x 6
    * - total
      -
-     - 51 modules, 3,111 cells
+     - 50 modules, 3,050 cells
 
 A module's flops stand at the design flop nearest its centre when that is within 4 um, so that
 they sit among the leaves of a clock gate. Every spare flop must be within 10 um of a clock leaf
@@ -724,10 +724,10 @@ resizer, the hold repair and the timing ECO leave them alone. Flops are not ``do
 because such a flop stops the tree builder (ODB-0370). Their clock, scan enable, scan input and
 data are tied, so the tree does not see them and no path is timed through them.
 
-The set costs 339.8 um2 of cell area (2.8% of release 1.1's 12,214 um2), 0.65 points of
-starting utilization on the core's 52,556 um2, and 6.3 uW of leakage at TT (39.7 uW at SS),
+The set costs 333.1 um2 of cell area (2.7% of release 1.1's 12,214 um2), 0.63 points of
+starting utilization on the core's 52,556 um2, and 6.1 uW of leakage at TT (38.9 uW at SS),
 by OpenSTA's power report on the 53 modules that a first version created on release 1.2's global
-placement, scaled to 51. Tied and
+placement, scaled to 50. Tied and
 unclocked, the spares do not switch in the workload. Every run counts spares apart
 from the other cells, as it counts hold cells. The floorplan and scan check holds the set to this
 section: its count by kind, every spare flop's clock, scan enable, scan input and data on tie

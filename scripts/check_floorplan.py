@@ -49,10 +49,10 @@ REPORTS = "build/flow/reports/asap7/foc/base"
 SHARED_LEAF = 90.0
 
 # Spare modules as specified, each with its own tie cells (seven for the gates' 105 inputs, one
-# for the flops' 16): the floorplan's 53 grid points less the two in the south band with no
-# register within 20 um.
+# for the flops' 16): the floorplan's 53 grid points less the three in the south band with no
+# register within 20 um in release 1.3's placement (r27).
 SPARE_PREFIX = "spare_"
-SPARE_MODULES = 51
+SPARE_MODULES = 50
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_TIE = "TIELOx1_ASAP7_75t_L"
 SPARE_TIE_PIN = "L"
