@@ -57,8 +57,9 @@ cell-check:
 # spare module, its cells and its tie nets.
 SPARE_ODB ?= $(or $(FLOW_CHECK_ODB),$(OWN_RESULTS)/3_3_place_gp.odb)
 SPARE_FLOORPLAN ?= $(dir $(SPARE_ODB))2_floorplan.odb
-# Without spare_51, 182 registers of release 1.2's placement with spares also fall out of reach.
-SPARE_DROP ?= spare_51
+# A module of the east region: without spare_30, 114 registers of r27's global placement also
+# fall out of reach.
+SPARE_DROP ?= spare_30
 SPARE_BROKEN ?= $(OWN_ROOT)/build/spare_broken
 SPARE_COPY = $(SPARE_BROKEN)/$(notdir $(SPARE_ODB))
 
