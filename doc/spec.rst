@@ -730,8 +730,10 @@ by OpenSTA's power report on the 53 modules that a first version created on rele
 placement, scaled to 50. Tied and
 unclocked, the spares do not switch in the workload. Every run counts spares apart
 from the other cells, as it counts hold cells. The floorplan and scan check holds the set to this
-section: its count by kind, every spare flop's clock, scan enable, scan input and data on tie
-nets, the gates' inputs on tie nets and outputs open, no spare on a chain or a clock net, every
+section: a module at each of the 53 grid points with a register within 20 um and at no other
+place (a point within 3 um of that bound may go either way, since registers move in
+legalization), the count by kind, every spare flop's clock, scan enable, scan input and data on
+tie nets, the gates' inputs on tie nets and outputs open, no spare on a chain or a clock net, every
 register within 25 um of 4 spare flops and 40 spare gates, and, once the tree is built, every
 spare flop within 10 um of a leaf net.
 

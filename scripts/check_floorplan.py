@@ -49,10 +49,15 @@ REPORTS = "build/flow/reports/asap7/foc/base"
 SHARED_LEAF = 90.0
 
 # Spare modules as specified, each with its own tie cells (seven for the gates' 105 inputs, one
-# for the flops' 16): the floorplan's 53 grid points less the three in the south band with no
-# register within 20 um in release 1.3's placement (r27).
+# for the flops' 16). The floorplan gives 53 grid points, and a module stands at each that has a
+# register within 20 um. Registers move in legalization, so a point within 3 um of that bound may
+# have a module or not.
 SPARE_PREFIX = "spare_"
-SPARE_MODULES = 50
+SPARE_GRID_POINTS = 53
+SPARE_GRID_REACH = 20.0
+SPARE_GRID_BAND = 3.0
+SPARE_GRID_MATCH = 6.0
+SPARE_MACRO_HALO = 2.0
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_TIE = "TIELOx1_ASAP7_75t_L"
 SPARE_TIE_PIN = "L"
@@ -247,6 +252,54 @@ def near(grid, size, x, y, reach):
             if (point[0] - x) ** 2 + (point[1] - y) ** 2 <= reach * reach]
 
 
+def spare_grid(block):
+    # The grid of the flow's spare script: bands between the macros' y edges, split into the x
+    # spans that no macro and halo covers, spans of one x extent merged upwards, and in each area
+    # the fewest columns times rows whose half cell diagonal is within the grid reach.
+    unit = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    west, south, east, north = (core.xMin() / unit, core.yMin() / unit, core.xMax() / unit, core.yMax() / unit)
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "BLOCK":
+            box = inst.getBBox()
+            macros.append((box.xMin() / unit - SPARE_MACRO_HALO, box.yMin() / unit - SPARE_MACRO_HALO,
+                           box.xMax() / unit + SPARE_MACRO_HALO, box.yMax() / unit + SPARE_MACRO_HALO))
+    edges = sorted({south, north} | {y for macro in macros for y in (macro[1], macro[3]) if south < y < north})
+    areas, open_areas = [], []
+    for bottom, top in zip(edges, edges[1:]):
+        middle = (bottom + top) / 2
+        spans, x = [], west
+        for left, right in sorted((m[0], m[2]) for m in macros if m[1] < middle < m[3]):
+            if left > x:
+                spans.append((x, left))
+            x = max(x, right)
+        if x < east:
+            spans.append((x, east))
+        extended = {span: start for span, start, _ in open_areas}
+        following = [(span, extended.get(span, bottom), top) for span in spans]
+        areas += [area for area in open_areas if area[0] not in spans]
+        open_areas = following
+    points = []
+    for (left, right), bottom, top in sorted(areas + open_areas, key=lambda area: (area[1], area[0][0])):
+        width, height = right - left, top - bottom
+        if width < 2.0 or height < 2.0:
+            continue
+        best = None
+        for columns in range(1, 65):
+            half = width / (2.0 * columns)
+            if half >= SPARE_GRID_REACH:
+                continue
+            rows = int(-(-height // (2.0 * (SPARE_GRID_REACH ** 2 - half ** 2) ** 0.5)))
+            rows = max(rows, 1)
+            if best is None or columns * rows < best[0] * best[1]:
+                best = (columns, rows)
+        columns, rows = best
+        points += [(left + (column + 0.5) * width / columns, bottom + (row + 0.5) * height / rows)
+                   for row in range(rows) for column in range(columns)]
+    return points
+
+
 def check_spares(block, where=""):
     unit = block.getDbUnitsPerMicron()
 
@@ -268,24 +321,59 @@ def check_spares(block, where=""):
         else:
             gates.append(inst)
 
+    # GRID
+    # Each module's centre is the mean of its gates' centres, since its flops may stand apart.
+    registers = [centre(inst.getBBox()) for inst in block.getInsts()
+                 if inst.getMaster().isSequential() and inst.getMaster().getType() == "CORE" and not is_spare(inst)]
+    points = spare_grid(block)
+
+    def nearest_register(point):
+        return min((((x - point[0]) ** 2 + (y - point[1]) ** 2) ** 0.5 for x, y in registers), default=1e9)
+
+    gate_names = {inst.getName() for inst in gates}
+    module_centres = {}
+    for name, insts in modules.items():
+        cells = [centre(inst.getBBox()) for inst in insts if inst.getName() in gate_names]
+        if cells:
+            module_centres[name] = (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+    grid_faults, served, wanting = [], 0, 0
+    for point in points:
+        distance = nearest_register(point)
+        at_point = [name for name, (x, y) in module_centres.items()
+                    if ((x - point[0]) ** 2 + (y - point[1]) ** 2) ** 0.5 <= SPARE_GRID_MATCH]
+        if at_point:
+            served += 1
+            if distance > SPARE_GRID_REACH + SPARE_GRID_BAND:
+                grid_faults.append(f"{at_point[0]} at {point[0]:.1f} {point[1]:.1f} with no register within {distance:.1f} um")
+        elif distance < SPARE_GRID_REACH - SPARE_GRID_BAND:
+            wanting += 1
+            grid_faults.append(f"no module at {point[0]:.1f} {point[1]:.1f}, register {distance:.1f} um away")
+    stray = [name for name, (x, y) in module_centres.items()
+             if all(((x - px) ** 2 + (y - py) ** 2) ** 0.5 > SPARE_GRID_MATCH for px, py in points)]
+    grid_faults += [f"{name} on no grid point" for name in sorted(stray)]
+    check(f"{SPARE_GRID_POINTS} spare grid points, a module at each with a register within {SPARE_GRID_REACH:g} um{where}",
+          len(points) == SPARE_GRID_POINTS and not grid_faults,
+          f"{len(points)} grid points, {served} with a module" + (", " + "; ".join(grid_faults[:4]) if grid_faults else ""))
+    module_count = served + wanting
+
     # COUNTS
     content = collections.Counter(SPARE_MIX)
     content[SPARE_TIE] = SPARE_TIES
-    expected = {master: SPARE_MODULES * count for master, count in content.items()}
+    expected = {master: module_count * count for master, count in content.items()}
     counts = collections.Counter(inst.getMaster().getName() for inst in spares)
     wrong = [f"{master} {counts[master]} of {expected.get(master, 0)}"
              for master in sorted(set(counts) | set(expected)) if counts[master] != expected.get(master, 0)]
     check(f"spare cells by master{where}", not wrong,
           f"{len(spares)} of {sum(expected.values())} cells, " + ", ".join(wrong[:4]) if wrong
-          else f"{len(spares)} cells, {SPARE_MODULES} modules times the specified mix")
-    names = {f"{SPARE_PREFIX}{index:02d}" for index in range(SPARE_MODULES)}
+          else f"{len(spares)} cells, {module_count} modules times the specified mix")
+    names = {f"{SPARE_PREFIX}{index:02d}" for index in range(module_count)}
     missing = sorted(names - set(modules))
     extra = sorted(set(modules) - names)
     odd = sorted(name for name in set(modules) & names
                  if collections.Counter(inst.getMaster().getName() for inst in modules[name]) != content)
     problems = [f"{label} {', '.join(items[:4])}" for label, items in
                 (("missing", missing), ("unexpected", extra), ("other content", odd)) if items]
-    check(f"{SPARE_MODULES} spare modules of {sum(content.values())} cells{where}", not problems,
+    check(f"{module_count} spare modules of {sum(content.values())} cells{where}", not problems,
           f"{len(modules)} modules" + (", " + "; ".join(problems) if problems else ""))
 
     # TIES AND OPEN OUTPUTS
