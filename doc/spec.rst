@@ -241,7 +241,7 @@ The planned size is therefore corrected to the measured one: about 90,000 placed
 before hold repair (84,168 synthesized and 91,412 placed, runs r01 and r06), against the original
 estimate of 50,000. No function was cut or padded to reach either figure. Hold buffers depend on
 the clock tree and the hold margin, so every run counts them apart from the rest, and so it
-counts the 3,050 spare cells (Spare cells).
+counts the 3,233 spare cells (Spare cells).
 
 Release 1.3 implements the folded RTL and the spare cells afresh from synthesis, so its cell
 area and workload power are bounded by release 1.1's (12,214 um2 and 77.19 mW, run r21) plus
@@ -260,13 +260,13 @@ what each addition brings:
      - +78.7
      - +0.13
    * - spare cells
-     - +333.1
-     - +0.006 (leakage)
+     - +353.1
+     - +0.007 (leakage)
    * - sum
-     - 12,625.8
+     - 12,645.8
      - 77.32
    * - bound, with 2%
-     - 12,878
+     - 12,899
      - 78.87
 
 The growth at synthesis is the chip area of the folded RTL less that of release 1.1's RTL with
@@ -682,9 +682,9 @@ band under the columns, the estimator channel (its part below the DMRS store mac
 the space under the offset-table column, and its part above), the two pair channels, the reader
 band and the east region. Each gets the fewest grid points, in rows and columns, that lie within
 20 um of every point of it. The other 5 um of the reach covers the spread of a module's cells,
-which stand in rows of about 8 um around the centre before legalization. A grid point with no
-register within 20 um serves none and gets no module: three in the west of the south band, where
-the columns' feet hold little logic (release 1.3's placement, run r27).
+which stand in rows of about 8 um around the centre before legalization. Every grid point gets
+a module, so that the set does not depend on the placement. The two in the west of the south
+band, where the columns' feet hold little logic, serve few registers, and they cost 13.3 um2.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +694,7 @@ the columns' feet hold little logic (release 1.3's placement, run r27).
      - Grid
    * - south band
      - 281.3 x 15.9
-     - 8 x 1, 5 modules
+     - 8 x 1
    * - estimator channel, lower
      - 31.8 x 62.4
      - 1 x 3
@@ -709,7 +709,7 @@ the columns' feet hold little logic (release 1.3's placement, run r27).
      - 4 x 6
    * - total
      -
-     - 50 modules, 3,050 cells
+     - 53 modules, 3,233 cells
 
 A module's flops stand at the design flop nearest its centre when that is within 4 um, so that
 they sit among the leaves of a clock gate. Every spare flop must be within 10 um of a clock leaf
@@ -724,15 +724,12 @@ resizer, the hold repair and the timing ECO leave them alone. Flops are not ``do
 because such a flop stops the tree builder (ODB-0370). Their clock, scan enable, scan input and
 data are tied, so the tree does not see them and no path is timed through them.
 
-The set costs 333.1 um2 of cell area (2.7% of release 1.1's 12,214 um2), 0.63 points of
-starting utilization on the core's 52,556 um2, and 6.1 uW of leakage at TT (38.9 uW at SS),
-by OpenSTA's power report on the 53 modules that a first version created on release 1.2's global
-placement, scaled to 50. Tied and
+The set costs 353.1 um2 of cell area (2.9% of release 1.1's 12,214 um2), 0.67 points of
+starting utilization on the core's 52,556 um2, and 6.5 uW of leakage at TT (41.2 uW at SS),
+by OpenSTA's power report on the set as created on release 1.2's global placement. Tied and
 unclocked, the spares do not switch in the workload. Every run counts spares apart
 from the other cells, as it counts hold cells. The floorplan and scan check holds the set to this
-section: a module at each of the 53 grid points with a register within 20 um and at no other
-place (a point within 3 um of that bound may go either way, since registers move in
-legalization), the count by kind, every spare flop's clock, scan enable, scan input and data on
+section: a module at each of the 53 grid points and at no other place, the count by kind, every spare flop's clock, scan enable, scan input and data on
 tie nets, the gates' inputs on tie nets and outputs open, no spare on a chain or a clock net, every
 register within 25 um of 4 spare flops and 40 spare gates, and, once the tree is built, every
 spare flop within 10 um of a leaf net.

@@ -40,9 +40,36 @@ if { $::env(FLOW_CHECK_TIMING) } {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
       -generated_clocks
   }]
-  foreach line [split $text "\n"] {
-    if { [string trim $line] ne "" } {
-      fail "check_setup: $line"
+  # Spare flops have their clock tied until an ECO uses them, so a list of unclocked or
+  # unconstrained pins passes when every pin in it belongs to a spare.
+  set prefix spare_
+  set header ""
+  set listed 0
+  set spares 0
+  foreach line [concat [split $text "\n"] [list "end of report"]] {
+    set item [string trim $line]
+    if { $item eq "" } {
+      continue
+    }
+    if { [regexp {^Warning: There (?:are|is) (\d+) } $item -> count] || $item eq "end of report" } {
+      if { $header ne "" && ($spares != $listed || $spares != $header_count) } {
+        fail "check_setup: $header ([expr {$listed - $spares}] of them not spares)"
+      } elseif { $header ne "" } {
+        puts "spare pins in check_setup: $header"
+      }
+      set header [expr {$item eq "end of report" ? "" : $item}]
+      set header_count [expr {$header eq "" ? 0 : $count}]
+      set listed 0
+      set spares 0
+    } elseif { $header ne "" } {
+      incr listed
+      if { [string match "${prefix}*" $item] } {
+        incr spares
+      } else {
+        fail "check_setup: $item"
+      }
+    } else {
+      fail "check_setup: $item"
     }
   }
 }

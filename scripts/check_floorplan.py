@@ -49,13 +49,10 @@ REPORTS = "build/flow/reports/asap7/foc/base"
 SHARED_LEAF = 90.0
 
 # Spare modules as specified, each with its own tie cells (seven for the gates' 105 inputs, one
-# for the flops' 16). The floorplan gives 53 grid points, and a module stands at each that has a
-# register within 20 um. Registers move in legalization, so a point within 3 um of that bound may
-# have a module or not.
+# for the flops' 16), one at each of the floorplan's 53 grid points.
 SPARE_PREFIX = "spare_"
 SPARE_GRID_POINTS = 53
 SPARE_GRID_REACH = 20.0
-SPARE_GRID_BAND = 3.0
 SPARE_GRID_MATCH = 6.0
 SPARE_MACRO_HALO = 2.0
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
@@ -336,25 +333,21 @@ def check_spares(block, where=""):
         cells = [centre(inst.getBBox()) for inst in insts if inst.getName() in gate_names]
         if cells:
             module_centres[name] = (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
-    grid_faults, served, wanting = [], 0, 0
+    grid_faults, served = [], 0
     for point in points:
-        distance = nearest_register(point)
         at_point = [name for name, (x, y) in module_centres.items()
                     if ((x - point[0]) ** 2 + (y - point[1]) ** 2) ** 0.5 <= SPARE_GRID_MATCH]
         if at_point:
             served += 1
-            if distance > SPARE_GRID_REACH + SPARE_GRID_BAND:
-                grid_faults.append(f"{at_point[0]} at {point[0]:.1f} {point[1]:.1f} with no register within {distance:.1f} um")
-        elif distance < SPARE_GRID_REACH - SPARE_GRID_BAND:
-            wanting += 1
-            grid_faults.append(f"no module at {point[0]:.1f} {point[1]:.1f}, register {distance:.1f} um away")
+        else:
+            grid_faults.append(f"no module at {point[0]:.1f} {point[1]:.1f}, register {nearest_register(point):.1f} um away")
     stray = [name for name, (x, y) in module_centres.items()
              if all(((x - px) ** 2 + (y - py) ** 2) ** 0.5 > SPARE_GRID_MATCH for px, py in points)]
     grid_faults += [f"{name} on no grid point" for name in sorted(stray)]
-    check(f"{SPARE_GRID_POINTS} spare grid points, a module at each with a register within {SPARE_GRID_REACH:g} um{where}",
+    check(f"{SPARE_GRID_POINTS} spare grid points, a module at each{where}",
           len(points) == SPARE_GRID_POINTS and not grid_faults,
           f"{len(points)} grid points, {served} with a module" + (", " + "; ".join(grid_faults[:4]) if grid_faults else ""))
-    module_count = served + wanting
+    module_count = SPARE_GRID_POINTS
 
     # COUNTS
     content = collections.Counter(SPARE_MIX)

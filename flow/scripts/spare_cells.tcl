@@ -174,12 +174,6 @@ set ::spare_kept {}
 foreach centre $centres {
     lassign $centre cx cy
     lassign [spare_nearest $design_flops $cx $cy] flop_point flop_distance
-
-    # A grid point with no register within the grid reach serves none, so it gets no module.
-    if {$flop_point eq "" || $flop_distance > $reach} {
-        puts [format "spare grid point %.1f %.1f left out: nearest register %.1f um" $cx $cy $flop_distance]
-        continue
-    }
     set tag [format "%s%02d" $prefix $count]
     incr count
     set fx $cx
