@@ -433,15 +433,25 @@ def check_spares(block, where=""):
     logic = [inst for inst in gates if re.match(r"[A-Z]+\d*", inst.getMaster().getName())[0] in SPARE_LOGIC]
     flop_grid = buckets([centre(inst.getBBox()) for inst in flops], SPARE_REACH)
     logic_grid = buckets([centre(inst.getBBox()) for inst in logic], SPARE_REACH)
-    reach = []
+    # Global placement may leave a register over a macro or its halo, where legalization will not
+    # keep it. Such registers are counted but not judged; on a legal placement there are none.
+    halo = SPARE_MACRO_HALO
+    macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
+    reach, over_macros = [], 0
     for inst in registers:
         x, y = centre(inst.getBBox())
+        if any(box.xMin() / unit - halo < x < box.xMax() / unit + halo
+               and box.yMin() / unit - halo < y < box.yMax() / unit + halo for box in macro_boxes):
+            over_macros += 1
+            continue
         reach.append((len(near(flop_grid, SPARE_REACH, x, y, SPARE_REACH)),
                       len(near(logic_grid, SPARE_REACH, x, y, SPARE_REACH)), inst.getName()))
     short = sum(1 for flop_count, gate_count, _ in reach
                 if flop_count < SPARE_REACH_FLOPS or gate_count < SPARE_REACH_GATES)
     gating = sum(1 for inst in registers if inst.getMaster().getName().startswith("ICG"))
     detail = f"{len(registers)} registers with {gating} clock gates" + (f", {short} short" if short else "")
+    if over_macros:
+        detail += f", {over_macros} over a macro or its halo not judged (placement not legal)"
     if reach:
         fewest_flops = min(reach)
         fewest_gates = min(reach, key=lambda item: (item[1], item[0]))
