@@ -58,6 +58,7 @@ SPARE_MACRO_HALO = 2.0
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_TIE = "TIELOx1_ASAP7_75t_L"
 SPARE_TIE_PIN = "L"
+SPARE_TIE_NET = "_net"
 SPARE_TIES = 8
 SPARE_TIE_FANOUT = 16
 SPARE_MIX = {
@@ -375,7 +376,7 @@ def check_spares(block, where=""):
         term = tie.findITerm(SPARE_TIE_PIN)
         net = term.getNet() if term else None
         loads = [load for load in net.getITerms() if load.getId() != term.getId()] if net else []
-        if (net is None or net.getName() != tie.getName() or net.getBTerms() or len(loads) > SPARE_TIE_FANOUT
+        if (net is None or net.getName() != tie.getName() + SPARE_TIE_NET or net.getBTerms() or len(loads) > SPARE_TIE_FANOUT
                 or any(not load.isInputSignal() or not is_spare(load.getInst()) for load in loads)):
             bad_ties.append(tie.getName())
         else:
@@ -385,7 +386,7 @@ def check_spares(block, where=""):
 
     def untied(inst, kind):
         module = re.match(rf"({SPARE_PREFIX}\d+)_", inst.getName())
-        pattern = rf"{module[1] if module else None}_{kind}\d+"
+        pattern = rf"{module[1] if module else None}_{kind}\d+{SPARE_TIE_NET}"
         inputs = [term for term in inst.getITerms()
                   if term.getSigType() not in ("POWER", "GROUND") and term.getMTerm().getIoType() == "INPUT"]
         faults = [term.getMTerm().getName() for term in inputs if term.getNet() is None
@@ -413,7 +414,7 @@ def check_spares(block, where=""):
     # The tree builder stops at a dont_touch flop, so the flops and their tie stay free.
     kept, free = list(gates), list(flops)
     for tie in ties:
-        items = [tie] + [net for net in [block.findNet(tie.getName())] if net is not None]
+        items = [tie] + [net for net in [block.findNet(tie.getName() + SPARE_TIE_NET)] if net is not None]
         (free if "_flop_tie" in tie.getName() else kept).extend(items)
     wrong = [item.getName() for item in kept if not item.isDoNotTouch()] + \
         [f"{item.getName()} dont_touch" for item in free if item.isDoNotTouch()]

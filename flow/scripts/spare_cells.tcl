@@ -222,7 +222,8 @@ foreach centre $centres {
         }
     }
 
-    # Flops and gates get tie cells of their own, each for at most FOC_SPARE_TIE_FANOUT inputs.
+    # Flops and gates get tie cells of their own, each for at most FOC_SPARE_TIE_FANOUT inputs. A
+    # net may not share its cell's name, which the netlist could not then declare.
     foreach kind {1 0} {
         set pins {}
         foreach item $inputs {
@@ -235,7 +236,7 @@ foreach centre $centres {
             set label [expr {$kind ? "flop_tie$group" : "tie$group"}]
             set tie [odb::dbInst_create $block $tie_master "${tag}_$label"]
             incr created
-            set net [odb::dbNet_create $block "${tag}_$label"]
+            set net [odb::dbNet_create $block "${tag}_${label}_net"]
             if {$kind} {
                 spare_place $tie [expr {$fx - 0.4}] $fy
             } else {
