@@ -609,3 +609,156 @@ runs/r24_min_level_eco.rst), not by reading.
        and pins; SDFHx1 from L to R gave +4.84 ps.
      - r24c endpoint tables (runs/r24_min_level_eco.rst); ``signoff`` slack group; r25: the same
        swap (-4.81 to +4.84 ps), ``signoff`` slack 42 of 42.
+
+Release 1.3 review
+------------------
+
+Release 1.3 folds release 1.2's level gate into the RTL, keeps every register's name through
+synthesis, and implements the block again with spare cells for metal-only ECOs. Its plan was
+reviewed by reading it against the requirements before the trial run r26. The first nine rows
+were found in the plan and fixed in its text; the others came up while the flow and checks were
+written and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Sizing the floorplan again from the folded netlist adds at least a site column, and the
+       outline then breaks the locked die-area goal of 53,572 um2, while eight instances of the
+       block share the chip's floorplan.
+     - major
+     - The outline, core and pins stay those of RTL freeze (283.446 x 189.000 um,
+       ``flow/floorplan_area.mk`` unchanged). The starting utilization is as measured.
+     - Floorplan and scan check (die area, utilization at floorplan); ``signoff`` goals
+       (``die_area_um2``); r27: 283.446 x 189.000 um, 52.7% at floorplan.
+   * - S2
+     - Release 1.2's ECO figures (12,267 um2, 77.26 mW) bound a full resynthesis, which maps the
+       whole design afresh and cannot be held to an ECO's few added cells.
+     - major
+     - The bounds are release 1.1's figures plus the folded RTL's growth at synthesis and the
+       spares' area and leakage, with a 2% tolerance (specification, Size).
+     - r27: cell area 12,525.8 um2 against 12,899 um2; workload power 77.25 mW (on the copy with the tie nets renamed) against 78.87 mW.
+   * - S3
+     - A metal-only ECO cannot swap a cell's threshold voltage, so release 1.2's hold step and
+       release 1.1's SLVT timing ECO give it no repair at all.
+     - major
+     - Spare buffers and delay cells in L and R, logic spares in R and SL, cut into nets by the
+       metal-only ECO method; the stage never calls the timing ECO.
+     - Spare check, count by kind; ``flow/metal_eco.mk`` runs no twin swap (r25's rounds repeated
+       by it byte for byte); r27 final database: 3,233 spares by kind, BUFx2, BUFx4, HB1xp67 and HB2xp67 in L and R in each module.
+   * - S4
+     - A spare flop 40 um from a clock leaf adds a 6 fF stub and some 15 ps of slew to a leaf that
+       may be at 57 of 60 ps.
+     - major
+     - Spare flops stand at the design flop nearest the module centre, or within 6 um of the
+       nearest one; every spare flop must be within 10 um of a leaf net.
+     - Spare check, leaf distance on the final database; r26 (tree database): 0 of 212 spare flops beyond 10 um, farthest 7.4 um; r27 tree database: farthest 7.3 um; r27 final database: 0 of 212 beyond 10 um, farthest 7.3 um.
+   * - S5
+     - The scan stitch stops on a spare flop's tied clock (FLW-0920), and the floorplan and scan
+       check finds a scan flop on no chain.
+     - major
+     - The stitch, the order by leaf and the check leave the ``spare_`` prefix out; the Scan
+       section says so.
+     - Floorplan and scan check (chains, no spare flop on a chain); r26 stitch (FLW-0921, 11,449
+       flops on core_clk); r27: 11,406 flops on core_clk, every scan flop on exactly one chain and no spare flop on one, 10,934 of 11,477 shift paths (95.3%) on a shared leaf.
+   * - S6
+     - Applying release 1.2's patches to a folded copy fails, so the release 1.2 lane of CI and
+       ``make signoff`` breaks once the RTL is folded, and the locked testbench (release 1.2's)
+       fails ``signoff lock`` until it is in ``tb/``.
+     - major
+     - One commit (180859f) applies the patches, moves the two runs into ``design.json`` and takes
+       the lane out of CI and ``make signoff``; release 1.2 stays buildable from aafa2b4.
+     - ``signoff lock`` pass; bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 on 180859f's RTL
+       (the same six survivors); local CI of 7bac64e passed in 774 s.
+   * - S7
+     - ``splitnets`` and ``rename -wire`` before ``dfflibmap`` do not keep the names of flops that
+       synthesis itself rebuilds, so equivalence cannot prove them and 26 flops rest on random
+       runs.
+     - major
+     - ``-nordff`` keeps flops out of memory read ports, where ``memory_map`` rebuilt them as read
+       registers, and the fine steps keep a flop whose D is a constant 1 (``opt_dff``); the
+       ``[[retimed]]`` entry goes.
+     - ``signoff`` rtl on the new netlist without the entry: 11,534 of 11,549 registers proved;
+       r27: ``rtl`` 7 of 7 on the final netlist (with the tie nets renamed, see S17), the same 15 bits on random cycles.
+   * - S8
+     - The kit's 7.5-track libraries have no 2:1 mux, so a fix that needs one finds no spare.
+     - minor
+     - Each module has four ``AO22x1`` (one SL) and eight ``INVx1`` to build one.
+     - Spare check, count by kind.
+   * - S9
+     - The recorded figures move beyond the record's 2% (excepted endpoints 1,704 against about
+       1,768), so a ``--release`` run before the recording fails its record check.
+     - major
+     - ``--record`` first, in ``make signoff SIGNOFF_RECORD=--record`` on the release database
+       (r27), then ``--release`` at the commit that holds the record.
+     - r27 recording; the release run.
+   * - S10
+     - ``global_connect`` skips ``dont_touch`` cells (ODB-0383), so spare gates made
+       ``dont_touch`` when they are created never get their supplies, and LVS and the grid
+       check fail on them.
+     - major
+     - The hook runs ``global_connect`` first and sets ``dont_touch`` after it
+       (``flow/post_global_place.tcl``); a ``dont_touch`` cell's pins cannot be connected either
+       (ODB-0369), so the metal-only ECO clears it before wiring a spare.
+     - CI's supply check of the placed database; ``signoff`` grid 7 of 7 and lvs 7 of 7 on r27.
+   * - S11
+     - The place stage clears the floorplan stage's and the platform's settings, so the spare
+       hook found no macro halo (r26's first attempt stopped at global placement).
+     - minor
+     - The spare settings carry the halo and the tie pin themselves.
+     - r26 second attempt; CI's flow through global placement.
+   * - S12
+     - At global placement 19 of 212 spare flops stood more than 10 um from any design flop's
+       clock pin, in modules whose centre had no flop within 4 um.
+     - major
+     - Such flops move towards the nearest design flop until they are 6 um from it.
+     - Spare check on r25's placement with spares (farthest spare flop 7.4 um from a design
+       flop's clock pin); r26 and r27 tree databases: 0 of 212 beyond 10 um.
+   * - S14
+     - Leaving out the grid points with no register within 20 um (tried at a3108b5) makes the
+       set depend on the placement: r25's placement left out two points and r27's first start
+       three, and CI's placement, without the timing-driven modes, would carry yet another set.
+       A register 20 to 25 um from a left-out point can also lose the module that covers it.
+     - major
+     - A module at each of the 53 grid points; the check rebuilds the grid from the floorplan
+       and wants a module at each.
+     - Spare check, grid line, in CI and on r27; local CI at 7bac64e passed.
+   * - S15
+     - Global placement leaves some registers over a macro or in the gap between a column's two
+       macros, where the reach check measured them as if they stayed there.
+     - minor
+     - The check counts such registers apart and does not judge their reach; a legal placement
+       has none.
+     - Local CI at 7bac64e (19 registers not judged at global placement); r26 and r27 tree
+       databases (all judged).
+   * - S13
+     - The scan shift's broken copy cuts the 5,000th ``SI`` of the netlist, which may be a spare
+       flop's tied ``SI``: the copy would then flush and the test that must fail would pass.
+     - minor
+     - The cut skips spare instances.
+     - A copy of release 1.2's netlist with that flop renamed as a spare: the cut moved to the
+       next flop and the broken run failed; r27 scan shift on the final netlist with the tie nets renamed: all 8 chains flush and the cut copy fails.
+   * - S16
+     - The spare flops' tied clocks show as unclocked register pins in ``check_setup``, which
+       CI's constraint check fails on (local CI at a3108b5).
+     - minor
+     - A list of unclocked or unconstrained pins passes only when every pin in it is a spare's
+       (``flow/check_placed.tcl``).
+     - Local CI at 7bac64e; a copy with one spare flop renamed off the prefix fails the check.
+   * - S17
+     - Each spare tie net had its tie cell's name. The written netlist then declares a wire and
+       a cell of one name, which Yosys and Icarus refuse ("Cannot add cell spare_00_flop_tie0
+       because a signal with the same name was already created"), and OpenSTA found no
+       parasitics for the 424 tie nets.
+     - major
+     - Tie nets take the suffix ``_net`` (0fd2a9e); the spare check holds the names.
+     - r27: ``signoff`` rtl, structure, crossings, equiv, gatesim, power and ir stopped and
+       parasitics failed, and the netlist's reset and scan simulations did not compile. On a copy
+       of r27's database with the nets renamed: structure, equiv, crossings, parasitics and rtl
+       pass, as do gatesim 24 of 24, power 4 of 4 and ir 2 of 2. r28 runs the fix from a clean checkout.

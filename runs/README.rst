@@ -434,3 +434,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - not run
      - not run
      - 28,364 design area at detailed placement, 3,233 spare cells
+   * - r27_release_1_3
+     - 1768ca5
+     - release 1.3 build: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout, eight threads, 2 h 27 min; ``signoff`` FAIL in the groups that read the netlist (spare tie nets named as their tie cells, fixed in 0fd2a9e), every other group passing; own checks, views and the models against the block pass
+     - +13.3 (signoff)
+     - 0
+     - +1.52 (FF, func and shift)
+     - 323.4
+     - 63.9
+     - 1,282
+     - 0
+     - 0 (signoff routing), deck clean, LVS 7 of 7
+     - 96,088 / 12,526, of them 3,233 spares / 353.1
