@@ -692,12 +692,14 @@ written and run.
      - Each module has four ``AO22x1`` (one SL) and eight ``INVx1`` to build one.
      - Spare check, count by kind.
    * - S9
-     - The recorded figures move beyond the record's 2% (excepted endpoints 1,704 against about
-       1,768), so a ``--release`` run before the recording fails its record check.
+     - The recorded figures move beyond the record's 2% (release 1.1's cell area of 12,214 um2
+       against 12,526 in r27, its setup slack of +7.3 ps against +13.3), so a ``--release`` run
+       before the recording fails its record check.
      - major
-     - ``--record`` first, in ``make signoff SIGNOFF_RECORD=--record`` on the release database
-       (r27), then ``--release`` at the commit that holds the record.
-     - r27 recording; the release run.
+     - ``--record`` first, in ``make signoff SIGNOFF_RECORD=--record`` on the release database,
+       then ``--release`` from a clean checkout of the commit that holds the record.
+     - r27 wrote its 13 figures (not committed, since it failed on the tie net names); r28 records
+       the fixed commit, and the release run follows.
    * - S10
      - ``global_connect`` skips ``dont_touch`` cells (ODB-0383), so spare gates made
        ``dont_touch`` when they are created never get their supplies, and LVS and the grid
