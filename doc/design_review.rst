@@ -692,9 +692,10 @@ written and run.
      - Each module has four ``AO22x1`` (one SL) and eight ``INVx1`` to build one.
      - Spare check, count by kind.
    * - S9
-     - The recorded figures move beyond the record's 2% (release 1.1's cell area of 12,214 um2
-       against 12,526 in r27, its setup slack of +7.3 ps against +13.3), so a ``--release`` run
-       before the recording fails its record check.
+     - The recorded figures move beyond the record's 2%, so a ``--release`` run before the
+       recording fails its record check. In r27 the cell area moved 2.6% (12,214 against
+       12,526 um2); the excepted endpoints, which the plan expected to move, stayed within 2%
+       (1,704 against 1,680).
      - major
      - ``--record`` first, in ``make signoff SIGNOFF_RECORD=--record`` on the release database,
        then ``--release`` from a clean checkout of the commit that holds the record.
