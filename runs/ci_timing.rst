@@ -19,7 +19,8 @@ What ran
   ``CI_CORES=6`` beside a sign-off flow at eight threads (r27). It passed in 774 s (12.9 minutes):
   mutants 431 s beside synthesis 95 s, floorplan 141 s and global placement 180 s, then the
   floorplan, scan and spare check 101 s, the spare check's broken copy 97 s and the early run
-  95 s. The release 1.2 lane is gone, and the spare checks are new.
+  95 s. The release 1.2 lane is gone, and the spare checks are new. A fresh clone at
+  ``87f8b5f`` (tie nets renamed) passed the same way in 822 s, beside r28.
 
 - A fresh clone at ``b7ba33a`` with an empty HOME and ``CI=true`` ran ``.ci/run`` with the default
   15 cores on an otherwise idle machine. It passed in 947 s (15.8 minutes).

@@ -116,7 +116,7 @@ It runs the model's self-check, `signoff` on the lock, design, bench, mutants an
 latency and four-state reset tests, and the flow through global placement with its constraint,
 macro, supply, floorplan, scan and spare checks (and the spare check's failure on a copy without
 one module) and `signoff --early` on the placed database. The lanes and their times are in runs/ci_timing.rst; a fresh clone of
-7bac64e with an empty HOME passed in 774 s at six cores beside a sign-off flow.
+87f8b5f with an empty HOME passed in 822 s at six cores beside a sign-off flow.
 
 ## Sign-off build
 
