@@ -394,7 +394,9 @@ The level gate of release 1.2 and its ECO on release 1.1's routed database were 
 reading the specification and the interface against the requirements, before the trial ECO r23.
 The review worked concrete vectors through the gate with a short model of the CORDIC. The first
 five rows were found in the job's plan and were fixed in its text; the others came from the
-review. Runs named ``bench:NAME`` are runs of the patched testbench.
+review. Runs named ``bench:NAME`` are runs of the patched testbench. The files that these rows
+name are those of commit aafa2b4. From release 1.3 on, the change is in ``rtl/``, ``tb/`` and
+``model/``, and the stage's general scripts are ``flow/metal_eco.mk`` and ``flow/scripts/eco_*``.
 
 .. list-table::
    :header-rows: 1
