@@ -537,6 +537,9 @@ module foc_tb;
     bit          out_protocol_check = 1'b0;
     logic [1:0]  out_reset_seen     = 2'b11;
     longint      ready_low_cycles   = 0;
+    bit          out_capture        = 1'b0;   // keep the data of the beats taken
+    int          out_captured       = 0;
+    logic [31:0] out_capture_mem    [SUBCARRIERS];
 
     function automatic logic [40:0] expected_beat(input int index);
         return out_own ? own_expected_mem[index] : expected_mem[index];
@@ -621,6 +624,10 @@ module foc_tb;
         // compare
         if (out_tvalid === 1'b1 && out_tready) begin
             last_progress = core_cycle;
+            if (out_capture && out_captured < SUBCARRIERS) begin
+                out_capture_mem[out_captured] = out_tdata;
+                out_captured++;
+            end
             if (out_compare) begin
                 if (out_next >= out_total) begin
                     fail($sformatf("output beat %0d beyond the %0d expected: %011h", out_next, out_total, beat));

@@ -524,6 +524,102 @@
         run_case("count_limit");
     endtask
 
+    // OFFSET WRITE AGAINST THE SLOT LATCH
+    // UE 9 holds allocations 0, 5, 10 and 15 of a slot of sixteen, and a ring write moves its
+    // offset while the slot's first bins are released one step later each time. Every bin carries
+    // the same value, so the inner subcarriers of the UE's allocations see the same input and must
+    // leave with the same value: the slot takes the old or the new offset for all of them.
+    localparam int          LATCH_UE    = 9;
+    localparam int          LATCH_STEPS = 64;
+    localparam logic [31:0] LATCH_BIN   = 32'h0BB8_FC18;   // (3000, -1000)
+
+    function automatic int latch_first(input int index);
+        return 12 * (12 * index + index / 2);
+    endfunction
+
+    task automatic latch_slot(input logic [15:0] old_offset, input logic [15:0] new_offset, input bit race,
+                              input int release_cycles, output logic [31:0] value);
+        logic [1:0]  status;
+        logic [15:0] data;
+        longint      sent;
+        int          first;
+        reg_write(ADDR_OFFSET | 8'(LATCH_UE), old_offset);
+        own_desc_beats = 0;
+        for (int i = 0; i < 16; i++)
+            own_desc_add(1'b1, i % 5 == 0 ? LATCH_UE : 16 + i, 12 * i + i / 2, 12, i == 15);
+        own_bins(1, 1'b1);
+        for (int b = 0; b < SUBCARRIERS; b++)
+            own_bin_mem[b][31:0] = LATCH_BIN;
+        out_captured = 0;
+        out_capture  = 1'b1;
+        start_streams(1'b1);
+        out_compare      = 1'b0;
+        out_sink         = 1'b1;
+        bin_symbol_limit = 0;
+        while (!(desc_complete == 1))
+            @(negedge core_clk);
+        if (race) begin
+            ring_lock();
+            sent = ring_bytes_sent;
+            fork
+                ring_request(8'h00, COMMAND_WRITE, ADDR_OFFSET | 8'(LATCH_UE), new_offset, 5);
+                begin
+                    while (!(ring_bytes_sent == sent + 1))
+                        @(negedge core_clk);
+                    repeat (release_cycles)
+                        @(negedge core_clk);
+                    bin_symbol_limit = 1;
+                end
+            join
+            ring_poll(status, data);
+            ring_unlock();
+            if (status != NODE_DONE)
+                fail($sformatf("offset write against the latch ended with status %0d", status));
+        end else begin
+            bin_symbol_limit = 1;
+        end
+        while (!(out_captured >= SUBCARRIERS))
+            @(negedge core_clk);
+        out_capture = 1'b0;
+        stop_traffic();
+        value = out_capture_mem[latch_first(0) + 2];
+        for (int i = 0; i < 16; i += 5) begin
+            first = latch_first(i);
+            for (int f = first + 2; f <= first + 9; f++)
+                if (out_capture_mem[f] !== value)
+                    fail($sformatf("bins released %0d cycles into an offset write: subcarrier %0d (allocation %0d) left as %08h, subcarrier %0d (allocation 0) as %08h",
+                                   release_cycles, f, i, out_capture_mem[f], latch_first(0) + 2, value));
+        end
+    endtask
+
+    task automatic latch_ring_race();
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        int          olds;
+        int          news;
+        phase = "offset write against the slot latch";
+        latch_slot(16'h0C00, 16'h0C00, 1'b0, 0, old_value);
+        latch_slot(16'hF400, 16'hF400, 1'b0, 0, new_value);
+        if (old_value === new_value)
+            fail("the two offsets give the same inner subcarrier");
+        olds = 0;
+        news = 0;
+        for (int step = 0; step < LATCH_STEPS; step++) begin
+            latch_slot(16'h0C00, 16'hF400, 1'b1, 2 * step, value);
+            if (value === old_value)
+                olds++;
+            else if (value === new_value)
+                news++;
+            else
+                fail($sformatf("bins released %0d cycles into an offset write: inner subcarriers %08h, neither offset's %08h or %08h",
+                               2 * step, value, old_value, new_value));
+        end
+        if (olds == 0 || news == 0)
+            fail($sformatf("the offset write did not span the latch (%0d slots old, %0d new)", olds, news));
+        $display("%s: %0d slots took the old offset and %0d the new, each for all its allocations", phase, olds, news);
+    endtask
+
     // RUN: RING
     task automatic hammer_ring(input int spare);
         logic [15:0] data;
@@ -680,6 +776,9 @@
             @(negedge core_clk);
         reg_expect(ADDR_OFFSET | 8'd7, 16'd222, "ring read during the UE's accumulation run");
         wait_ls_sent();
+
+        wait_update_count(3);
+        latch_ring_race();
 
         // model case with ring traffic throughout
         core_reset(RESET_NS);
