@@ -52,7 +52,7 @@ cells and Metal-only ECO). For chip integration:
 - The timing models, the min views, the abstract, the netlist, the GDS and the SPEF are new,
   since the block was synthesized, placed and routed afresh. A chip timed against release 1.2's
   models must read release 1.3's. The abstract itself is unchanged: r27's ``foc.lef`` has release 1.2's 242 pins with the same shapes.
-- The block holds 50 spare modules (3,050 cells, every name starting with ``spare_``) with their
+- The block holds 53 spare modules (3,233 cells, every name starting with ``spare_``) with their
   inputs tied low and their outputs open. Only the block's own ECOs use them, and the chip
   needs no constraint or entry for them. The spare flops are on no scan chain, so the chains'
   lengths are those of ``scan_chains.rpt`` of the release run, with the same ports and clocks.

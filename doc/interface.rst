@@ -210,7 +210,7 @@ allocation:
 Allocations must come in ascending first PRB and must not overlap. A valid beat is dropped and
 ``STATUS.desc_error`` set when its count is 0, when first + count exceeds 273, or when it starts
 below the end of the previous kept allocation. Valid beats after the 16th kept allocation are
-dropped and ``STATUS.desc_overflow`` set. Allocation a covers subcarriers 12 x first to
+dropped and ``STATUS.desc_overflow`` set. Such a beat sets desc_overflow only. Allocation a covers subcarriers 12 x first to
 12 x (first + count) - 1.
 
 The n-th descriptor after a core reset applies to the n-th slot. The block holds one complete
@@ -252,7 +252,7 @@ seen.
 ``ls_tready`` is low during core reset and while the offset table is cleared after it
 (128 cycles). It falls for three cycles when the UE changes between estimates of the second
 symbol, and a second-symbol estimate that arrives during an update waits until the update ends
-(about 27 cycles per UE that accumulated, 3,478 cycles for 128 UEs). Estimates of a first symbol
+(about 150 cycles plus 26 per UE that accumulated, at most 3,478 cycles). Estimates of a first symbol
 keep flowing during an update.
 
 A write to ``EST_SHIFT`` during an LS stream, or to ``LOOP_GAIN`` during an update, takes effect at
@@ -316,7 +316,8 @@ and 4. A read-back changes nothing.
    * - 3
      - error
      - A write or read arrived while one was pending and was dropped, or the core was reset while
-       an access was pending
+       an access was pending. It stays until the next write or read arrives, also after the
+       pending access has completed.
 
 A packet with fewer than five bytes is not executed, and bytes past the fifth are forwarded
 unchanged.
@@ -380,6 +381,8 @@ Registers
      - 0
      - Tracked offset of UE u = address - 0x80, in 1/65536 of the subcarrier spacing
 
+Bits above a register's field read 0 and ignore writes.
+
 ``MIN_LEVEL`` and ``WEAK_COUNT`` were added in release 1.2 at addresses that release 1.1's
 testbench never writes. Its register run writes 0xFFFF to 0x06, 0x07, 0x10, 0x3F, 0x40 and 0x7F
 and expects 0 back, and reads 0x77 under traffic, so any of those addresses would have broken it.
@@ -401,10 +404,10 @@ Where requests meet
    * - Offset table port
      - One access per cycle, by fixed priority: the clear after reset, the slot-end update,
        accumulation of the second DMRS symbol, the slot's offset latch, ring access. A ring
-       access waits while the estimator holds any entry in a register (an accumulation run or an
-       update in progress), so a ring write is never overwritten by a held copy. A ring read
-       during a slot returns the tracked offset as last written. The latch and the slot-end
-       update exclude each other as described under LS estimates.
+       OFFSET access waits from the first estimate of a second DMRS symbol until its update has
+       ended, however long the LS stream pauses, so a ring write is never overwritten by a held
+       copy. A ring read during a slot returns the tracked offset as last written. The latch
+       and the slot-end update exclude each other as described under LS estimates.
    * - Reorder banks
      - The writer fills one bank while the reader empties the other; they swap when both are
        done. Order is fixed, no request can meet another.
@@ -432,7 +435,8 @@ Resets
 low for at least 40 ns (four ``ring_clk`` cycles) with both clocks running. A core reset loses the
 antenna-symbols, descriptors and LS estimates in flight. After the release, registers hold their
 reset values, the offset table is cleared, and the next descriptor applies to the next slot. A
-ring access pending at a core reset ends with status error.
+ring access pending at a core reset ends with status error. Outside a reset, ring_clk may stop
+while no ring access is pending; the core keeps processing.
 
 The core outputs take fixed values during a core reset. Counting the first rising ``core_clk``
 edge with ``core_rst_n`` low as edge 1, each output below holds its value from the given edge
@@ -463,7 +467,8 @@ with ``ring_rst_n`` low until ``ring_rst_n`` rises, ``ring_out_valid`` and ``rin
 The core side of the crossing is held idle, and the core keeps running.
 
 Both resets are released through two-flop synchronizers, so the logic behind a port leaves reset
-a fixed number of its clock's edges after the pin rises:
+a fixed number of its clock's edges after the pin rises. A rise close to an edge may count from the
+next edge, so each figure below can be one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +478,8 @@ a fixed number of its clock's edges after the pin rises:
      - First transfer handled
    * - ``ring_rst_n``
      - Ring bytes sampled from the third rising ``ring_clk`` edge on; bytes on the first two
-       edges are dropped.
+       edges are dropped. The rest of a packet cut by these edges is taken as a packet of its own,
+       so a packet must start on the third edge or later.
    * - ``core_rst_n``
      - ``bin_tready`` and ``desc_tready`` rise within four ``core_clk`` cycles and ``ls_tready``
        after the 128-cycle table clear; a beat offered from then on is accepted normally. A ring

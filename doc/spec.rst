@@ -114,7 +114,9 @@ it covers [-0.5, 0.5). Angles are held in 2^-20 turn and wrap.
 The CORDIC has 16 iterations with ATAN[i] = round(atan(2^-i) / 2 pi x 2^20) and gain
 K = 1.646760. In rotation mode the angle is first brought into [-0.25, 0.25) turn by a quarter turn
 (x, y to -y, x or y, -x); in vectoring mode a vector in the left half plane is turned by a quarter
-turn first. The result angle of vectoring is rounded to 2^-16 turn. KINV = 39797 = round(2^16 / K)
+turn first. In rotation mode an iteration turns counter-clockwise when z >= 0 (z = 0 included).
+The result angle of vectoring is rounded to 2^-16 turn. The rounded angle is 16 bits and wraps,
+so half a turn gives -0.5 turn. KINV = 39797 = round(2^16 / K)
 pre-scales the vector in rotation mode, so that the results need no gain correction.
 
 Per allocation and slot, from its latched offset e:
@@ -383,7 +385,7 @@ taken exactly as the CORDIC computes it. From the accumulated (x0, y0):
   x - (y >> i), y + (x >> i) when y < 0, with arithmetic shifts;
 - level = x >> 9 after the 16th iteration.
 
-x never falls and lies between 1 and 19,535,983 for a non-zero vector. It is close to K times the magnitude of acc but
+x never falls and lies between 1 and 19,535,984 for a non-zero vector. It is close to K times the magnitude of acc but
 not always its rounded value, so the level runs from 0 to 38,156. Two worked vectors:
 (2946, -2763) gives x = 6,660 and level 13, and (8388607, 8388607) gives x = 19,535,983 and
 level 38,156.
@@ -413,11 +415,11 @@ Table port
 ~~~~~~~~~~
 
 The macro has one port and no write mask. Requests are served by fixed priority: the clear, the
-slot-end pass, accumulation, the generator's offset latch, ring access. A ring access waits while
-the estimator holds any entry in a register, and a ring write reads the entry and writes it back
-with only the tracked field changed. The latch reads up to 16 entries and must see one consistent
-set: the latch and the slot-end pass exclude each other, and if both would start in one cycle the
-pass goes first.
+slot-end pass, accumulation, the generator's offset latch, ring access. A ring OFFSET access waits
+from the first estimate of a second DMRS symbol until its update has ended, however long the LS
+stream pauses, and a ring write reads the entry and writes it back with only the tracked field
+changed. The latch reads up to 16 entries and must see one consistent set: the latch and the
+slot-end pass exclude each other, and if both would start in one cycle the pass goes first.
 
 Ring and crossing
 -----------------
@@ -548,7 +550,10 @@ Error cases
    * - LS counts of the two DMRS symbols differ (each count stops at 4,095)
      - Update rejected, accumulators cleared, ``STATUS.ls_mismatch``
    * - More than 2,184 estimates in the first DMRS symbol
-     - Extra ones dropped, update rejected, ``STATUS.ls_overflow``
+     - Extra ones dropped, update rejected, ``STATUS.ls_overflow``, set from the 2,185th estimate
+       on and again when the update is rejected
+   * - Second DMRS symbol with no first symbol before it
+     - Update rejected, accumulators cleared, ``STATUS.ls_mismatch``
    * - DMRS spacing 0
      - Update rejected, ``STATUS.ls_spacing``
    * - Ring write or read while one is pending
