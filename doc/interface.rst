@@ -406,8 +406,11 @@ Where requests meet
        accumulation of the second DMRS symbol, the slot's offset latch, ring access. A ring
        OFFSET access waits from the first estimate of a second DMRS symbol until its update has
        ended, however long the LS stream pauses, so a ring write is never overwritten by a held
-       copy. A ring read during a slot returns the tracked offset as last written. The latch
-       and the slot-end update exclude each other as described under LS estimates.
+       copy. A ring table access also waits while the slot's offset latch is requested or reads,
+       and the latch waits for a ring access that is between its read and its write-back, so a
+       slot takes one offset for each UE. A ring read during a slot returns the tracked offset as
+       last written. The latch and the slot-end update exclude each other as described under LS
+       estimates.
    * - Reorder banks
      - The writer fills one bank while the reader empties the other; they swap when both are
        done. Order is fixed, no request can meet another.

@@ -419,7 +419,9 @@ slot-end pass, accumulation, the generator's offset latch, ring access. A ring O
 from the first estimate of a second DMRS symbol until its update has ended, however long the LS
 stream pauses, and a ring write reads the entry and writes it back with only the tracked field
 changed. The latch reads up to 16 entries and must see one consistent set: the latch and the
-slot-end pass exclude each other, and if both would start in one cycle the pass goes first.
+slot-end pass exclude each other, and if both would start in one cycle the pass goes first. A ring
+table access also waits while the latch is requested or reads, and the latch is granted only when
+no ring access is between its read and its write-back.
 
 Ring and crossing
 -----------------

@@ -54,6 +54,12 @@ module foc_offset_table (
 
     // OFFSET LATCH
     // A pass and a latch that would begin in one cycle: the pass wins and the grant waits.
+    // The grant also waits for a ring access that is between its read and its write-back, and
+    // no ring access starts while the latch is requested or held, so the latch reads one
+    // consistent set of offsets.
+    logic ring_stage1;
+    logic ring_stage2;
+
     assign pass_start = pass_ready && !pass_active && !ofs_lock_grant;
 
     always_ff @(posedge clk) begin
@@ -61,7 +67,8 @@ module foc_offset_table (
             ofs_lock_grant <= 1'b0;
         else
             ofs_lock_grant <= ofs_lock_req && !clear_busy
-                              && (ofs_lock_grant || (!pass_active && !pass_start));
+                              && (ofs_lock_grant
+                                  || (!pass_active && !pass_start && !ring_stage1 && !ring_stage2));
     end
 
     // GENERATOR READS
@@ -97,15 +104,15 @@ module foc_offset_table (
 
     // RING ACCESS
     // A ring write reads the entry and writes it back two cycles later with the new tracked
-    // offset. It starts only while no entry is held, so nothing but generator reads can come
-    // between, and its write goes ahead of them.
+    // offset. It starts only while no entry is held and no offset latch is requested or held,
+    // so nothing but generator reads outside a latch can come between, and its write goes
+    // ahead of them.
     logic ring_start;
     logic ring_granted;
-    logic ring_stage1;
-    logic ring_stage2;
     logic ring_write_back;
 
-    assign ring_start      = tbl_req && !entry_held && !ring_stage1 && !ring_stage2 && !tbl_ack;
+    assign ring_start      = tbl_req && !entry_held && !ofs_lock_req && !ofs_lock_grant
+                             && !ring_stage1 && !ring_stage2 && !tbl_ack;
     assign ring_write_back = ring_stage2 && tbl_we;
 
     always_ff @(posedge clk) begin

@@ -29,6 +29,15 @@ module foc_ring_core_port (
         .sync_out (req_sync)
     );
 
+    // RING RESET VIEW
+    // The synchronized ring reset asserts asynchronously. One more flop gives every flop below
+    // the same view of it in the same cycle; it follows its input and needs no reset.
+    logic ring_reset_seen;
+
+    always_ff @(posedge clk) begin
+        ring_reset_seen <= ring_in_reset;
+    end
+
     // ACCESS ISSUE
     // An access that is already with the register file runs to its end across a ring reset.
     // It is then marked abandoned and not acknowledged, so that the ring node never takes
@@ -38,7 +47,7 @@ module foc_ring_core_port (
     logic abandoned;
     logic finished;
 
-    assign start    = req_sync && !xfer_ack && !busy && !ring_in_reset;
+    assign start    = req_sync && !xfer_ack && !busy && !ring_reset_seen;
     assign finished = busy && reg_ack && !abandoned;
 
     always_ff @(posedge clk) begin
@@ -65,7 +74,7 @@ module foc_ring_core_port (
     always_ff @(posedge clk) begin
         if (rst || start)
             abandoned <= 1'b0;
-        else if (ring_in_reset)
+        else if (ring_reset_seen)
             abandoned <= 1'b1;
     end
 

@@ -60,7 +60,7 @@ reason = "held by the core port while the acknowledge is up; the ring node loads
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through two-flop synchronizers in its own domain and in the other one"
+reason = "each reset is asserted asynchronously and released through two-flop synchronizers in its own domain and in the other one; in the other domain its view passes one more flop (u_core_port.ring_reset_seen, u_ring.core_reset_seen) before any logic reads it, and in its own domain it is the synchronous reset of every flop that reads it, held for at least two edges"
 
 # SCAN PORTS IN THE FUNC MODE
 # The chains are idle in the func mode. Their ports get a zero budget against the mean clock

@@ -78,11 +78,18 @@ set_output_delay {*}$ring_reference -max 4000 $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # RESETS
-# Both resets are asynchronous to both clocks. Here they reach only the set pins of the four
-# reset synchronizers, so assertion is bounded by one core period and has no removal check.
+# Both resets are asynchronous to both clocks. Each sets two of the four reset synchronizers,
+# and through their set-to-output arcs its assertion reaches flops as data. In its own domain it
+# is the synchronous reset of every flop that reads it, held for at least two edges, so a flop
+# that misses the first edge is reset at the next. In the other domain it reaches one flop only
+# (u_core_port.ring_reset_seen for the ring reset, u_ring.core_reset_seen for the core reset),
+# whose output every other flop there reads, so they all see the reset in the same cycle.
+# Assertion is bounded by one core period.
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
-# Release is synchronized in every domain, so the removal check at the synchronizers is moot.
+# Assertion is asynchronous to every clock, so neither the removal check at the synchronizers
+# nor a hold check at the flops behind them has a meaning; release is synchronized in every
+# domain.
 set_false_path -hold -from $reset_ports
 
 # SCAN PORTS
