@@ -767,3 +767,52 @@ written and run.
        parasitics failed, and the netlist's reset and scan simulations did not compile. On a copy
        of r27's database with the nets renamed: structure, equiv, crossings, parasitics and rtl
        pass, as do gatesim 24 of 24, power 4 of 4 and ir 2 of 2. r28 runs the fix from a clean checkout.
+
+RTL defects after the release 1.3 freeze
+----------------------------------------
+
+Two defects of the RTL frozen at 180859f, found by reading it against the specification after
+r27. Both are mended at 5a3af2e, and the block is implemented again from that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A ring ``OFFSET`` write that comes while the generator latches a slot's offsets lands
+       between two of the latch's reads, or writes back after its first read, so one UE with
+       several allocations gets two offsets in one slot. The latch was granted only against the
+       slot-end pass, and a ring access did not wait for it.
+     - major
+     - ``foc_offset_table``: a ring access starts only while the latch is neither requested nor
+       held, and the latch is granted only when no ring access is between its read and its
+       write-back. The latch is the only reader of several entries as one set.
+     - Ring run (``+test=ring +seed=4``), offset writes against the slot latch at 64 release
+       points: fails at dfc8a07 (the RTL of 180859f: "bins released 0 cycles into an offset
+       write: subcarrier 1502 (allocation 10) left as 0c4dfe25, subcarrier 2 (allocation 0) as
+       0af4fa1a") and passes at 5a3af2e, with all 16 bench runs, coverage 99.8% / 99.7% and
+       mutants 26 of 30 and 18 of 20 (the same six survivors).
+   * - D2
+     - The ring reset's view in the core domain, asserted asynchronously, reached the D inputs
+       of 28 flops of the core port (``reg_req``, ``busy``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata`` through ``start``, and ``abandoned``). Its rise between two core edges can
+       reach some before the edge and others after it: an access with mixed address and data
+       and no acknowledge, or a port that is busy with no request and never starts again.
+     - major
+     - ``foc_ring_core_port``: one flop without reset (``ring_reset_seen``) takes the view, and
+       only its output is read, as ``core_reset_seen`` does in the ring node. The other
+       asynchronously asserted views are the own-domain resets, which reset every flop that
+       reads them at each edge while held (at least two edges), and the core reset's view in
+       the ring domain, which already passed one flop. The reset constraints' comments and the
+       reset crossing's reason say so.
+     - A zero-delay simulation cannot show this race, so no bench run fails before the mend;
+       the ring reset race of the ``+test=reset_ring +seed=6`` run (a write cut by a ring reset
+       1 to 5 core edges after its fifth byte, with and without the bypass) passes before and
+       after it. ``scripts/reset_view_fanout.tcl`` on the synthesized netlist: the ring reset's
+       view reaches 28 flops at dfc8a07 (fails) and one, ``ring_reset_seen``, at 5a3af2e
+       (passes); the core reset's view reaches one flop in both.

@@ -796,9 +796,11 @@ path across two clock-gate branches that the repair had left 2 ps under its marg
 RTL freeze
 ----------
 
-The RTL is frozen at commit 180859f. It is release 1.1's RTL (frozen at 953fd2f, whose ``rtl/``
-tree every run from r06 to r25 was built from) with release 1.2's level gate folded in, for the
-reason that release 1.2 shipped it as an ECO (design review, rows E1 to E22). A change under
+The RTL is frozen at commit 5a3af2e. It is release 1.1's RTL (frozen at 953fd2f, whose ``rtl/``
+tree every run from r06 to r25 was built from) with release 1.2's level gate folded in at 180859f,
+for the reason that release 1.2 shipped it as an ECO (design review, rows E1 to E22), and with the
+offset latch made atomic against ring table accesses and the ring reset's view registered in the
+core domain (design review, rows D1 and D2). A change under
 ``rtl/`` needs a reason from a report, a review row or a failing test, and its commit message
 names that reason.
 
