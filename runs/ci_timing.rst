@@ -15,6 +15,12 @@ CI places without the timing- and routability-driven modes of the sign-off flow 
 What ran
 --------
 
+- The RTL mends of 5a3af2e: a fresh clone at ``9f9338a`` with an empty HOME ran ``.ci/run`` with
+  ``CI_CORES=6`` beside a sign-off flow at eight threads (r29). It passed in 1,265 s (21.1
+  minutes): mutants 668 s beside synthesis 146 s, floorplan 211 s and global placement 316 s, then
+  the floorplan, scan and spare check 211 s, the spare check's broken copy 159 s and the early
+  run 143 s. With 15 cores and nothing beside it, CI has taken 15.8 minutes (b7ba33a, below).
+
 - Release 1.3: a fresh clone at ``7bac64e`` with an empty HOME ran ``.ci/run`` with
   ``CI_CORES=6`` beside a sign-off flow at eight threads (r27). It passed in 774 s (12.9 minutes):
   mutants 431 s beside synthesis 95 s, floorplan 141 s and global placement 180 s, then the

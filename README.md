@@ -115,8 +115,9 @@ SLVT share (`scripts/cell_check.py`), the floorplan, scan and spare cells
 It runs the model's self-check, `signoff` on the lock, design, bench, mutants and coverage, the
 latency and four-state reset tests, and the flow through global placement with its constraint,
 macro, supply, floorplan, scan and spare checks (and the spare check's failure on a copy without
-one module) and `signoff --early` on the placed database. The lanes and their times are in runs/ci_timing.rst; a fresh clone of
-87f8b5f with an empty HOME passed in 822 s at six cores beside a sign-off flow.
+one module) and `signoff --early` on the placed database. The lanes and their times are in
+runs/ci_timing.rst; a fresh clone of 9f9338a with an empty HOME passed in 1,265 s at six cores
+beside a sign-off flow.
 
 ## Sign-off build
 
