@@ -82,6 +82,9 @@ release 1.1's RTL (``min_level`` on the first slot after a gated update, ``weak_
 during the pass, ``<=`` for ``<``, a stale weak flag on zero-sum UEs, a rejected slot counting)
 were each caught by ``min_level``; that copy is not part of the project.
 
-On the folded RTL of 180859f ``signoff`` passed the bench (16 of 16 items, twelve runs), coverage
+On the RTL of 5a3af2e ``signoff`` passed the bench (16 of 16 items, twelve runs), coverage
 (99.8% of lines, 99.7% of branches) and mutants: 26 of 30 over all logic and 18 of 20 in control
-logic, with the same six survivors as before (table above).
+logic, with the same six survivors as before (table above). The ring run (``+test=ring
++seed=4``) also drives ring ``OFFSET`` writes against the slot offset latch at 64 release points
+and checks every allocation of the UE against one offset; it fails on the RTL of 180859f
+(design review, D1).
