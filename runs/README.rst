@@ -446,3 +446,15 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 0
      - 0 (signoff routing), deck clean, LVS 7 of 7
      - 96,088 / 12,526, of them 3,233 spares / 353.1
+   * - r29_release_1_3
+     - 5a3af2e
+     - release 1.3 build with the mended RTL: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout, eight threads, 3 h 33 min; ``signoff --record`` SIGNOFF PASS (27 groups), own checks, views and reports pass
+     - +14.3 (signoff)
+     - 0
+     - +3.44 (FF, func and shift)
+     - 296.4
+     - 68.0
+     - 1,259
+     - 0
+     - 0 (signoff routing), deck clean, LVS 7 of 7
+     - 96,320 / 12,544, of them 3,233 spares / 353.1

@@ -1,18 +1,18 @@
 name,figure,value
 foc,bench_symbol_cycles,3281
-foc,cell_area_um2,12214.1
+foc,cell_area_um2,12543.7
 foc,core_area_um2,52555.5
 foc,die_area_um2,53571.3
-foc,excepted_endpoints,1704
+foc,excepted_endpoints,1632
 foc,exceptions,17
-foc,hold_slack_ns,0.000489
+foc,hold_slack_ns,0.003437
 foc,max_delays_ns,10.9042
 foc,period_ns,0.90422
-foc,power_mw,77.1947
-foc,setup_slack_ns,0.007317
-foc,synth_cells,88564
-foc,timed_endpoints,49302
-foc,wire_length_um,540944
+foc,power_mw,77.1631
+foc,setup_slack_ns,0.014323
+foc,synth_cells,88788
+foc,timed_endpoints,49330
+foc,wire_length_um,539940
 foc-min_level,bench_symbol_cycles,3281
 foc-min_level,cell_area_um2,12266.5
 foc-min_level,core_area_um2,52555.5
