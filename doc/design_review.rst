@@ -701,8 +701,10 @@ written and run.
      - major
      - ``--record`` first, in ``make signoff SIGNOFF_RECORD=--record`` on the release database,
        then ``--release`` from a clean checkout of the commit that holds the record.
-     - r27 wrote its 13 figures (not committed, since it failed on the tie net names); r28 records
-       the fixed commit, and the release run follows.
+     - r29 (``make signoff SIGNOFF_RECORD=--record`` at 5a3af2e) wrote 14 figures, committed in
+       b3a0e77: the cell area moved 2.7% (12,214.1 to 12,543.7 um2) and the excepted endpoints
+       4.2% (1,704 to 1,632). The ``--release`` run on r29's database at b3a0e77 compares
+       against them.
    * - S10
      - ``global_connect`` skips ``dont_touch`` cells (ODB-0383), so spare gates made
        ``dont_touch`` when they are created never get their supplies, and LVS and the grid
@@ -766,7 +768,9 @@ written and run.
      - r27: ``signoff`` rtl, structure, crossings, equiv, gatesim, power and ir stopped and
        parasitics failed, and the netlist's reset and scan simulations did not compile. On a copy
        of r27's database with the nets renamed: structure, equiv, crossings, parasitics and rtl
-       pass, as do gatesim 24 of 24, power 4 of 4 and ir 2 of 2. r28 runs the fix from a clean checkout.
+       pass, as do gatesim 24 of 24, power 4 of 4 and ir 2 of 2. r29, from a clean checkout with the
+       fix: every group that reads the netlist passes, and the netlist's reset and scan
+       simulations pass.
 
 RTL defects after the release 1.3 freeze
 ----------------------------------------

@@ -43,64 +43,66 @@ included, from an empty ``build/``; before it the min views had been built only 
 Release 1.3
 -----------
 
-Release 1.3 is the next base: release 1.2's level gate is in the RTL, and the block is
-implemented again from it with spare cells for later metal-only ECOs (the specification, Spare
-cells and Metal-only ECO). For chip integration:
+Release 1.3 is the next base: release 1.2's level gate is in the RTL, the offset latch is atomic
+against ring table accesses and the core port registers its view of the ring reset (design
+review, D1 and D2), and the block is implemented again from that RTL with spare cells for later
+metal-only ECOs (the specification, Spare cells and Metal-only ECO). For chip integration:
 
 - The outline (283.446 x 189.000 um), the pins, their order and layers, the ports, the clocks,
-  the resets, the ring protocol and the registers are those of release 1.2.
+  the resets, the ring protocol and the registers are those of release 1.2. A ring table access
+  now also waits while the block latches a slot's offsets (the interface, Where requests meet).
 - The timing models, the min views, the abstract, the netlist, the GDS and the SPEF are new,
   since the block was synthesized, placed and routed afresh. A chip timed against release 1.2's
-  models must read release 1.3's. The abstract itself is unchanged: r27's ``foc.lef`` has release 1.2's 242 pins with the same shapes.
+  models must read release 1.3's. r29's ``foc.lef`` has 242 pins on the same outline; it was not
+  compared shape by shape with release 1.2's, whose views are not kept.
 - The block holds 53 spare modules (3,233 cells, every name starting with ``spare_``) with their
   inputs tied low and their outputs open. Only the block's own ECOs use them, and the chip
   needs no constraint or entry for them. The spare flops are on no scan chain, so the chains'
   lengths are those of ``scan_chains.rpt`` of the release run, with the same ports and clocks.
 
-Release 1.3 is not signed off yet. Its figures come from run r27 (``runs/r27_release_1_3.rst``):
-``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``1768ca5``, which wrote the
-14 views from ``7_eco.odb``. Sign-off failed there only in the groups that read the netlist,
-because each spare tie net had its tie cell's name; the fix (``0fd2a9e``) renames those nets
-and nothing else, and run r28 builds it. The sections below keep release 1.1's figures (r21).
-Where release 1.3's differ, r27 gave:
+Release 1.3 is signed off at ``b3a0e77``. Its figures come from run r29
+(``runs/r29_release_1_3.rst``): ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout
+of ``5a3af2e``, which wrote the 14 views from ``7_eco.odb``, and ``signoff run --release`` on
+that database at ``b3a0e77``. The sections below keep release 1.1's figures (r21). Where release 1.3's differ,
+r29 gave:
 
-.. list-table:: Release 1.3 figures that differ from release 1.1's (r27, ``1768ca5``)
+.. list-table:: Release 1.3 figures that differ from release 1.1's (r29, ``5a3af2e``)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.1 (r21)
-     - Release 1.3 (r27)
+     - Release 1.3 (r29)
    * - Setup func SS / TT / FF (ps)
      - +7.3 / +232.5 / +278.7
-     - +13.3 / +227.7 / +282.2
+     - +14.3 / +241.4 / +305.0
    * - Hold func and shift SS / TT / FF (ps)
      - +26.0 / +11.1 / +0.5
-     - +26.5 / +14.0 / +1.5
+     - +20.8 / +14.2 / +3.4
    * - Insertion SS / TT / FF (ps)
      - 306.5 / 240.6 / 206.4
-     - 323.4 / 255.3 / 219.9
+     - 296.4 / 234.7 / 203.4
    * - Skew SS / TT / FF (ps)
      - 57.8 / 44.3 / 37.5
-     - 63.9 / 52.2 / 45.8
+     - 68.0 / 53.8 / 47.1
    * - Port registers from the mean arrival, SS / TT / FF (ps)
      - 21.2 / 12.8 / 14.7
-     - 19.0 / 13.2 / 10.6
+     - 18.1 / 15.0 / 18.3
    * - Clock slew at TT, every pin of the tree (ps)
      - 46.8
-     - 47.1
+     - 53.4
    * - Models against the routed block, most optimistic arc
      - +1.1 ps (``ring_out_valid``, FF)
-     - +0.9 ps (``ring_out_valid``, FF)
+     - -0.2 ps (``ring_out_valid``, FF)
    * - Scan chain lengths, chains 0 to 7
      - 1,628 or 1,629 in chains 0 to 6, 79 in chain 7
      - 1,629 or 1,630 in chains 0 to 6, 79 in chain 7
    * - Placed cells, cell area
      - 93,384, 12,214 um2
-     - 96,088 with 3,233 spares, 12,525.8 um2
+     - 96,320 with 3,233 spares, 12,543.7 um2
    * - Workload power at TT (mW)
      - 77.19
-     - 77.25 (on r27's database with the tie nets renamed)
+     - 77.16
 
 Release 1.2
 -----------

@@ -448,7 +448,7 @@ main figures of the last whole sign-off run, written by ``signoff run --record``
      - 96,088 / 12,526, of them 3,233 spares / 353.1
    * - r29_release_1_3
      - 5a3af2e
-     - release 1.3 build with the mended RTL: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout, eight threads, 3 h 33 min; ``signoff --record`` SIGNOFF PASS (27 groups), own checks, views and reports pass
+     - release 1.3 build with the mended RTL: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout, eight threads, 3 h 33 min; ``signoff --record`` SIGNOFF PASS (27 groups), own checks, views and reports pass; then ``signoff --release`` on the same database at b3a0e77: SIGNOFF PASS (28 groups)
      - +14.3 (signoff)
      - 0
      - +3.44 (FF, func and shift)

@@ -151,6 +151,23 @@ checkout. ``runs/signoff.csv`` is the clone's file as the run wrote it.
 Also passed: DRC (deck), LVS 7 of 7, routing 6 of 6 with 0 markers, nothing above M7 in the
 database and the GDS, latency 15 cycles, the four-state reset on RTL, and the 14 hand-off views.
 
+Release run
+-----------
+
+After the recording was committed (b3a0e77), r29's clone was checked out at b3a0e77, which
+changes no file that the flow reads (``git diff 5a3af2e b3a0e77`` touches ``runs/``, ``doc/``,
+the README and the new probe ``scripts/reset_view_fanout.tcl`` only), and
+``make signoff-run SIGNOFF_RELEASE=--release OUT=build/signoff-release`` ran ``signoff`` with the
+release bars on the same ``7_eco.odb`` and ``7_eco.gds``, in 2,742 s:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS foc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+A whole ``make signoff SIGNOFF_RELEASE=--release`` from an empty ``build/`` at b3a0e77 was not
+run; r29 took 3 h 33 min.
+
 .. figure:: r29_release.png
    :width: 600
 

@@ -8,57 +8,55 @@ estimates. It is one flat block in ASAP7 with the back end cut to M1 to M7, at 1
 twelve SRAM macros and `ITERATIONS` = 1.
 
 Release 1.3 is the next base after release 1.2: the level gate that release 1.2 added as an ECO
-is in the RTL (frozen at 180859f), synthesis keeps every register's name, and the block is
-implemented again with 53 modules of spare cells for later metal-only ECOs.
+is in the RTL, the slot offset latch is atomic against ring table accesses and the core port
+registers its view of the ring reset (RTL frozen at 5a3af2e), synthesis keeps every register's
+name, and the block is implemented again with 53 modules of spare cells for later metal-only
+ECOs. Run r29 (`make signoff SIGNOFF_RECORD=--record` from a clean checkout at 5a3af2e) built it
+and passed `signoff` with the recording (runs/r29_release_1_3.rst); the recording is committed
+at b3a0e77.
 
-Release 1.3 is not signed off yet. Run r27 (`make signoff SIGNOFF_RECORD=--record` from a clean
-checkout at 1768ca5) built the block with the spares and met every timing, clock, routing, DRC
-and LVS target and the own checks that read the database. `signoff` failed in the groups that
-read the netlist, and the own reset and scan simulations of the netlist did not compile: each
-spare tie net had its tie cell's name, which the written netlist cannot declare. The fix
-(0fd2a9e) renames the tie nets; on a copy of r27's database with the nets renamed those groups
-and simulations pass. Run r28 builds the
-fix from a clean checkout with the recording; the release run comes after it
-(runs/r27_release_1_3.rst). Release 1.2 (r25, aafa2b4) is the signed-off release.
+Release 1.3 is signed off at b3a0e77: `signoff run signoff/foc.toml --release` on r29's database,
+in r29's clone checked out at b3a0e77 with nothing else changed (`make signoff-run
+SIGNOFF_RELEASE=--release`), gave SIGNOFF PASS in 28 groups, the record among them. The files that build the block are the same at b3a0e77 as
+at 5a3af2e; the commits between add the recording, the documents and a probe script.
 
-![Routed block of r27 with the spare modules in magenta](runs/r27_release_small.png)
+![Routed block of r29 with the spare modules in magenta](runs/r29_release_small.png)
 
 ## Targets and results
 
-Figures from r27 (`make signoff SIGNOFF_RECORD=--record` from a clean checkout at 1768ca5,
-runs/r27_release_1_3.rst) unless the row says otherwise; "renamed copy" means r27's database with
-the 424 spare tie nets renamed as 0fd2a9e names them. Power, IR and the clock figures at the
-macro pins rest on the macros' typical views and are estimates.
+Figures from r29 (`make signoff SIGNOFF_RECORD=--record` from a clean checkout at 5a3af2e,
+runs/r29_release_1_3.rst). Power, IR and the clock figures at the macro pins rest on the macros'
+typical views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 | signoff, r27, 1768ca5 |
-| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r27, 1768ca5 |
-| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +13.3 / +227.7 / +282.2 ps | signoff, r27, 1768ca5 |
-| hold slack, func and shift, SS / TT / FF | 0 ps | +26.5 / +14.0 / +1.5 ps | signoff, r27, 1768ca5 |
-| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 323.4 / 255.3 / 219.9 ps | scripts/clock_tree_check.tcl, r27, 1768ca5 |
-| clock skew, SS / TT / FF | 80 ps | 63.9 / 52.2 / 45.8 ps | same |
-| port registers from the mean arrival, SS / TT / FF | 45 ps | 19.0 / 13.2 / 10.6 ps (own); 19.0 ps at SS (signoff) | r27, 1768ca5 |
-| slew on the clock tree at TT | 60 ps | 47.1 ps on every pin of the tree (own), 46.8 ps on clock pins (signoff) | r27, 1768ca5 |
-| hold cells | at most 2,000 | 1,282 | scripts/hold_buffers.tcl, r27, 1768ca5 |
-| cell area | at most 12,899 um2 (specification, Size) | 12,525.8 um2, of it 353.1 um2 spares | signoff, r27, 1768ca5 |
-| workload power at TT | at most 78.87 mW (specification, Size) | 77.25 mW (release 1.1 77.19 mW), of it 60.4 mW in the macros and 6.5 uW in the spares | signoff power on the renamed copy, r27 |
-| placed standard cells | about 90,000 before hold repair | 96,088, of them 3,233 spares and 1,282 hold cells | signoff, r27, 1768ca5 |
-| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um), the outline of RTL freeze | signoff, r27, 1768ca5 |
-| starting utilization | 52% | 52.7% at floorplan (spares come after global placement) | scripts/check_floorplan.py, r27, 1768ca5 |
-| SLVT share | at most 32% of cells | 16.6% (15,997 of 96,088) | scripts/cell_check.py, r27, 1768ca5 |
-| static IR drop | 3% per rail | 2.38% VDD | signoff ir on the renamed copy, r27 |
-| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r27, 1768ca5 |
-| DRC, LVS, router | clean | deck 3 of 3, LVS 7 of 7, routing 6 of 6 | signoff, r27, 1768ca5 |
-| equivalence, every register | proved | on the renamed copy: equiv 6 of 6, rtl 7 of 7, 15 bits of `u_coef_gen.minus_leak[15]` on random cycles; no `[[retimed]]` entry | signoff, r27 |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the same six survivors, which change nothing observable (doc/verification.rst) | signoff, r27, 1768ca5 |
-| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r27, 1768ca5 |
-| scan shift, every chain | flushes | on the renamed copy's netlist all 8 chains flush; the cut copy fails | tests/scan_shift, r27 |
-| four-state reset | no control output unknown | pass on RTL (r27) and on the renamed copy's netlist | tests/reset_x |
-| floorplan, scan and spare check | as specified | 101 of 101 on the final database, 10,934 of 11,477 shift paths on a shared leaf (95.3%); the copy without `spare_30` fails | scripts/check_floorplan.py, r27, 1768ca5 |
-| spare set | 53 modules of the specified mix, every register within 25 um of 4 spare flops and 40 spare gates, spare flops within 10 um of a leaf | 3,233 cells by kind, worst register 20.7 um to its 4th spare flop and 20.2 um to its 40th gate on the tree database (own probe), farthest spare flop 7.3 um from a leaf | scripts/check_floorplan.py, r27, 1768ca5 |
-| Liberty models and min views against the routed block | within +2 / -20 ps | pass at SS, TT and FF, worst +0.9 ps (`ring_out_valid`, FF) | make views-compare on r27's views |
-| LEF | unchanged | r27's equals release 1.2's in pins and shapes | scripts/compare_lef.py, r25 and r27 |
+| symbol rate | at most 3,400 cycles per antenna-symbol | 3,281 | signoff, r29, 5a3af2e |
+| latency, macro read to output, worst lane | at most 27 cycles | 15 | tests/latency, r29, 5a3af2e |
+| setup slack, func, SS / TT / FF, extracted, 5% OCV | 0 ps | +14.3 / +241.4 / +305.0 ps | signoff, r29, 5a3af2e |
+| hold slack, func and shift, SS / TT / FF | 0 ps | +20.8 / +14.2 / +3.4 ps | signoff, r29, 5a3af2e |
+| clock insertion from the core_clk pin, SS / TT / FF | 350 ps | 296.4 / 234.7 / 203.4 ps | scripts/clock_tree_check.tcl, r29, 5a3af2e |
+| clock skew, SS / TT / FF | 80 ps | 68.0 / 53.8 / 47.1 ps | same |
+| port registers from the mean arrival, SS / TT / FF | 45 ps | 18.1 / 15.0 / 18.3 ps (own); 18.2 ps at SS (signoff) | r29, 5a3af2e |
+| slew on the clock tree at TT | 60 ps | 53.4 ps on every pin of the tree (own), 52.8 ps on clock pins (signoff) | r29, 5a3af2e |
+| hold cells | at most 2,000 | 1,259 | scripts/hold_buffers.tcl, r29, 5a3af2e |
+| cell area | at most 12,899 um2 (specification, Size) | 12,543.7 um2, of it 353.1 um2 spares | signoff, r29, 5a3af2e |
+| workload power at TT | at most 78.87 mW (specification, Size) | 77.16 mW (release 1.1 77.19 mW) | signoff, r29, 5a3af2e |
+| placed standard cells | about 90,000 before hold repair | 96,320, of them 3,233 spares and 1,259 hold cells | scripts/cell_check.py, r29, 5a3af2e |
+| die area | at most 53,572 um2 | 53,571 um2 (283.446 x 189.000 um), the outline of RTL freeze | signoff, r29, 5a3af2e |
+| starting utilization | 52% | 52.7% at floorplan (spares come after global placement) | scripts/check_floorplan.py, r29, 5a3af2e |
+| SLVT share | at most 32% of cells | 16.4% (15,766 of 96,320) | scripts/cell_check.py, r29, 5a3af2e |
+| static IR drop | 3% per rail | 2.38% VDD | signoff ir, r29, 5a3af2e |
+| shapes above M7 | none | none in the database and the GDS | scripts/layer_check.py, r29, 5a3af2e |
+| DRC, LVS, router | clean | deck 3 of 3, LVS 7 of 7, routing 6 of 6 | signoff, r29, 5a3af2e |
+| equivalence, every register | proved | equiv 6 of 6, rtl 7 of 7; 15 bits of `u_coef_gen.minus_leak[15]` on random cycles; no `[[retimed]]` entry | signoff, r29, 5a3af2e |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 18 of 20; the same six survivors, which change nothing observable (doc/verification.rst) | signoff, r29, 5a3af2e |
+| coverage, lines and branches | 90% | 99.8%, 99.7% | signoff, r29, 5a3af2e |
+| scan shift, every chain | flushes | all 8 chains flush; the cut copy fails | tests/scan_shift, r29, 5a3af2e |
+| four-state reset | no control output unknown | pass on RTL and on the final netlist | tests/reset_x, r29, 5a3af2e |
+| floorplan, scan and spare check | as specified | 101 of 101 on the final database, 10,945 of 11,478 shift paths on a shared leaf (95.4%); the copy without `spare_30` fails | scripts/check_floorplan.py, r29, 5a3af2e |
+| spare set | 53 modules of the specified mix, every register within 25 um of 4 spare flops and 40 spare gates, spare flops within 10 um of a leaf | 3,233 cells by kind, every register within reach, farthest spare flop 8.0 um from a leaf | scripts/check_floorplan.py, r29, 5a3af2e |
+| Liberty models and min views against the routed block | within +2 / -20 ps | pass at SS, TT and FF, most optimistic -0.2 ps (`ring_out_valid`, FF) | make reports, r29, 5a3af2e |
+| reset views across domains | one flop each | the ring and the core reset's views each reach one flop | scripts/reset_view_fanout.tcl on r29's synthesized netlist |
 
 ## Releases
 
@@ -67,31 +65,37 @@ macro pins rest on the macros' typical views and are estimates.
 | 1.0 | b0982bb | r13 (runs/r13_release.rst) | SIGNOFF PASS, `signoff run --release` SIGNOFF PASS |
 | 1.1 | 4ad713d | r21 (runs/r21_release_1_1.rst); recording at 9a6bd87, release run at 2968315 | `signoff run --record` SIGNOFF PASS; `signoff run --release` SIGNOFF PASS (29 groups) |
 | 1.2 | aafa2b4 | r25 (runs/r25_release_1_2.rst), `make signoff SIGNOFF_RELEASE=--release`; recording r24c | `foc_min_level.toml --release`: SIGNOFF PASS (29 groups); `foc.toml` on the rebuilt release 1.1 database: SIGNOFF PASS |
-| 1.3 | not yet | r27 (runs/r27_release_1_3.rst), `make signoff SIGNOFF_RECORD=--record` at 1768ca5; r28 at 0fd2a9e | r27: SIGNOFF FAIL on the netlist groups only (tie net names, fixed in 0fd2a9e); not signed off |
+| 1.3 | b3a0e77 | r29 (runs/r29_release_1_3.rst): `make signoff SIGNOFF_RECORD=--record` from a clean checkout at 5a3af2e, then `signoff run --release` on its database at b3a0e77 | `--record` SIGNOFF PASS (27 groups); `--release` SIGNOFF PASS (28 groups) |
 
 Every release is built from its own commit in a clean checkout with `make signoff`: release 1.0
-at b0982bb, release 1.1 at 4ad713d, and release 1.2 at aafa2b4, where `make signoff` rebuilds
-release 1.1's database and runs the release 1.2 ECO on it. Release 1.2's patches, ECO stage and
-configuration live only at that commit; from release 1.3 on the change is in the RTL. Each
-release's run record holds its detail.
+at b0982bb, release 1.1 at 4ad713d, release 1.2 at aafa2b4, where `make signoff` rebuilds
+release 1.1's database and runs the release 1.2 ECO on it, and release 1.3 at b3a0e77 (with
+`SIGNOFF_RELEASE=--release`; r29 built the same flow inputs at 5a3af2e, and a whole rebuild at
+b3a0e77 has not been run). Release 1.2's patches, ECO stage and configuration live only at
+aafa2b4; from release 1.3 on the change is in the RTL. Each release's run record holds its
+detail.
 
 ## What is open
 
-- Release 1.3 is not signed off: r28 (the fix built from a clean checkout, with the recording)
-  and the release run with `--release` remain. Its figures above are r27's.
 - The 15 bits of `u_coef_gen.minus_leak[15]` rest on signoff's random cycles, not on the proof
-  (undecided before the synthesis change too).
-- Hold at FF is +1.5 ps in r27, thinner than the 4 to 6 ps by which flat timing at a top has been
+  (undecided before the register-name synthesis change too).
+- Hold at FF is +3.4 ps in r29, thinner than the 4 to 6 ps by which flat timing at a top has been
   reported to read hold inside a block worse than the block alone (`signoff help closing`, asap7
   at 20,000 cells and more); no flat timing of a top was run (Integration of foc, Estimates and
   open points).
+- The ring reset race of design review row D2 cannot show in a zero-delay simulation; only the
+  structure is checked (`scripts/reset_view_fanout.tcl`, run by hand on the synthesized netlist,
+  not in CI or `make signoff`).
+- r29's LEF was checked for its 242 pins and outline only; release 1.2's views are not kept, so
+  the pin shapes were not compared with release 1.2's.
 - A chip timer that reads a Liberty model without its min view takes the late clock-to-output
   for the early one, which is 36 to 76 ps optimistic at SS (r14).
 - The workload power is mostly the macros' (60.4 of 77.2 mW in release 1.1), and those figures
   rest on typical-only views.
-- The metal-only ECO stage (`flow/metal_eco.mk`) was run only on release 1.2's data, where it
-  repeated r25's routing byte for byte; no ECO has used the spares yet, and the edit step that
-  wires them is written with the next change.
+- The metal-only ECO stage (`flow/metal_eco.mk`, `flow/scripts/eco_*`) is outside `make signoff`
+  and CI. It was run at ecccb01 only on release 1.2's data, where it repeated r25's routing byte
+  for byte; no ECO has used the spares yet, and the edit step that wires them is written with the
+  next change. Release 1.2's patches, ECO stage and configuration run at aafa2b4.
 - `signoff`'s deck runs on a sample of the die's windows (its default draw); rules that stock
   blocks break too are not judged (runs/r13_release.rst, runs/r25_release_1_2.rst).
 - The lock was N/A in the clean-clone runs, since nothing sits beside the clone; `signoff lock`
@@ -123,6 +127,8 @@ beside a sign-off flow.
 
     make signoff SIGNOFF_RECORD=--record     # a run whose recorded figures move
     make signoff SIGNOFF_RELEASE=--release   # the release run
+    make signoff-run SIGNOFF_RELEASE=--release OUT=build/signoff-release
+                                             # the release bars on a database already built
 
 It runs the flow from synthesis to GDS on eight threads and the timing ECO (`flow/eco.mk`, SLVT
 swaps on failing setup paths and on drivers near their slew limit, no wire changed). On that
