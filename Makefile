@@ -6,7 +6,7 @@ CONFIG   := signoff/foc.toml
 OUT      := build/signoff
 
 .PHONY: all test ci vectors model-check bench mutants coverage own-tests latency reset-x reset-x-netlist \
-	scan-shift floorplan-check signoff signoff-run
+	scan-shift floorplan-check signoff signoff-run iterations iterations-broken
 
 all: ci
 
@@ -38,7 +38,14 @@ reset-x:
 reset-x-netlist:
 	$(MAKE) -C tests/reset_x netlist NETLIST=$(abspath $(NETLIST)) $(if $(GATES),GATES=$(GATES))
 
-own-tests: latency reset-x
+# The testbench's runs at ITERATIONS = 2, and a copy with a fault that the run must catch
+iterations:
+	$(MAKE) -C tests/iterations run
+
+iterations-broken:
+	$(MAKE) -C tests/iterations broken
+
+own-tests: latency reset-x iterations
 
 # The shift simulation runs on the final netlist, and once more on a copy with one cut chain,
 # which it must fail.
@@ -97,6 +104,7 @@ signoff-checks:
 	$(MAKE) spare-check-broken SPARE_ODB=$(SIGNOFF_STAGE).odb || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) iterations || status=1; \
 	$(MAKE) reset-x-netlist NETLIST=$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(SIGNOFF_STAGE).v || status=1; \
 	$(MAKE) views NUM_CORES=$(SIGNOFF_CORES) VIEWS_ODB=$(SIGNOFF_STAGE).odb \
@@ -128,7 +136,7 @@ CI_LOGS := build/ci
 # they took two thirds of global placement's 18 minutes.
 CI_PLACE := GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
-CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x
+CI_FUNCTION := model-check ci-bench ci-mutants ci-coverage latency reset-x iterations
 CI_FLOW := synth floorplan global-place
 CI_CHECKS := flow-check-func flow-check-shift floorplan-check spare-check-broken
 CI_LANE = $(MAKE) --no-print-directory ci-lane

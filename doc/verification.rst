@@ -88,3 +88,64 @@ logic, with the same six survivors as before (table above). The ring run (``+tes
 +seed=4``) also drives ring ``OFFSET`` writes against the slot offset latch at 64 release points
 and checks every allocation of the UE against one offset; it fails on the RTL of 180859f
 (design review, D1).
+
+Runs at two iterations
+----------------------
+
+The block is built with ``ITERATIONS`` = 1, and ``signoff`` runs the testbench, coverage and
+mutants only at that default, because a bench run may not override a parameter. Two iterations
+lengthen the cancellation pipeline by four stages, and the output FIFO then has 20 entries with
+five-bit indices instead of 16 with four. ``tests/iterations`` (``make iterations``) runs the
+testbench on a copy of the RTL whose ``foc`` defaults to two iterations, against vectors that
+``model/gen_vectors.py --iterations 2`` writes into the build folder. Nine of the twelve runs are
+used, and on the RTL of 5a3af2e all nine passed bit-exact against the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Run
+     - Core cycles
+     - Content
+   * - ``+test=workload``
+     - 114,328
+     - 78,624 beats, 3,281 cycles per antenna-symbol in steady state
+   * - ``+test=stalls +seed=1``, ``+seed=8``
+     - 594,981 and 594,415
+     - ten passes of 16,380 beats each, ``out_tready`` low for 34,844 and 34,969 cycles
+   * - ``+test=desc_limits +seed=2``
+     - 97,672
+     - 26,208 beats
+   * - ``+test=estimator +seed=3``
+     - 111,989
+     - 49,140 beats
+   * - ``+test=count_limit +seed=9``
+     - 73,090
+     - 13,104 beats
+   * - ``+test=ring +seed=4``
+     - 523,386
+     - 13,104 beats and the offset latch at 64 release points
+   * - ``+test=reset_ring +seed=6``
+     - 330,537
+     - 26,208 beats, the ring reset sweep and race
+   * - ``+test=weak_count +seed=11``
+     - 479,224
+     - first accesses after each reset, ``WEAK_COUNT`` saturation
+
+``reset_core``, ``reset_both`` and ``min_level`` are not run at two iterations. Each asserts a
+core reset while data is in the pipeline, and the testbench then expects ``out_tdata`` at 0 from
+rising edge 10 of the reset, the figure for one iteration, whereas the interface allows edge 14
+with two. All three stopped at that check (for example, ``out_tdata is 0f3a113f at rising edge 10
+of a core reset``). The rest of those runs, and the ``out_tdata`` reset figure of 14, are
+therefore not simulated at two iterations. Neither are the latency test and the four-state reset
+test, which build the block at its default.
+
+A fault that narrows the FIFO index, ``INDEX_WIDTH = DEPTH > 16 ? 4 : 4`` in place of
+``DEPTH > 16 ? 5 : 4``, changes nothing at one iteration. ``DEPTH`` is 16 there and both arms give
+four bits, so no output of the block as built can show it. At two iterations the FIFO then wraps
+after four entries while the credit lets up to 20 subcarriers be held. ``make iterations-broken``
+builds a copy of the RTL with this fault and runs ``+test=stalls +seed=1`` on it, which must fail.
+On the RTL of 5a3af2e the run stopped at the watchdog, after 180 of 16,380 output beats of the
+first pass, with ``bin_tready`` and ``out_tvalid`` both low. The workload run passes on the same
+copy, since its ``out_tready`` stays high. ``make iterations`` runs in CI and in ``make signoff``.
+``make iterations-broken`` is run by hand; it takes about three minutes.

@@ -86,6 +86,10 @@ detail.
 - The ring reset race of design review row D2 cannot show in a zero-delay simulation; only the
   structure is checked (`scripts/reset_view_fanout.tcl`, run by hand on the synthesized netlist,
   not in CI or `make signoff`).
+- At `ITERATIONS` = 2 the runs `reset_core`, `reset_both` and `min_level` are not run, because
+  the testbench checks `out_tdata` from reset edge 10, the figure for one iteration (14 with two),
+  so the reset behaviour at two iterations is not simulated; nor are the latency and four-state
+  reset tests (doc/verification.rst, Runs at two iterations).
 - r29's LEF was checked for its 242 pins and outline only; release 1.2's views are not kept, so
   the pin shapes were not compared with release 1.2's.
 - A chip timer that reads a Liberty model without its min view takes the late clock-to-output
@@ -117,7 +121,8 @@ SLVT share (`scripts/cell_check.py`), the floorplan, scan and spare cells
     make ci
 
 It runs the model's self-check, `signoff` on the lock, design, bench, mutants and coverage, the
-latency and four-state reset tests, and the flow through global placement with its constraint,
+latency and four-state reset tests, nine of the testbench's runs at `ITERATIONS` = 2
+(`tests/iterations`, since `signoff` runs the bench only at the default of 1), and the flow through global placement with its constraint,
 macro, supply, floorplan, scan and spare checks (and the spare check's failure on a copy without
 one module) and `signoff --early` on the placed database. The lanes and their times are in
 runs/ci_timing.rst; a fresh clone of 9f9338a with an empty HOME passed in 1,265 s at six cores
@@ -147,6 +152,7 @@ release is `flow/metal_eco.mk` (the specification, Metal-only ECO).
 | `model/` | bit-exact reference model, vector generator and the model's self-check |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` (generated) |
 | `tests/latency`, `tests/reset_x`, `tests/scan_shift` | latency test, four-state reset simulation, scan shift simulation on the final netlist |
+| `tests/iterations` | the testbench on the RTL at `ITERATIONS` = 2 with the model's vectors for it, and a copy with a FIFO fault that must fail |
 | `flow/` | seven-layer platform derivation, constraints by mode, ORFS configuration and hooks, floorplan, spare cells, scan, clock tree, timing ECO, view scripts and the metal-only ECO stage |
 | `scripts/` | floorplan sizing and checks, clock tree, layer and cell checks, view check, timing and routing triage, layout pictures |
 | `signoff/` | signoff configuration (`foc.toml` with its block part `foc_block.toml`), locked limits, open items, IR feed points |
