@@ -15,6 +15,14 @@ CI places without the timing- and routability-driven modes of the sign-off flow 
 What ran
 --------
 
+- The runs at two iterations: a fresh clone at ``11c2d79`` with an empty HOME ran ``.ci/run``
+  with the default 15 cores on an otherwise idle machine. It passed in 849 s (14.2 minutes). The
+  function lane took 604 s (mutants 296 s, the new ``iterations`` part 165 s, coverage 62 s, the
+  bench 42 s, the latency test 34 s) beside synthesis 109 s, floorplan 167 s and global placement
+  183 s, so it is now the longer lane at 15 cores. The checks on the placed database took 245 s
+  (the floorplan, scan and spare check 105 s and the spare check's broken copy 100 s, beside the
+  early run's 98 s).
+
 - The RTL mends of 5a3af2e: a fresh clone at ``9f9338a`` with an empty HOME ran ``.ci/run`` with
   ``CI_CORES=6`` beside a sign-off flow at eight threads (r29). It passed in 1,265 s (21.1
   minutes): mutants 668 s beside synthesis 146 s, floorplan 211 s and global placement 316 s, then

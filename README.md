@@ -125,8 +125,8 @@ latency and four-state reset tests, nine of the testbench's runs at `ITERATIONS`
 (`tests/iterations`, since `signoff` runs the bench only at the default of 1), and the flow through global placement with its constraint,
 macro, supply, floorplan, scan and spare checks (and the spare check's failure on a copy without
 one module) and `signoff --early` on the placed database. The lanes and their times are in
-runs/ci_timing.rst; a fresh clone of 9f9338a with an empty HOME passed in 1,265 s at six cores
-beside a sign-off flow.
+runs/ci_timing.rst; a fresh clone of 11c2d79 with an empty HOME passed in 849 s at 15 cores on
+an idle machine.
 
 ## Sign-off build
 
