@@ -7,8 +7,9 @@ PERIOD := 0.90422
 # The testbench instantiates foc with its default, ITERATIONS = 1, and does not override it. Here it
 # runs on a copy of the RTL whose foc.sv defaults to 2, with the model's vectors for two
 # iterations. Verilator's defparam cannot reach the testbench's dut from a wrapper.
-# The three reset runs are left out, because the testbench checks out_tdata from rising edge 10 of
-# a core reset, the figure for one iteration. With two the interface allows 14.
+# reset_core, reset_both and min_level are left out. They reset the core with data in the pipeline,
+# and the testbench then checks out_tdata from rising edge 10, the figure for one iteration. With
+# two the interface allows 14.
 RUNS := test=workload test=stalls,seed=1 test=stalls,seed=8 test=desc_limits,seed=2 \
 	test=estimator,seed=3 test=count_limit,seed=9 test=ring,seed=4 test=reset_ring,seed=6 \
 	test=weak_count,seed=11
